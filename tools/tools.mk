@@ -1,0 +1,50 @@
+# SYNTHESIS
+SYNTH        := gatesyn
+SYNTH_EFFORT ?= medium
+synth_run = $(SYNTH) --run-record $(1).record.json tools/synth.tcl > $(1).log 2>&1
+
+# PLACE AND ROUTE
+PNR       := laypnr
+HOOKS_DIR := tools/hooks
+pnr_run = $(PNR) -no_init -no_splash -threads $(THREADS) -exit -log $(1).log $(2) > /dev/null
+
+# EQUIVALENCE
+EQUIV := eqcheck
+equiv_ref = $(SYNTH) ref --top $(1) $(foreach lib,$(2),--lib $(lib)) --remove-port scan_out \
+  --findings $(3).findings -o $(3) $(4)
+equiv_run = cd $(1) && $(EQUIV) --config $(2)
+
+# SIMULATION
+SIM := poppy
+
+export HOOKS_DIR SYNTH_EFFORT
+
+# EQUIVALENCE JOB
+# The reference keeps scan_out off, the netlist gets a copy without it, and
+# scan_en is held low. The checker refuses linked paths and inputs in its own
+# folder, so it runs in the resolved build folder with the inputs one below.
+define equiv_recipe
+	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+	$(call equiv_ref,$(DESIGN),$(STD_LIBS) $(MACRO_LIBS),$(EQUIV_DIR)/in/ref.v,$(RTL_FILES)) > $(EQUIV_DIR)/ref.log 2>&1
+	scripts/strip_port.py $(EQUIV_NETLIST) $(DESIGN) scan_out $(EQUIV_DIR)/in/net.v
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: '$(DESIGN)'"; \
+	  echo "verilog_design2_top: '$(DESIGN)'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(STD_LIBS) $(MACRO_LIBS)))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [clk, reg_clk]"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "ignored_cells: [TAPCELL_ASAP7_75t_R]"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: 3600"; \
+	  echo "report_json: report.json"; \
+	  echo "log_file: eqcheck.log"; } > $(EQUIV_DIR)/job.yaml
+	$(call equiv_run,$(EQUIV_DIR),job.yaml)
+endef
