@@ -1,0 +1,49 @@
+# DESIGN
+set top              host_layer
+set site             asap7sc7p5t
+set tap_master       TAPCELL_ASAP7_75t_R
+set sram_master      fakeram7_128x64
+set table_master     fakeregfile_128x64
+set lanes            5
+
+# Macro instances by hierarchical name. {lane} and {bank} are replaced by the
+# lane (0 to 4) and bank (0, 1) before matching; backslashes are removed from
+# instance names first.
+set read_buffer_pattern  {*u_read_buffer*bank{bank}_lane{lane}*}
+set write_buffer_pattern {*u_write_buffer*bank{bank}_lane{lane}*}
+set table_patterns       {*u_read_tags* *u_write_table*}   ;# west to east
+
+# Registers that must stay out of the scan chains (reset synchronizers).
+set scan_exclude_patterns {*u_reset_sync.* *u_reg_reset_sync.*}
+
+# FLOORPLAN
+set core_utilization 0.52                ;# synthesized cells and macros over the core
+set die_aspect       2.0                 ;# width over height
+set core_margin      2.16                ;# die edge to core, eight rows
+set macro_halo       2.0                 ;# rows are cut this far around every macro
+set pin_channel      8.0                 ;# between the facing macros of a pair
+set south_share      0.55                ;# of the height left over by macro rows and the middle band
+set channel_mouth    2.0                 ;# soft blockage past the ends of each pin channel
+set tap_distance     25.0
+
+# PINS
+set pin_layer_vertical   M5
+set pin_layer_horizontal M4
+set pin_min_distance     2               ;# tracks
+
+# ROUTING
+set signal_layers    M2-M7
+set clock_layers     M4-M7
+
+# POWER GRID
+set supply_voltage   0.63                ;# SS corner
+set sram_power_w     0.002
+set bump_pitch       40.0                ;# per rail
+set bump_pad         16.0
+set ir_limit_pct     3.0
+
+# PLACEMENT
+set place_density    0.60
+set setup_margin     0.0
+set hold_margin      10.0
+set scan_chains_clk  7                   ;# chains on clk; one more on reg_clk
