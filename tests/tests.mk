@@ -1,0 +1,110 @@
+.PHONY: scan-flush test-scan-flush-refuses reset-x test-reset-x-refuses
+
+# Keep the including Makefile's default goal wherever this file is included.
+tests_default_goal := $(.DEFAULT_GOAL)
+
+CELL_MODEL_DIR := $(PLATFORM_DIR)/verilog/stdcell
+MACRO_MODELS   := $(foreach macro,$(MACROS),models/$(macro).v)
+
+# SCAN FLUSH
+# The netlist is read where the flow left it and never rebuilt from here, since
+# the layout stages may be running in that folder.
+SCAN_SIM_DIR := build/scan_sim
+SCAN_NETLIST ?= $(BUILD_DIR)/place.v
+SCAN_CHAINS  ?= $(BUILD_DIR)/scan_chains.txt
+SCAN_MODELS   = $(sort $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*.v)) $(CELL_MODEL_DIR)/empty.v
+
+# The netlist and its chain list are copied first, so that one make call sees
+# a single pair even while the flow rewrites its folder. A chain list newer than
+# the netlist means the layout is being rebuilt and the two may not match.
+define scan_inputs_copy
+	@for input in $(SCAN_NETLIST) $(SCAN_CHAINS) $(SCAN_MODELS); do \
+	  test -f $$input || { echo "scan flush: $$input is missing"; exit 1; }; done
+	@test $(SCAN_NETLIST) -nt $(SCAN_CHAINS) || { \
+	  echo "scan flush: $(SCAN_CHAINS) is newer than $(SCAN_NETLIST)"; exit 1; }
+	mkdir -p $(SCAN_SIM_DIR)
+	cp $(SCAN_NETLIST) $(SCAN_SIM_DIR)/netlist.v
+	cp $(SCAN_CHAINS) $(SCAN_SIM_DIR)/chains.txt
+endef
+
+# The kit has models of the RVT cells only. The other flavours have the same
+# function, so the simulated copy names every cell RVT.
+define scan_flush_setup
+	sed -E 's/^( *[A-Za-z0-9]+_ASAP7_75t_)(L|SL) /\1R /' $(1) > $(SCAN_SIM_DIR)/$(2).v
+	tests/scan/chain_table.py $(SCAN_SIM_DIR)/$(2).v $(SCAN_SIM_DIR)/chains.txt $(SCAN_SIM_DIR)/$(2).chains
+	printf '%s\n' tests/scan/scan_flush_tb.sv $(SCAN_SIM_DIR)/$(2).v $(MACRO_MODELS) $(SCAN_MODELS) > $(SCAN_SIM_DIR)/$(2).f
+endef
+
+scan_flush_run = $(call sim_run,$(SCAN_SIM_DIR)/$(1).f,scan_flush_tb,+chains=$(SCAN_SIM_DIR)/$(1).chains,$(SCAN_SIM_DIR)/$(1).log)
+
+scan-flush:
+	$(scan_inputs_copy)
+	$(call scan_flush_setup,$(SCAN_SIM_DIR)/netlist.v,flush)
+	$(call scan_flush_run,flush) || { tail -20 $(SCAN_SIM_DIR)/flush.log; exit 1; }
+	grep -E '^(chain|SCAN|[0-9]+ macro)' $(SCAN_SIM_DIR)/flush.log
+	grep -q '^SCAN FLUSH PASSED' $(SCAN_SIM_DIR)/flush.log
+
+# Each broken copy must fail on its own fault and on nothing else: chain 3 cut
+# from scan_in, chain 5 one flop short, and one SRAM enabled during shift.
+test-scan-flush-refuses:
+	$(scan_inputs_copy)
+	tests/scan/break_scan.py $(SCAN_SIM_DIR)/netlist.v $(SCAN_SIM_DIR)/chains.txt $(SCAN_SIM_DIR)/disconnected_source.v --disconnect 3
+	$(call scan_flush_setup,$(SCAN_SIM_DIR)/disconnected_source.v,disconnected)
+	if $(call scan_flush_run,disconnected); then echo "scan flush passed chain 3 cut from scan_in"; exit 1; fi
+	grep 'SCAN FLUSH FAILED: chain 3,' $(SCAN_SIM_DIR)/disconnected.log
+	! grep 'SCAN FLUSH FAILED: [^c]\|SCAN FLUSH FAILED: chain [^3],' $(SCAN_SIM_DIR)/disconnected.log
+	tests/scan/break_scan.py $(SCAN_SIM_DIR)/netlist.v $(SCAN_SIM_DIR)/chains.txt $(SCAN_SIM_DIR)/bypassed_source.v --skip 5:1000
+	$(call scan_flush_setup,$(SCAN_SIM_DIR)/bypassed_source.v,bypassed)
+	if $(call scan_flush_run,bypassed); then echo "scan flush passed chain 5 one flop short"; exit 1; fi
+	grep 'SCAN FLUSH FAILED: chain 5,' $(SCAN_SIM_DIR)/bypassed.log
+	! grep 'SCAN FLUSH FAILED: [^c]\|SCAN FLUSH FAILED: chain [^5],' $(SCAN_SIM_DIR)/bypassed.log
+	tests/scan/break_scan.py $(SCAN_SIM_DIR)/netlist.v $(SCAN_SIM_DIR)/chains.txt $(SCAN_SIM_DIR)/enabled_source.v \
+	  --enable u_read_buffer.u_bank0_lane0.u_ram
+	$(call scan_flush_setup,$(SCAN_SIM_DIR)/enabled_source.v,enabled)
+	if $(call scan_flush_run,enabled); then echo "scan flush passed an SRAM enabled in shift"; exit 1; fi
+	grep 'SCAN FLUSH FAILED: a macro enable' $(SCAN_SIM_DIR)/enabled.log
+	! grep 'SCAN FLUSH FAILED: chain' $(SCAN_SIM_DIR)/enabled.log
+	@echo "scan flush refused all three broken netlists"
+
+# RESET X
+RESET_SIM_DIR := build/reset_sim
+RESET_MODELS   = $(MACRO_MODELS) $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_*.v)
+
+reset_x_run = $(call sim_run,$(RESET_SIM_DIR)/$(1).f,reset_x_tb,$(3),$(RESET_SIM_DIR)/$(2).log)
+
+# One run with the idle data inputs at zero and one with them unknown.
+reset-x:
+	@test -n "$(strip $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_*.v))" || { echo "reset-x: no cell models in $(CELL_MODEL_DIR)"; exit 1; }
+	mkdir -p $(RESET_SIM_DIR)
+	printf '%s\n' tests/reset/reset_x_tb.sv $(RTL_FILES) $(RESET_MODELS) > $(RESET_SIM_DIR)/rtl.f
+	status=0; \
+	$(call reset_x_run,rtl,data_zero,) || status=1; \
+	$(call reset_x_run,rtl,data_x,+data_x=1) || status=1; \
+	for run in data_zero data_x; do \
+	  grep -E '^(note|RESET|ERROR)|must be' $(RESET_SIM_DIR)/$$run.log; \
+	  grep -q '^RESET X PASSED' $(RESET_SIM_DIR)/$$run.log || status=1; \
+	done; exit $$status
+
+# Known bad copies of the RTL: the register acknowledge loses its reset, and
+# phy_resp_valid loses its asynchronous gate. Each must fail on that output.
+test-reset-x-refuses:
+	@test -n "$(strip $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_*.v))" || { echo "reset-x: no cell models in $(CELL_MODEL_DIR)"; exit 1; }
+	rm -rf $(RESET_SIM_DIR)/no_reset $(RESET_SIM_DIR)/no_gate
+	mkdir -p $(RESET_SIM_DIR)/no_reset $(RESET_SIM_DIR)/no_gate
+	cp $(RTL_FILES) $(RESET_SIM_DIR)/no_reset/
+	cp $(RTL_FILES) $(RESET_SIM_DIR)/no_gate/
+	sed -i '0,/ack_out <= 1.b0;/{//d}' $(RESET_SIM_DIR)/no_reset/register_port.v
+	sed -i 's/assign phy_resp_valid = response_valid & port_reset_n;/assign phy_resp_valid = response_valid;/' \
+	  $(RESET_SIM_DIR)/no_gate/command_decode.v
+	! cmp -s rtl/register_port.v $(RESET_SIM_DIR)/no_reset/register_port.v
+	! cmp -s rtl/command_decode.v $(RESET_SIM_DIR)/no_gate/command_decode.v
+	for copy in no_reset no_gate; do \
+	  printf '%s\n' tests/reset/reset_x_tb.sv $(addprefix $(RESET_SIM_DIR)/$$copy/,$(notdir $(RTL_FILES))) \
+	    $(RESET_MODELS) > $(RESET_SIM_DIR)/$$copy.f; done
+	if $(call reset_x_run,no_reset,no_reset,); then echo "reset-x passed an acknowledge without reset"; exit 1; fi
+	grep 'RESET X FAILED: reg_ack,' $(RESET_SIM_DIR)/no_reset.log
+	if $(call reset_x_run,no_gate,no_gate,); then echo "reset-x passed an ungated phy_resp_valid"; exit 1; fi
+	grep 'RESET X FAILED: phy_resp_valid,' $(RESET_SIM_DIR)/no_gate.log
+	@echo "reset-x refused both bad copies"
+
+.DEFAULT_GOAL := $(tests_default_goal)
