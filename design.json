@@ -53,9 +53,9 @@
     "top": "host_layer_tb",
     "files": [
       "tb/host_layer_tb_pkg.sv",
+      "tb/host_layer_ref.sv",
       "tb/host_layer_host.sv",
       "tb/host_layer_media.sv",
-      "tb/host_layer_ref.sv",
       "tb/host_layer_regport.sv",
       "tb/host_layer_scoreboard.sv",
       "tb/host_layer_tb.sv"

@@ -533,7 +533,8 @@ responses are logged. Single-bit table errors are corrected and counted only.
 Each cycle at most one event enters the 16-entry error log, the lowest code
 first. The others of that cycle, and any event that finds the log full, set
 the overflow flag. The ``error`` bit of the response word is set once for each
-cycle in which events were logged or lost, within 4 cycles of the event.
+cycle in which events were logged or lost, at most 8 cycles after the input
+that caused the event was at the pins.
 
 Table errors
 ~~~~~~~~~~~~

@@ -1,0 +1,446 @@
+Verification of host_layer
+==========================
+
+host_layer is checked at its pins by one self-checking testbench,
+``host_layer_tb``, written from the interface specification (Interface of
+host_layer) without reference to the RTL. A host model drives the PHY side, a
+media model answers both media channels, a driver works the register port,
+and a scoreboard predicts every output from the traffic it sees at the pins.
+Every deviation is reported with ``$error`` and the run ends with
+``BENCH FAIL``. A run that finds nothing ends with ``BENCH PASS``.
+
+Testbench
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - file
+     - contents
+   * - ``tb/host_layer_tb_pkg.sv``
+     - sizes, command and register codes, the lane CRC-8, data patterns,
+       error reporting
+   * - ``tb/host_layer_ref.sv``
+     - the reference model (class ``host_layer_ref``), which takes the pins
+       of one ``clk`` cycle and checks them against its prediction
+   * - ``tb/host_layer_host.sv``
+     - host model: credit counts, read IDs, SEND and confirm timing, write
+       data placement on the DRAM bus that reads and writes share, directed
+       and random commands
+   * - ``tb/host_layer_media.sv``
+     - media model: back-pressure, latency, in-order or random answers, gaps
+       between response beats, poisoned beats, injected stray responses
+   * - ``tb/host_layer_regport.sv``
+     - four-phase register driver
+   * - ``tb/host_layer_scoreboard.sv``
+     - pin monitor for both clock domains, register access checks,
+       interrupt checks
+   * - ``tb/host_layer_tb.sv``
+     - clocks, resets, the design as ``dut`` and the twelve runs
+
+The bench needs the two SRAM models in ``models/`` and the ASAP7 clock gate
+cell model (``asap7sc7p5t_SEQ_RVT_TT_220101.v`` from the platform's
+``verilog/stdcell``), which is given to the simulator as a library file and
+never copied. It builds with Verilator::
+
+   verilator --binary --timing --top-module host_layer_tb \
+     tb/host_layer_tb_pkg.sv tb/host_layer_ref.sv tb/host_layer_host.sv \
+     tb/host_layer_media.sv tb/host_layer_regport.sv \
+     tb/host_layer_scoreboard.sv tb/host_layer_tb.sv rtl/*.v models/*.v \
+     -v $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - plusarg
+     - meaning
+   * - ``+test=NAME``
+     - selects the run (default ``workload``)
+   * - ``+period_ns=T``
+     - ``clk`` period in ns (default 1.111). ``reg_clk`` is fixed at 10 ns
+   * - ``+watchdog=N``
+     - ends the run as failed after N ``clk`` cycles (default 40,000)
+   * - ``+trace``
+     - prints every pin event the scoreboard sees
+
+Verilator stops at the first ``$error`` unless the run is given
+``+verilator+error+limit+N``, so the closing ``BENCH FAIL`` line is printed
+only when the run is allowed to go on. The bench also runs unchanged in the
+project's four-state simulator (see ``tools/``), where the unknown-value
+checks below have effect.
+
+Timing of the bench
+~~~~~~~~~~~~~~~~~~~
+
+Inputs are driven at the falling edge of their clock. The scoreboard samples
+all pins a quarter period before the rising edge, which gives the values of
+that cycle in the sense of the specification. Resets change an eighth of a
+period after the falling edge, so a reset assertion is seen before the next
+edge. ``reg_clk`` starts 3.217 ns after ``clk`` to keep the domains apart.
+No output is judged before each reset has been held for two samples, so the
+bench can run from a random start. The bench writes no files and uses no DPI.
+
+Reference model
+---------------
+
+The model keeps the state that the host and media can infer from the pins
+and predicts:
+
+- which READ, WRITE and FLUSH commands are taken, from the host's own credit
+  counts (a credit returned in cycle n serves a command in cycle n+1 or
+  later),
+- the media request stream in host command order, with the write data and
+  poison of each write and zero data on reads,
+- read data by host command order (the last earlier write to the address
+  that reached media), compared with what media returned and with what
+  SEND delivers,
+- read_ready IDs, their poison and their order (media response order),
+- SEND acceptance, the beats 6 and 7 cycles after each accepted SEND, the
+  lane CRC-8 with beat 1 and poison on both beats,
+- confirms, replays and the bursts that a replay sends again,
+- write credits, read credits and flush credits returned,
+- fence completion in order, done or failed,
+- every logged event, the error log, the overflow flag and the counters,
+- register read data and ``reg_irq``.
+
+Checks made in every cycle:
+
+- ``phy_resp`` is zero while ``phy_resp_valid`` is low, bit 15 is zero, a
+  valid word carries an event, fence_done and fence_failed never together,
+- ``phy_rddata`` is zero while ``phy_rddata_valid`` is low, ``phy_rdcrc`` is
+  zero outside beat 1, and the read data pins show a burst exactly when one
+  is due,
+- a media request offered and not taken stays offered with the same fields,
+  read tags and write entries are not reused while outstanding, and a write
+  request is two transfers with one tag and address,
+- the five handshake outputs are low while ``rst_n`` is asserted and until
+  ``phy_ready`` rises, checked before the next edge after the assertion,
+- ``scan_out`` is low, and no control output is unknown after reset,
+- the register port follows the four-phase handshake, and its outputs are
+  low during ``reg_rst_n``.
+
+Fixed time bounds, where the specification gives no exact figure:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - event
+     - bound
+   * - error bit after the input that caused the event (command, beat 1 of
+       a data burst, media transfer, the cycle after a lone beat 0)
+     - 1 to 8 cycles
+   * - phy_ready after ``rst_n`` rises
+     - 2 or 3 cycles
+   * - read_ready after beat 1 of the media response
+     - 24 cycles
+   * - write credit after the media completion
+     - 24 cycles
+   * - fence after its last write completes
+     - 24 cycles
+   * - dropped write (table error) resolved after its data
+     - 96 cycles
+   * - ``reg_ack`` after ``reg_req``
+     - 60 ``reg_clk`` cycles
+   * - ``reg_irq`` after its expected level settles
+     - 12 ``reg_clk`` cycles
+
+A register read is compared with the range of values the model held while
+the access was under way and in the 16 cycles before it (back to the
+previous access at most), field by field, because the access reaches the
+``clk`` domain at a time the pins do not show and the block may count an
+event some cycles after the pins show it. Events seen at the pins whose
+error bit is still to come are allowed in the counters. An error bit is
+matched to the waiting event with the earliest deadline. A late error bit is
+reported once and still matched, so that the log model stays in step.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 66 10 10
+
+   * - run
+     - what it covers
+     - cycles
+     - seconds
+   * - workload
+     - 700 reads at media latency 255 with every tag busy, 600 writes at
+       completion latency 200 with a host that uses a credit 30 cycles after
+       it returns, then 900 mixed reads and writes with fences on the PHY
+       data bus that reads and writes share. Gives the throughput figures and the activity for power
+     - 5,500
+     - 0.45
+   * - reads
+     - full rate at latency 200 with host reaction times of 5 and of 6
+       cycles, latency 320 against the predicted 128 reads per 321 cycles,
+       random out-of-order answers with gaps, back-pressure and poisoned
+       beats, and all 144 credits spent with gaps of 10 to 20 cycles between
+       beats, so that a tag freed by beat 0 is reissued before beat 1
+     - 8,050
+     - 0.24
+   * - replay
+     - 500 reads with confirms up to 6 cycles late, random replays with later
+       SENDs in flight, replay with SEND in one command, and two consecutive
+       replays of one burst
+     - 2,050
+     - 0.15
+   * - writes
+     - CRC errors on random lanes, data 2 to 9 cycles after its WRITE,
+       back-pressure, out-of-order completions, reads of poisoned data,
+       fences, the log contents and CRC_ERRORS
+     - 4,700
+     - 0.21
+   * - table_errors
+     - single-bit and double-bit INJECT on each table, both armed at once,
+       a double-bit error on a READ that waited for a tag, a dropped write
+       with its fence failing and its credit back, and the same with the log
+       full
+     - 9,600
+     - 0.32
+   * - fences
+     - FLUSH with no writes, fences among poisoned and clean writes, nine
+       FLUSHes against eight credits, and SENDs held with a FLUSH pending
+       while the read buffer fills, then released, with the drain as the
+       progress watchdog
+     - 1,950
+     - 0.11
+   * - ordering
+     - 500 reads and writes over four addresses, a READ that waits for a tag
+       followed by a WRITE to its address (old data), two WRITEs to one
+       address, two READs around a WRITE
+     - 2,400
+     - 0.14
+   * - protocol
+     - SENDs in consecutive cycles, SEND with nothing announced, confirm with
+       nothing delivered, reserved confirm and opcodes, two events in one
+       command, data with no WRITE, a lone beat 0 while a WRITE waits, READ
+       and WRITE without a credit followed by legal commands and a read back
+       of every address, stray media responses (completion for an entry not
+       sent, beat 1 alone, two beats for a free tag, beat 0 with
+       ``media_rsp_last``), the full log and PROTOCOL_ERRORS
+     - 4,750
+     - 0.18
+   * - reset_clk
+     - ``rst_n`` asserted with a read response beat 1 and with a write
+       request beat 1 offered and ready, a WRITE in the cycle before
+       ``rst_n``, a WRITE in the first cycle of ``phy_ready``, commands and
+       data ignored during reset, register accesses inside and across the
+       reset, stray media responses after it, and a read back of the
+       addresses written around the resets
+     - 2,750
+     - 0.14
+   * - reset_reg
+     - ``reg_rst_n`` asserted in the middle of a CONTROL write and of an ID
+       read with traffic running, a request in the first ``reg_clk`` cycle
+       after the reset, ``reg_irq`` before, during and after
+     - 2,600
+     - 0.18
+   * - registers
+     - every register, write masks, unmapped and misaligned addresses, writes
+       to read-only registers, OCCUPANCY with held traffic, counters cleared
+       by writes, ``reg_irq`` with enable, log, overflow and its clearing
+     - 11,200
+     - 0.52
+   * - random
+     - 900 reads, 800 writes and 50 fences with random latencies, order,
+       gaps, poison, back-pressure, CRC errors, replays and host timing,
+       with register reads under traffic
+     - 7,200
+     - 0.34
+
+The twelve runs took 3.0 seconds together in Verilator 5.046 at
+``+period_ns=1.111`` (the build not counted), and 15 seconds in the
+four-state simulator, which compiles for each run. Both give the same
+results.
+
+Figures
+-------
+
+Measured on the current RTL. The steady-state windows are 400 bursts of the
+read phase, 400 write requests of the write phase, and two whole tag periods
+(256 bursts) in the latency 320 phase, since beyond latency 255 bursts come in
+waves of 128.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 20 35
+
+   * - figure
+     - value
+     - limit
+   * - ``read_cycles_per_burst`` (workload, latency 255)
+     - 2.000
+     - at most 2.0
+   * - ``write_cycles_per_burst`` (workload, latency 200)
+     - 2.000
+     - at most 2.0
+   * - ``send_latency_cycles`` (worst over all runs)
+     - 6
+     - exactly 6
+   * - ``read_cycles_per_burst_host5`` (reads)
+     - 2.000
+     - at most 2.0
+   * - ``read_cycles_per_burst_host6`` (reads)
+     - 2.000
+     - at most 2.0
+   * - ``read_cycles_per_burst_latency320`` (reads)
+     - 2.508
+     - 321/128 = 2.508, within 0.02
+
+Results on the current RTL
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 72
+
+   * - run
+     - result
+     - cause
+   * - workload
+     - pass
+     -
+   * - reads
+     - pass
+     -
+   * - replay
+     - pass
+     -
+   * - writes
+     - pass
+     -
+   * - table_errors
+     - pass
+     -
+   * - fences
+     - fail
+     - only 125 bursts announced with SENDs held
+   * - ordering
+     - pass
+     -
+   * - protocol
+     - pass
+     -
+   * - reset_clk
+     - pass
+     -
+   * - reset_reg
+     - pass
+     -
+   * - registers
+     - pass
+     -
+   * - random
+     - pass
+     -
+
+The one failure is the read buffer capacity. With 144 READs taken and SENDs
+held, the block announces 125 bursts, takes beat 0 of the next response and
+then holds ``media_rsp_ready`` low (fences, cycle 1641). The specification
+(Reads) gives the buffer 128 entries. The same happens from a fresh reset.
+
+The error bit of a write CRC mismatch (code 6) and of an unexpected media
+response (code 9) comes 6 cycles after its input, and that of codes 1 to 4
+within 4. This meets the bound of 8 cycles that the specification (Errors)
+now gives. The first runs were made against an earlier bound of 4 cycles,
+which these two codes missed.
+
+With the error limit raised, nothing else fails in any run, over five seeds
+and from random starts of the bench's variables.
+
+The checks were seen to fail on bad input. Twelve faults were forced onto
+the pins in a copy of the bench kept in the build folder: the read data, the
+read CRC, the poison bit, a read ID, returned credits, a fence result, a
+spurious error bit, a media request address, ``media_rsp_ready`` during
+reset, register read data, ``reg_irq`` and a missing read beat. Each was
+reported by a run that otherwise passes.
+
+Readings of the specification
+-----------------------------
+
+These points are not settled by the interface specification. The bench takes
+the reading given here, and where the text allows more than one, it accepts
+each of them.
+
+- Error bit timing. The input that causes a lone beat 0 event is taken as
+  the first cycle without a valid beat, which is the looser of the two
+  readings. Events inside the block (table words) are only bounded loosely. Commands with two errors (a
+  reserved confirm on an illegal SEND) are taken as one cycle of events, so
+  one error bit, one log entry with the lowest code and the overflow flag.
+  PROTOCOL_ERRORS counts both.
+- Log entry tag field. Exact for codes 6 (the write entry), 9 (the
+  response's tag), 2 and 1 on WRITE or FLUSH (zero). A READ without credit
+  may give zero or the read ID, a reserved opcode zero or the command's read
+  ID field, and codes 3, 5, 7 and 8 any value. The lane mask must be zero
+  outside code 6.
+- Uncorrectable read tag word. Both outcomes are accepted: not sent to media
+  with an all-zero poisoned burst, or sent and returned poisoned with
+  media's data. The current RTL shows both (a READ issued at once is
+  dropped at issue, a READ that waited for a tag returns poisoned data).
+- Single-bit errors. The count per injected error is taken as 1 or 2,
+  because the word may be read both at issue and at the response. The
+  current RTL counts a read tag word twice and a write table word once.
+- INJECT bit 2 may read back as written or as zero after an armed bit
+  clears. Bits outside the defined fields of every register are not
+  checked.
+- A write to ID or OCCUPANCY may complete with or without ``reg_error``,
+  and must change nothing. ERROR_LOG is never written.
+- ``media_req_poison`` is judged as the OR over the two transfers of a
+  write.
+- A burst announced in cycle n can be pulled by a SEND in cycle n+1 or
+  later. The host model never sends a SEND in the announcing cycle, so a
+  block that accepts one there is not tested.
+- A confirm is legal from the cycle after beat 1. The host never confirms in
+  the cycle of beat 1 itself.
+- The host never puts a confirm on a command that will be refused (no
+  credit, reserved opcode, illegal SEND), since the text does not say
+  whether such a confirm acts.
+- The beats of a SEND cancelled by a later replay still appear on the pins 6
+  and 7 cycles after that SEND.
+- ``read_poison`` and ``read_id`` are not checked when read_ready is low.
+  ``phy_rddata_poison`` is not checked while ``phy_rddata_valid`` is low.
+- The data pins (``phy_resp``, ``phy_rddata``, ``phy_rdcrc``) are judged
+  from the second sample of a reset, since the flops behind them may clear
+  at the first edge.
+- Two beats offered for a free tag may be logged as one event or as two.
+- A register access that overlaps a change of the ``clk`` reset may complete
+  either way, and a write that completes normally then may have landed. An
+  access abandoned by ``reg_rst_n`` takes effect once or not at all.
+- The read buffer is expected to announce all 128 bursts before it stops
+  taking responses. The text also lets ``media_rsp_ready`` fall at any time,
+  so this point needs a decision (see the results above).
+- Figures are printed to three decimals. The throughput checks fail above
+  2.0, and the latency 320 phase fails more than 0.02 away from 321/128.
+
+Limitations
+-----------
+
+- Sign-off's coverage and mutant checks have not been run on this bench yet.
+- Counter saturation at 65,535 is not reached.
+- Scan is only checked in functional mode (``scan_out`` low with
+  ``scan_mode`` low). Shift and capture are left to the scan simulation.
+- The ``clk`` period is fixed per run. Nothing checks behaviour at other
+  phase relations of the two clocks than the one offset used.
+- Events of different codes are never made within 8 cycles of each other,
+  since the order of their log entries would then follow the block's own
+  latencies.
+- Media never sends a write completion or a different tag between the two
+  beats of a read response, and never a beat 1 for another tag while a beat
+  1 is awaited, since the specification gives no outcome for these.
+- The host never places write data less than 2 cycles after its WRITE.
+- A refused WRITE's data and data with no WRITE waiting always carry a good
+  CRC, so whether a discarded burst is CRC-checked is not tested.
+- Saturating counters, ERROR_LOG reads and STATUS writes are never cut by
+  ``reg_rst_n``. Only CONTROL writes and ID reads are.
+- The register map and interrupt are checked after settling. A register
+  read under traffic is only held to the range the model passed through
+  during the access.
+- The tag reissue case depends on the block allocating the freed tag to a
+  waiting READ within the 10 to 20 cycle gap. The run fails if no reissue is
+  seen, which would need a fresh look at the gap.
+- Throughput below 2.0 cycles per burst is only measured under the bench's
+  host, which keeps the command bus at one READ and one SEND every 2 cycles.

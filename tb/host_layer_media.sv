@@ -1,0 +1,238 @@
+`timescale 1ns/1ps
+module host_layer_media
+  import host_layer_tb_pkg::*;
+(
+  input  logic         clk,
+  input  logic         sample,
+  input  logic         rst_n,
+  input  logic         media_req_valid,
+  output logic         media_req_ready,
+  input  logic         media_req_write,
+  input  logic [6:0]   media_req_tag,
+  input  logic [39:0]  media_req_addr,
+  input  logic         media_req_poison,
+  input  logic         media_req_last,
+  input  logic [319:0] media_req_data,
+  output logic         media_rsp_valid,
+  input  logic         media_rsp_ready,
+  output logic         media_rsp_write,
+  output logic [6:0]   media_rsp_tag,
+  output logic         media_rsp_last,
+  output logic         media_rsp_poison,
+  output logic [319:0] media_rsp_data
+);
+
+  typedef struct {
+    bit    is_write;
+    int    tag;
+    beat_t beat0;
+    beat_t beat1;
+    bit    poison0;
+    bit    poison1;
+    int    due;
+    int    serial;
+  } pending_t;
+
+  typedef struct {
+    bit   is_write;
+    int   tag;
+    bit   last;
+  } bogus_t;
+
+  // KNOBS
+  int read_latency_min = 20;
+  int read_latency_max = 60;
+  int write_latency_min = 20;
+  int write_latency_max = 60;
+  int ready_pct = 100;
+  bit in_order = 0;
+  int gap_pct = 0;
+  int gap_min = 1;
+  int gap_max = 4;
+  int poison_pct = 0;
+  bit hold_reads = 0;
+  bit hold_writes = 0;
+  bit hold_requests = 0;
+  bit noise = 1;
+
+  // STATE
+  int       cycle = 0;
+  pending_t pending[$];
+  pending_t current;
+  int       state = MEDIA_IDLE;
+  int       gap_left = 0;
+  bogus_t   bogus[$];
+  bogus_t   current_bogus;
+  bit       have_half = 0;
+  int       serial = 0;
+  beat_t    memory0[addr_t];
+  beat_t    memory1[addr_t];
+  bit       memory_poison[addr_t];
+  beat_t    half_beat0;
+  bit       half_poison;
+  int       reads_taken = 0;
+  int       writes_taken = 0;
+
+  initial begin
+    media_req_ready = 0;
+    media_rsp_valid = 0;
+    media_rsp_write = 0;
+    media_rsp_tag = '0;
+    media_rsp_last = 0;
+    media_rsp_poison = 0;
+    media_rsp_data = '0;
+  end
+
+  function automatic bit idle();
+    return pending.size() == 0 && state == MEDIA_IDLE && bogus.size() == 0 && !have_half;
+  endfunction
+
+  function automatic void inject(bit is_write, int tag, bit last);
+    bogus_t b;
+    b.is_write = is_write;
+    b.tag = tag;
+    b.last = last;
+    bogus.push_back(b);
+  endfunction
+
+  // Tag of an outstanding read that has not been answered yet
+  function automatic int waiting_read_tag();
+    foreach (pending[i])
+      if (!pending[i].is_write)
+        return pending[i].tag;
+    return -1;
+  endfunction
+
+  function automatic int pick();
+    int eligible[$];
+    int best = -1;
+    foreach (pending[i]) begin
+      if (pending[i].is_write ? hold_writes : hold_reads)
+        continue;
+      if (in_order) begin
+        if (best < 0 || pending[i].due < pending[best].due)
+          best = i;
+      end else if (pending[i].due <= cycle) begin
+        eligible.push_back(i);
+      end
+    end
+    if (in_order)
+      return (best >= 0 && pending[best].due <= cycle) ? best : -1;
+    if (eligible.size() == 0)
+      return -1;
+    return eligible[$urandom % eligible.size()];
+  endfunction
+
+  task automatic offer(bit is_write, int tag, bit last, bit poison, beat_t data);
+    media_rsp_valid = 1;
+    media_rsp_write = is_write;
+    media_rsp_tag = 7'(tag);
+    media_rsp_last = last;
+    media_rsp_poison = poison;
+    media_rsp_data = data;
+  endtask
+
+  task automatic quiet();
+    media_rsp_valid = 0;
+    media_rsp_write = noise ? 1'($urandom) : 1'b0;
+    media_rsp_tag = noise ? 7'($urandom) : 7'd0;
+    media_rsp_last = noise ? 1'($urandom) : 1'b0;
+    media_rsp_poison = noise ? 1'($urandom) : 1'b0;
+    media_rsp_data = noise ? random_beat() : '0;
+  endtask
+
+  // DRIVE
+  always @(negedge clk) begin
+    cycle++;
+    if (rst_n !== 1'b1) begin
+      pending.delete();
+      state = MEDIA_IDLE;
+      have_half = 0;
+      quiet();
+      media_req_ready = !hold_requests && random_range(1, 100) <= ready_pct;
+    end else begin
+      media_req_ready = !hold_requests && random_range(1, 100) <= ready_pct;
+      if (state == MEDIA_GAP) begin
+        quiet();
+        gap_left--;
+        if (gap_left <= 0)
+          state = MEDIA_SECOND;
+      end else if (state == MEDIA_SECOND) begin
+        offer(0, current.tag, 1, current.poison1, current.beat1);
+      end else if (state == MEDIA_IDLE) begin
+        if (bogus.size() > 0) begin
+          current_bogus = bogus.pop_front();
+          offer(current_bogus.is_write, current_bogus.tag, current_bogus.last, 1'($urandom), random_beat());
+          state = MEDIA_INVALID;
+        end else begin
+          automatic int index = pick();
+          if (index >= 0) begin
+            current = pending[index];
+            pending.delete(index);
+            if (current.is_write)
+              offer(1, current.tag, 1, noise ? 1'($urandom) : 1'b0, noise ? random_beat() : '0);
+            else
+              offer(0, current.tag, 0, current.poison0, current.beat0);
+            state = MEDIA_FIRST;
+          end else begin
+            quiet();
+          end
+        end
+      end
+    end
+  end
+
+  // TRANSFERS
+  always @(posedge sample) begin
+    if (rst_n === 1'b1) begin
+      if (media_rsp_valid && media_rsp_ready === 1'b1) begin
+        if (state == MEDIA_FIRST && !current.is_write) begin
+          gap_left = random_range(1, 100) <= gap_pct ? random_range(gap_min, gap_max) : 0;
+          state = gap_left > 0 ? MEDIA_GAP : MEDIA_SECOND;
+        end else begin
+          state = MEDIA_IDLE;
+        end
+      end
+      if (media_req_valid === 1'b1 && media_req_ready) begin
+        if (media_req_write === 1'b1 && media_req_last !== 1'b1) begin
+          have_half = 1;
+          half_beat0 = media_req_data;
+          half_poison = media_req_poison;
+        end else if (media_req_write === 1'b1) begin
+          pending_t entry;
+          have_half = 0;
+          memory0[media_req_addr] = half_beat0;
+          memory1[media_req_addr] = media_req_data;
+          memory_poison[media_req_addr] = half_poison | media_req_poison;
+          entry.is_write = 1;
+          entry.tag = media_req_tag;
+          entry.due = cycle + random_range(write_latency_min, write_latency_max);
+          entry.serial = serial++;
+          pending.push_back(entry);
+          writes_taken++;
+        end else begin
+          pending_t entry;
+          automatic bit stored_poison = 0;
+          entry.is_write = 0;
+          entry.tag = media_req_tag;
+          if (memory0.exists(media_req_addr)) begin
+            entry.beat0 = memory0[media_req_addr];
+            entry.beat1 = memory1[media_req_addr];
+            stored_poison = memory_poison[media_req_addr];
+          end else begin
+            entry.beat0 = initial_beat(media_req_addr, 0);
+            entry.beat1 = initial_beat(media_req_addr, 1);
+          end
+          entry.poison0 = stored_poison | (random_range(1, 100) <= poison_pct);
+          entry.poison1 = stored_poison | (random_range(1, 100) <= poison_pct);
+          // Latency runs to beat 1, so beat 0 is due one cycle earlier.
+          entry.due = cycle + random_range(read_latency_min, read_latency_max) - 1;
+          entry.serial = serial++;
+          pending.push_back(entry);
+          reads_taken++;
+        end
+      end
+    end
+  end
+
+endmodule

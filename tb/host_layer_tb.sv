@@ -1,0 +1,1223 @@
+`timescale 1ns/1ps
+module host_layer_tb;
+  import host_layer_tb_pkg::*;
+
+  // CLOCKS AND RESETS
+  real  period_ns = 1.111;
+  real  high_ns;
+  real  low_ns;
+  real  reset_offset_ns;
+  logic clk = 0;
+  logic clk_sample = 0;
+  logic reg_clk = 0;
+  logic reg_sample = 0;
+  logic rst_n = 0;
+  logic reg_rst_n = 0;
+
+  // PINS
+  logic         phy_cmd_valid;
+  logic [63:0]  phy_cmd;
+  logic         phy_ready;
+  logic         phy_resp_valid;
+  logic [15:0]  phy_resp;
+  logic         phy_wrdata_valid;
+  logic [319:0] phy_wrdata;
+  logic [39:0]  phy_wrcrc;
+  logic         phy_rddata_valid;
+  logic [319:0] phy_rddata;
+  logic [39:0]  phy_rdcrc;
+  logic         phy_rddata_poison;
+  logic         media_req_valid;
+  logic         media_req_ready;
+  logic         media_req_write;
+  logic [6:0]   media_req_tag;
+  logic [39:0]  media_req_addr;
+  logic         media_req_poison;
+  logic         media_req_last;
+  logic [319:0] media_req_data;
+  logic         media_rsp_valid;
+  logic         media_rsp_ready;
+  logic         media_rsp_write;
+  logic [6:0]   media_rsp_tag;
+  logic         media_rsp_last;
+  logic         media_rsp_poison;
+  logic [319:0] media_rsp_data;
+  logic         reg_req;
+  logic         reg_write;
+  logic [11:0]  reg_addr;
+  logic [31:0]  reg_wdata;
+  logic         reg_ack;
+  logic         reg_error;
+  logic [31:0]  reg_rdata;
+  logic         reg_irq;
+  logic         scan_en = 0;
+  logic         scan_mode = 0;
+  logic [7:0]   scan_in = 0;
+  logic [7:0]   scan_out;
+  bit           scan_noise = 1;
+
+  string test_name = "workload";
+  int    watchdog_cycles = 40000;
+
+  initial begin
+    int period_ps;
+    int sample_ps;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    period_ps = $rtoi(period_ns * 1000.0 + 0.5);
+    high_ns = (period_ps / 2) / 1000.0;
+    low_ns = (period_ps - period_ps / 2) / 1000.0;
+    sample_ps = (period_ps - period_ps / 2) / 2;
+    reset_offset_ns = (sample_ps / 2) / 1000.0;
+    forever begin
+      clk = 1;
+      #(high_ns);
+      clk = 0;
+      #(sample_ps / 1000.0);
+      clk_sample = 1;
+      #(low_ns - sample_ps / 1000.0);
+      clk_sample = 0;
+    end
+  end
+
+  // The register clock starts out of phase with clk, since the two are asynchronous.
+  initial begin
+    #3.217;
+    forever begin
+      reg_clk = 1;
+      #5.0;
+      reg_clk = 0;
+      #2.5;
+      reg_sample = 1;
+      #2.5;
+      reg_sample = 0;
+    end
+  end
+
+  always @(negedge clk)
+    scan_in = scan_noise ? 8'($urandom) : 8'd0;
+
+  // DESIGN
+  host_layer dut (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .reg_clk           (reg_clk),
+    .reg_rst_n         (reg_rst_n),
+    .phy_cmd_valid     (phy_cmd_valid),
+    .phy_cmd           (phy_cmd),
+    .phy_ready         (phy_ready),
+    .phy_resp_valid    (phy_resp_valid),
+    .phy_resp          (phy_resp),
+    .phy_wrdata_valid  (phy_wrdata_valid),
+    .phy_wrdata        (phy_wrdata),
+    .phy_wrcrc         (phy_wrcrc),
+    .phy_rddata_valid  (phy_rddata_valid),
+    .phy_rddata        (phy_rddata),
+    .phy_rdcrc         (phy_rdcrc),
+    .phy_rddata_poison (phy_rddata_poison),
+    .media_req_valid   (media_req_valid),
+    .media_req_ready   (media_req_ready),
+    .media_req_write   (media_req_write),
+    .media_req_tag     (media_req_tag),
+    .media_req_addr    (media_req_addr),
+    .media_req_poison  (media_req_poison),
+    .media_req_last    (media_req_last),
+    .media_req_data    (media_req_data),
+    .media_rsp_valid   (media_rsp_valid),
+    .media_rsp_ready   (media_rsp_ready),
+    .media_rsp_write   (media_rsp_write),
+    .media_rsp_tag     (media_rsp_tag),
+    .media_rsp_last    (media_rsp_last),
+    .media_rsp_poison  (media_rsp_poison),
+    .media_rsp_data    (media_rsp_data),
+    .reg_req           (reg_req),
+    .reg_write         (reg_write),
+    .reg_addr          (reg_addr),
+    .reg_wdata         (reg_wdata),
+    .reg_ack           (reg_ack),
+    .reg_error         (reg_error),
+    .reg_rdata         (reg_rdata),
+    .reg_irq           (reg_irq),
+    .scan_en           (scan_en),
+    .scan_mode         (scan_mode),
+    .scan_in           (scan_in),
+    .scan_out          (scan_out)
+  );
+
+  // MODELS
+  host_layer_host u_host (
+    .clk              (clk),
+    .sample           (clk_sample),
+    .phy_ready        (phy_ready),
+    .phy_resp_valid   (phy_resp_valid),
+    .phy_resp         (phy_resp),
+    .phy_cmd_valid    (phy_cmd_valid),
+    .phy_cmd          (phy_cmd),
+    .phy_wrdata_valid (phy_wrdata_valid),
+    .phy_wrdata       (phy_wrdata),
+    .phy_wrcrc        (phy_wrcrc)
+  );
+
+  host_layer_media u_media (
+    .clk              (clk),
+    .sample           (clk_sample),
+    .rst_n            (rst_n),
+    .media_req_valid  (media_req_valid),
+    .media_req_ready  (media_req_ready),
+    .media_req_write  (media_req_write),
+    .media_req_tag    (media_req_tag),
+    .media_req_addr   (media_req_addr),
+    .media_req_poison (media_req_poison),
+    .media_req_last   (media_req_last),
+    .media_req_data   (media_req_data),
+    .media_rsp_valid  (media_rsp_valid),
+    .media_rsp_ready  (media_rsp_ready),
+    .media_rsp_write  (media_rsp_write),
+    .media_rsp_tag    (media_rsp_tag),
+    .media_rsp_last   (media_rsp_last),
+    .media_rsp_poison (media_rsp_poison),
+    .media_rsp_data   (media_rsp_data)
+  );
+
+  host_layer_regport u_reg (
+    .reg_clk   (reg_clk),
+    .sample    (reg_sample),
+    .reg_rst_n (reg_rst_n),
+    .reg_req   (reg_req),
+    .reg_write (reg_write),
+    .reg_addr  (reg_addr),
+    .reg_wdata (reg_wdata),
+    .reg_ack   (reg_ack),
+    .reg_error (reg_error),
+    .reg_rdata (reg_rdata)
+  );
+
+  host_layer_scoreboard u_sb (
+    .sample            (clk_sample),
+    .reg_sample        (reg_sample),
+    .rst_n             (rst_n),
+    .reg_rst_n         (reg_rst_n),
+    .phy_cmd_valid     (phy_cmd_valid),
+    .phy_cmd           (phy_cmd),
+    .phy_ready         (phy_ready),
+    .phy_resp_valid    (phy_resp_valid),
+    .phy_resp          (phy_resp),
+    .phy_wrdata_valid  (phy_wrdata_valid),
+    .phy_wrdata        (phy_wrdata),
+    .phy_wrcrc         (phy_wrcrc),
+    .phy_rddata_valid  (phy_rddata_valid),
+    .phy_rddata        (phy_rddata),
+    .phy_rdcrc         (phy_rdcrc),
+    .phy_rddata_poison (phy_rddata_poison),
+    .media_req_valid   (media_req_valid),
+    .media_req_ready   (media_req_ready),
+    .media_req_write   (media_req_write),
+    .media_req_tag     (media_req_tag),
+    .media_req_addr    (media_req_addr),
+    .media_req_poison  (media_req_poison),
+    .media_req_last    (media_req_last),
+    .media_req_data    (media_req_data),
+    .media_rsp_valid   (media_rsp_valid),
+    .media_rsp_ready   (media_rsp_ready),
+    .media_rsp_write   (media_rsp_write),
+    .media_rsp_tag     (media_rsp_tag),
+    .media_rsp_last    (media_rsp_last),
+    .media_rsp_poison  (media_rsp_poison),
+    .media_rsp_data    (media_rsp_data),
+    .reg_req           (reg_req),
+    .reg_write         (reg_write),
+    .reg_addr          (reg_addr),
+    .reg_wdata         (reg_wdata),
+    .reg_ack           (reg_ack),
+    .reg_error         (reg_error),
+    .reg_rdata         (reg_rdata),
+    .reg_irq           (reg_irq),
+    .scan_out          (scan_out)
+  );
+
+  // HELPERS
+  task automatic cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic reg_cycles(int count);
+    repeat (count) @(posedge reg_clk);
+  endtask
+
+  task automatic release_clk_reset();
+    @(negedge clk);
+    #(reset_offset_ns);
+    rst_n = 1;
+  endtask
+
+  task automatic assert_clk_reset();
+    @(negedge clk);
+    #(reset_offset_ns);
+    rst_n = 0;
+  endtask
+
+  task automatic wait_ready(int limit);
+    int waited = 0;
+    while (phy_ready !== 1'b1) begin
+      @(posedge clk_sample);
+      waited++;
+      if (waited > limit) begin
+        tb_fail("phy_ready never rose after reset");
+        end_run();
+      end
+    end
+  endtask
+
+  task automatic check_forced_outputs_low(string when);
+    tb_check({phy_ready, phy_resp_valid, phy_rddata_valid, media_req_valid, media_rsp_ready} === 5'd0,
+             $sformatf("handshake outputs %b not low at once %s", {phy_ready, phy_resp_valid, phy_rddata_valid, media_req_valid, media_rsp_ready}, when));
+  endtask
+
+  function automatic bit all_idle();
+    return u_sb.model.idle() && u_host.idle() && u_media.idle();
+  endfunction
+
+  task automatic dump_state();
+    $display("state at cycle %0d: requests %0d, reads before beat 0 %0d, completed %0d, announced %0d (sent %0d), data waiting %0d, fences %0d, error groups %0d, credits due %0d, open writes %0d",
+             u_sb.model.cycle, u_sb.model.requests.size(), u_sb.model.reads_before_beat0, u_sb.model.completed.size(),
+             u_sb.model.announced.size(), u_sb.model.sent_count, u_sb.model.data_wait.size(), u_sb.model.fences.size(),
+             u_sb.model.groups.size(), u_sb.model.credits_due.size(), u_sb.model.open_writes);
+    $display("host: items %0d, auto %0d/%0d/%0d, bursts %0d (sent %0d), plans %0d, reads out %0d, credits %0d/%0d/%0d; media: pending %0d, state %0d",
+             u_host.items.size(), u_host.auto_reads, u_host.auto_writes, u_host.auto_flushes, u_host.bursts.size(), u_host.sent_count,
+             u_host.plans.size(), u_host.outstanding_reads, u_host.write_credits, u_host.read_credits, u_host.flush_credits,
+             u_media.pending.size(), u_media.state);
+  endtask
+
+  task automatic wait_quiet(int limit, string where);
+    int stable = 0;
+    int waited = 0;
+    while (stable < 16) begin
+      @(posedge clk);
+      waited++;
+      stable = all_idle() ? stable + 1 : 0;
+      if (waited > limit) begin
+        tb_fail($sformatf("traffic did not drain within %0d cycles (%s)", limit, where));
+        dump_state();
+        end_run();
+      end
+    end
+  endtask
+
+  task automatic wait_items(int limit);
+    int waited = 0;
+    while (u_host.items.size() > 0) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        tb_fail("bench host could not issue its directed commands");
+        dump_state();
+        end_run();
+      end
+    end
+  endtask
+
+  task automatic wait_announced(int count, int limit);
+    int waited = 0;
+    while (u_host.announced_unsent() < count) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        tb_fail($sformatf("%0d reads were not announced within %0d cycles", count, limit));
+        dump_state();
+        end_run();
+      end
+    end
+  endtask
+
+  task automatic register_read(logic [11:0] address, output logic [31:0] value);
+    u_reg.read(address, value);
+  endtask
+
+  task automatic register_write(logic [11:0] address, logic [31:0] value);
+    u_reg.write(address, value);
+  endtask
+
+  task automatic reg_peek(logic [11:0] address);
+    logic [31:0] value;
+    u_reg.read(address, value);
+  endtask
+
+  task automatic read_log(int count);
+    for (int i = 0; i < count; i++)
+      reg_peek(REG_ERROR_LOG);
+  endtask
+
+  task automatic read_counters();
+    reg_peek(REG_STATUS);
+    reg_peek(REG_CORRECTED);
+    reg_peek(REG_UNCORRECTED);
+    reg_peek(REG_CRC_ERRORS);
+    reg_peek(REG_PROTOCOL_ERRORS);
+    reg_peek(REG_OCCUPANCY);
+  endtask
+
+  task automatic clear_counters();
+    register_write(REG_STATUS, 32'h100);
+    register_write(REG_CORRECTED, $urandom);
+    register_write(REG_UNCORRECTED, $urandom);
+    register_write(REG_CRC_ERRORS, $urandom);
+    register_write(REG_PROTOCOL_ERRORS, $urandom);
+  endtask
+
+  // Reserved opcodes spaced apart, so that each is logged in its own cycle.
+  task automatic protocol_errors(int count);
+    for (int i = 0; i < count; i++) begin
+      u_host.raw(command_word(3'(random_range(5, 7)), CONFIRM_NONE, 8'($urandom), addr_t'({$urandom, $urandom})));
+      u_host.gap(10);
+    end
+    wait_items(20 * count + 100);
+    cycles(12);
+  endtask
+
+  task automatic expect_irq(bit level);
+    reg_cycles(20);
+    tb_check(reg_irq === level, $sformatf("reg_irq %0d, expected %0d", reg_irq, level));
+  endtask
+
+  function automatic real interval(int cycles_seen[$], int first, int last);
+    if (last >= cycles_seen.size() || last <= first) begin
+      tb_fail($sformatf("measurement window %0d to %0d is beyond the %0d transfers seen", first, last, cycles_seen.size()));
+      return 0.0;
+    end
+    return real'(cycles_seen[last] - cycles_seen[first]) / real'(last - first);
+  endfunction
+
+  task automatic end_run();
+    $display("FIGURE cycles %0d", u_sb.model.cycle);
+    if (u_sb.model.bursts_sent > 0) begin
+      $display("FIGURE send_latency_cycles %0d", u_sb.model.worst_send_latency);
+      tb_check(u_sb.model.worst_send_latency == SEND_LATENCY,
+               $sformatf("worst SEND latency %0d cycles, the specification fixes it at %0d", u_sb.model.worst_send_latency, SEND_LATENCY));
+    end
+    $display("run %s: %0d checks, %0d bursts sent, %0d reads, %0d writes, %0d fences done, %0d failed, %0d register accesses, %0d errors",
+             test_name, check_count, u_sb.model.bursts_sent, u_sb.model.reads_done, u_sb.model.writes_done,
+             u_sb.model.fences_done, u_sb.model.fences_failed, u_reg.accesses, error_count);
+    $display("host: %0d reads, %0d writes, %0d flushes, %0d sends, %0d replays, %0d bursts with a bad CRC; media: %0d reads, %0d writes, %0d stray responses; register port: %0d reads, %0d failed, %0d cut by reset",
+             u_host.reads_issued, u_host.writes_issued, u_host.flushes_issued, u_host.sends_issued, u_host.replays_issued,
+             u_host.crc_errors_sent, u_media.reads_taken, u_media.writes_taken, u_sb.model.unexpected_media,
+             u_sb.register_reads, u_sb.register_errors_seen, u_reg.aborted_accesses);
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // WORKLOAD
+  task automatic run_workload();
+    int  first;
+    real read_rate;
+    real write_rate;
+    u_host.noise = 0;
+    u_media.noise = 0;
+    scan_noise = 0;
+
+    // reads at media latency 255, all tags busy
+    u_media.read_latency_min = 255;
+    u_media.read_latency_max = 255;
+    u_media.in_order = 1;
+    u_host.react_min = 5;
+    u_host.react_max = 5;
+    u_host.confirm_min = 0;
+    u_host.confirm_max = 1;
+    u_host.address_base = 40'h10_0000;
+    u_host.address_span = 8192;
+    u_host.read_weight = 100;
+    u_host.write_weight = 0;
+    first = u_sb.model.read_beat_cycles.size();
+    u_host.auto_reads = 700;
+    wait_quiet(3000, "read phase");
+    read_rate = interval(u_sb.model.read_beat_cycles, first + 250, first + 650);
+
+    // writes at media completion latency 200 with a host that answers credits in 30 cycles
+    u_media.write_latency_min = 200;
+    u_media.write_latency_max = 200;
+    u_host.credit_react = 30;
+    u_host.read_weight = 0;
+    u_host.write_weight = 100;
+    first = u_sb.model.write_request_cycles.size();
+    u_host.auto_writes = 600;
+    while (u_host.auto_writes > 0)
+      cycles(10);
+    u_host.flush();
+    wait_quiet(3000, "write phase");
+    write_rate = interval(u_sb.model.write_request_cycles, first + 150, first + 550);
+
+    // mixed traffic sharing the PHY data bus
+    u_media.in_order = 0;
+    u_media.read_latency_min = 100;
+    u_media.read_latency_max = 255;
+    u_media.write_latency_min = 50;
+    u_media.write_latency_max = 200;
+    u_host.credit_react = 4;
+    u_host.react_min = 5;
+    u_host.react_max = 8;
+    u_host.confirm_max = 4;
+    u_host.read_weight = 45;
+    u_host.write_weight = 45;
+    u_host.flush_weight = 3;
+    u_host.auto_reads = 450;
+    u_host.auto_writes = 450;
+    u_host.auto_flushes = 20;
+    wait_quiet(4000, "mixed phase");
+
+    $display("FIGURE read_cycles_per_burst %0.3f", read_rate);
+    $display("FIGURE write_cycles_per_burst %0.3f", write_rate);
+    tb_check(read_rate <= 2.0, $sformatf("reads took %0.3f cycles per burst at media latency 255, the limit is 2.0", read_rate));
+    tb_check(write_rate <= 2.0, $sformatf("writes took %0.3f cycles per burst at media latency 200, the limit is 2.0", write_rate));
+  endtask
+
+  // READS
+  task automatic read_phase(int latency, int react, int count, output real rate);
+    int first = u_sb.model.read_beat_cycles.size();
+    u_media.read_latency_min = latency;
+    u_media.read_latency_max = latency;
+    u_media.in_order = 1;
+    u_host.react_min = react;
+    u_host.react_max = react;
+    u_host.auto_reads = count;
+    wait_quiet(4000, "full-rate reads");
+    // Two whole tag periods, since beyond latency 255 bursts come in waves of 128.
+    rate = interval(u_sb.model.read_beat_cycles, first + 150, first + 150 + 2 * READ_TAGS);
+  endtask
+
+  task automatic run_reads();
+    real rate5;
+    real rate6;
+    real rate_slow;
+    real predicted;
+    int  reissues;
+    u_host.read_weight = 100;
+    u_host.write_weight = 0;
+    u_host.confirm_min = 0;
+    u_host.confirm_max = 1;
+    u_host.address_span = 4096;
+
+    // full rate with host reaction times of 5 and 6 cycles
+    read_phase(200, 5, 450, rate5);
+    read_phase(200, 6, 450, rate6);
+    $display("FIGURE read_cycles_per_burst_host5 %0.3f", rate5);
+    $display("FIGURE read_cycles_per_burst_host6 %0.3f", rate6);
+    tb_check(rate5 <= 2.0, $sformatf("reads took %0.3f cycles per burst with a host reaction of 5 cycles", rate5));
+    tb_check(rate6 <= 2.0, $sformatf("reads took %0.3f cycles per burst with a host reaction of 6 cycles", rate6));
+
+    // beyond latency 255 the tags limit the rate to 128 reads per M+1 cycles
+    read_phase(320, 5, 450, rate_slow);
+    predicted = 321.0 / 128.0;
+    $display("FIGURE read_cycles_per_burst_latency320 %0.3f", rate_slow);
+    tb_check(rate_slow >= predicted - 0.02 && rate_slow <= predicted + 0.02,
+             $sformatf("reads took %0.3f cycles per burst at media latency 320, predicted %0.3f", rate_slow, predicted));
+
+    // out-of-order answers with gaps between response beats
+    u_media.in_order = 0;
+    u_media.read_latency_min = 20;
+    u_media.read_latency_max = 400;
+    u_media.gap_pct = 40;
+    u_media.gap_min = 1;
+    u_media.gap_max = 8;
+    u_media.ready_pct = 80;
+    u_media.poison_pct = 5;
+    u_host.react_min = 1;
+    u_host.react_max = 10;
+    u_host.confirm_max = 6;
+    u_host.auto_reads = 400;
+    wait_quiet(6000, "out-of-order reads");
+
+    // every tag busy with READs waiting, so that a tag freed by beat 0 is reissued before beat 1
+    reissues = u_sb.model.reissue_count;
+    u_media.hold_reads = 1;
+    u_media.ready_pct = 100;
+    u_media.gap_pct = 100;
+    u_media.gap_min = 10;
+    u_media.gap_max = 20;
+    for (int i = 0; i < READ_CREDITS; i++)
+      u_host.read(40'h4_0000 + 64 * i);
+    wait_items(400);
+    cycles(40);
+    u_media.hold_reads = 0;
+    wait_quiet(6000, "tag reissue");
+    $display("tags reissued while beat 1 of the old response was pending: %0d", u_sb.model.reissue_count - reissues);
+    tb_check(u_sb.model.reissue_count > reissues, "no tag was reissued while beat 1 of its old response was pending");
+  endtask
+
+  // REPLAY
+  task automatic run_replay();
+    u_media.read_latency_min = 30;
+    u_media.read_latency_max = 120;
+    u_media.gap_pct = 10;
+    u_host.read_weight = 100;
+    u_host.write_weight = 0;
+    u_host.react_min = 1;
+    u_host.react_max = 4;
+    u_host.confirm_min = 0;
+    u_host.confirm_max = 6;
+    u_host.replay_pct = 12;
+    u_host.address_span = 1024;
+    u_host.auto_reads = 500;
+    // two corrupted transfers of one burst in a row
+    while (u_host.auto_reads > 0) begin
+      cycles(150);
+      u_host.replay_next = 2;
+    end
+    wait_quiet(4000, "replay");
+    $display("replays: %0d", u_sb.model.replays);
+    tb_check(u_sb.model.replays >= 20, $sformatf("only %0d replays were accepted", u_sb.model.replays));
+  endtask
+
+  // WRITES
+  task automatic run_writes();
+    u_media.read_latency_min = 10;
+    u_media.read_latency_max = 80;
+    u_media.write_latency_min = 10;
+    u_media.write_latency_max = 200;
+    u_media.ready_pct = 70;
+    u_host.read_weight = 30;
+    u_host.write_weight = 60;
+    u_host.flush_weight = 6;
+    u_host.crc_error_pct = 20;
+    u_host.data_delay_min = 2;
+    u_host.data_delay_max = 9;
+    u_host.address_span = 32;
+    u_host.auto_writes = 300;
+    u_host.auto_reads = 150;
+    u_host.auto_flushes = 20;
+    wait_quiet(6000, "writes");
+    read_counters();
+    read_log(LOG_DEPTH + 1);
+    clear_counters();
+    read_counters();
+  endtask
+
+  // TABLE ERRORS
+  task automatic run_table_errors();
+    logic [31:0] value;
+    u_media.read_latency_min = 20;
+    u_media.read_latency_max = 60;
+    read_counters();
+
+    // single-bit errors are corrected and counted only
+    register_write(REG_INJECT, 32'h1);
+    reg_peek(REG_INJECT);
+    u_host.read(40'hB000);
+    wait_quiet(500, "single-bit read tag error");
+    reg_peek(REG_INJECT);
+    reg_peek(REG_CORRECTED);
+    register_write(REG_INJECT, 32'h2);
+    u_host.write(40'hB001);
+    u_host.flush();
+    u_host.read(40'hB001);
+    wait_quiet(800, "single-bit write table error");
+    reg_peek(REG_INJECT);
+    reg_peek(REG_CORRECTED);
+    register_write(REG_INJECT, 32'h3);
+    u_host.read(40'hB002);
+    u_host.write(40'hB002);
+    u_host.flush();
+    u_host.read(40'hB002);
+    wait_quiet(800, "single-bit errors in both tables");
+    reg_peek(REG_INJECT);
+    read_counters();
+
+    // uncorrectable read tag word
+    register_write(REG_INJECT, 32'h5);
+    u_host.read(40'hB003);
+    wait_quiet(800, "double-bit read tag error");
+    reg_peek(REG_INJECT);
+    read_counters();
+    read_log(2);
+
+    // uncorrectable read tag word on a READ that waited for a tag
+    u_media.hold_reads = 1;
+    for (int i = 0; i < READ_TAGS; i++)
+      u_host.read(40'hC000 + i);
+    wait_items(400);
+    cycles(60);
+    register_write(REG_INJECT, 32'h5);
+    u_host.read(40'hB004);
+    wait_items(50);
+    cycles(20);
+    u_media.hold_reads = 0;
+    wait_quiet(3000, "double-bit read tag error behind full tags");
+    read_counters();
+    read_log(2);
+
+    // uncorrectable write table word: the write is dropped and its fence fails
+    register_write(REG_INJECT, 32'h6);
+    u_host.write(40'hB005);
+    u_host.flush();
+    wait_quiet(800, "double-bit write table error");
+    u_host.read(40'hB005);
+    wait_quiet(800, "read after a dropped write");
+    reg_peek(REG_INJECT);
+    read_counters();
+    read_log(2);
+
+    // the same with the error log full
+    protocol_errors(LOG_DEPTH + 1);
+    wait_quiet(800, "log filled");
+    reg_peek(REG_STATUS);
+    register_write(REG_INJECT, 32'h6);
+    u_host.write(40'hB006);
+    u_host.flush();
+    u_host.write(40'hB007);
+    u_host.flush();
+    wait_quiet(800, "double-bit write table error with the log full");
+    read_counters();
+    read_log(LOG_DEPTH + 1);
+    clear_counters();
+    read_counters();
+    tb_check(u_sb.model.fences_failed >= 2, "fewer than two fences failed after dropped writes");
+  endtask
+
+  // FENCES
+  task automatic run_fences();
+    logic [31:0] value;
+    u_host.flush();
+    wait_quiet(300, "FLUSH with no writes");
+
+    // fences among writes, some of them poisoned
+    u_media.in_order = 0;
+    u_media.read_latency_min = 10;
+    u_media.read_latency_max = 100;
+    u_media.write_latency_min = 5;
+    u_media.write_latency_max = 150;
+    u_media.ready_pct = 80;
+    u_host.read_weight = 20;
+    u_host.write_weight = 60;
+    u_host.flush_weight = 12;
+    u_host.crc_error_pct = 5;
+    u_host.data_delay_max = 5;
+    u_host.address_span = 64;
+    u_host.auto_writes = 220;
+    u_host.auto_reads = 60;
+    u_host.auto_flushes = 40;
+    wait_quiet(6000, "fences among writes");
+    u_host.crc_error_pct = 0;
+
+    // more FLUSHes than flush credits
+    u_media.hold_writes = 1;
+    u_host.write(40'hE000);
+    for (int i = 0; i < FLUSH_CREDITS; i++)
+      u_host.flush();
+    u_host.forced(ITEM_FLUSH, 0);
+    u_host.gap(10);
+    wait_items(200);
+    cycles(40);
+    reg_peek(REG_OCCUPANCY);
+    u_media.hold_writes = 0;
+    wait_quiet(800, "fences beyond the flush credits");
+
+    // a full read buffer holds back write completions until the host pulls
+    u_media.in_order = 1;
+    u_media.ready_pct = 100;
+    u_media.read_latency_min = 30;
+    u_media.read_latency_max = 30;
+    u_media.write_latency_min = 30;
+    u_media.write_latency_max = 30;
+    u_host.send_enable = 0;
+    for (int i = 0; i < READ_CREDITS; i++)
+      u_host.read(40'hF000 + i);
+    for (int i = 0; i < 4; i++)
+      u_host.write(40'hF800 + i);
+    u_host.flush();
+    wait_items(1000);
+    cycles(400);
+    $display("with SENDs held: %0d bursts announced, %0d fences outstanding", u_sb.model.announced.size(), u_sb.model.fences.size());
+    tb_check(u_sb.model.announced.size() == 128, $sformatf("%0d bursts announced with SENDs held, expected the whole read buffer (128)", u_sb.model.announced.size()));
+    u_host.send_enable = 1;
+    wait_quiet(4000, "progress after the host pulls");
+  endtask
+
+  // ORDERING
+  task automatic run_ordering();
+    // reads and writes over four addresses
+    u_media.in_order = 0;
+    u_media.read_latency_min = 5;
+    u_media.read_latency_max = 150;
+    u_media.write_latency_min = 5;
+    u_media.write_latency_max = 150;
+    u_media.ready_pct = 80;
+    u_media.gap_pct = 20;
+    u_host.react_min = 1;
+    u_host.react_max = 6;
+    u_host.data_delay_max = 6;
+    u_host.address_base = 40'h700;
+    u_host.address_span = 4;
+    u_host.read_weight = 50;
+    u_host.write_weight = 50;
+    u_host.flush_weight = 3;
+    u_host.auto_reads = 250;
+    u_host.auto_writes = 250;
+    u_host.auto_flushes = 10;
+    wait_quiet(6000, "one-address traffic");
+
+    // a READ waiting for a tag, then a WRITE to its address
+    u_media.hold_reads = 1;
+    for (int i = 0; i < READ_TAGS; i++)
+      u_host.read(40'h8000 + i);
+    u_host.read(40'h9000);
+    u_host.write(40'h9000);
+    u_host.flush();
+    wait_items(400);
+    cycles(100);
+    reg_peek(REG_OCCUPANCY);
+    u_media.hold_reads = 0;
+    wait_quiet(3000, "READ waiting for a tag");
+
+    // two WRITEs to one address, and two READs around a WRITE
+    u_host.write(40'hA000);
+    u_host.write(40'hA000);
+    u_host.read(40'hA000);
+    u_host.read(40'hA001);
+    u_host.write(40'hA001);
+    u_host.read(40'hA001);
+    u_host.read(40'hA001);
+    wait_quiet(800, "directed ordering");
+  endtask
+
+  // PROTOCOL ERRORS
+  task automatic run_protocol();
+    int tag;
+    u_media.read_latency_min = 10;
+    u_media.read_latency_max = 40;
+    u_media.write_latency_min = 10;
+    u_media.write_latency_max = 40;
+
+    // SENDs in consecutive cycles
+    u_host.send_enable = 0;
+    for (int i = 0; i < 3; i++)
+      u_host.read(40'h200 + i);
+    wait_announced(3, 400);
+    cycles(4);
+    for (int i = 0; i < 4; i++)
+      u_host.forced(ITEM_SEND, 0);
+    wait_items(20);
+    cycles(12);
+    u_host.send_enable = 1;
+    wait_quiet(400, "SENDs in consecutive cycles");
+
+    // commands that are dropped or ignored
+    u_host.forced(ITEM_SEND, 0);
+    u_host.gap(10);
+    u_host.raw(command_word(OP_NOP, CONFIRM_CLEAN, 8'($urandom), 0));
+    u_host.gap(10);
+    u_host.raw(command_word(OP_NOP, CONFIRM_RESERVED, 8'($urandom), 0));
+    u_host.gap(10);
+    u_host.raw(command_word(OP_SEND, CONFIRM_RESERVED, 8'($urandom), 0));
+    u_host.gap(10);
+    for (int op = 5; op <= 7; op++) begin
+      u_host.raw(command_word(3'(op), CONFIRM_NONE, 8'($urandom), addr_t'({$urandom, $urandom})));
+      u_host.gap(10);
+    end
+    wait_items(200);
+    cycles(12);
+
+    // write data with no WRITE waiting, and a lone beat 0 while a WRITE waits
+    u_host.push(ITEM_EXTRA, 0, 0, 0, 0, 0);
+    u_host.gap(14);
+    u_host.write(40'h300, 0, 16);
+    u_host.push(ITEM_LONE, 0, 0, 0, 0, 0);
+    wait_quiet(400, "stray write data");
+    u_host.read(40'h300);
+    wait_quiet(400, "read back after stray data");
+
+    // READ without a credit
+    u_media.hold_reads = 1;
+    for (int i = 0; i < READ_CREDITS; i++)
+      u_host.read(40'h1000 + i);
+    wait_items(600);
+    cycles(20);
+    u_host.forced(ITEM_READ, 40'h2000);
+    u_host.gap(10);
+    wait_items(50);
+    cycles(12);
+    u_media.hold_reads = 0;
+    wait_quiet(3000, "READ without a credit");
+
+    // WRITE without a credit, then legal writes, every address read back
+    u_media.hold_writes = 1;
+    for (int i = 0; i < WRITE_CREDITS; i++)
+      u_host.write(40'h3000 + i);
+    wait_items(600);
+    cycles(20);
+    u_host.forced(ITEM_WRITE, 40'h3100);
+    u_host.gap(10);
+    wait_items(50);
+    cycles(20);
+    u_media.hold_writes = 0;
+    u_host.write(40'h3101);
+    u_host.write(40'h3102);
+    wait_quiet(3000, "WRITE without a credit");
+    for (int i = 0; i < WRITE_CREDITS; i++)
+      u_host.read(40'h3000 + i);
+    for (int i = 0; i < 3; i++)
+      u_host.read(40'h3100 + i);
+    wait_quiet(3000, "read back after the refused WRITE");
+
+    // media responses that the block does not expect
+    u_media.inject(1, 5, 1);
+    cycles(20);
+    u_media.inject(0, 3, 1);
+    cycles(20);
+    u_media.inject(0, 9, 0);
+    u_media.inject(0, 9, 1);
+    cycles(20);
+    u_media.hold_reads = 1;
+    u_host.read(40'h4000);
+    wait_items(50);
+    while (u_media.waiting_read_tag() < 0)
+      cycles(1);
+    tag = u_media.waiting_read_tag();
+    u_media.inject(0, tag, 1);
+    cycles(20);
+    u_media.hold_reads = 0;
+    wait_quiet(400, "unexpected media responses");
+
+    reg_peek(REG_STATUS);
+    reg_peek(REG_PROTOCOL_ERRORS);
+    read_log(LOG_DEPTH + 1);
+    clear_counters();
+    read_counters();
+  endtask
+
+  // CLK DOMAIN RESET
+  task automatic wait_clean_release();
+    cycles(8);
+    release_clk_reset();
+    @(posedge clk_sample);
+    while (phy_ready !== 1'b1)
+      @(posedge clk_sample);
+    tb_check(phy_cmd_valid === 1'b1 && phy_cmd[2:0] == OP_WRITE, "bench host did not place a WRITE in the first cycle after reset");
+  endtask
+
+  task automatic run_reset_clk();
+    int   waited;
+    bit   found;
+    u_media.read_latency_min = 10;
+    u_media.read_latency_max = 80;
+    u_media.write_latency_min = 10;
+    u_media.write_latency_max = 80;
+    u_media.gap_pct = 40;
+    u_media.gap_min = 1;
+    u_media.gap_max = 3;
+    u_media.ready_pct = 90;
+    u_host.react_min = 1;
+    u_host.react_max = 4;
+    u_host.junk_in_reset = 1;
+    u_host.address_base = 40'hD100;
+    u_host.address_span = 64;
+    u_host.flush_weight = 3;
+    u_host.auto_reads = 1000000;
+    u_host.auto_writes = 1000000;
+    u_host.auto_flushes = 1000000;
+    cycles(300);
+
+    // rst_n mid-burst with a read beat 1 offered and taken
+    found = 0;
+    for (waited = 0; waited < 2000 && !found; waited++) begin
+      @(negedge clk);
+      #(reset_offset_ns);
+      if (media_rsp_valid === 1'b1 && media_rsp_ready === 1'b1 && u_media.state == MEDIA_SECOND) begin
+        rst_n = 0;
+        found = 1;
+      end
+    end
+    tb_check(found, "no read response beat 1 was seen to place the reset on");
+    #0.001;
+    check_forced_outputs_low("after rst_n fell during a media response");
+    u_host.write(40'hD000);
+    wait_clean_release();
+    cycles(300);
+
+    // WRITE in the cycle before rst_n
+    u_host.write(40'hD001);
+    found = 0;
+    for (waited = 0; waited < 2000 && !found; waited++) begin
+      @(negedge clk);
+      #(reset_offset_ns);
+      found = phy_cmd_valid === 1'b1 && phy_cmd[2:0] == OP_WRITE && phy_cmd[55:16] == 40'hD001;
+    end
+    tb_check(found, "the WRITE before the reset was not issued");
+    assert_clk_reset();
+    #0.001;
+    check_forced_outputs_low("after rst_n fell");
+    u_host.write(40'hD002);
+    wait_clean_release();
+    cycles(300);
+
+    // rst_n mid-burst with a write request beat 1 offered and taken
+    found = 0;
+    for (waited = 0; waited < 2000 && !found; waited++) begin
+      @(negedge clk);
+      #(reset_offset_ns);
+      if (media_req_valid === 1'b1 && media_req_ready === 1'b1 && media_req_write === 1'b1 && media_req_last === 1'b1) begin
+        rst_n = 0;
+        found = 1;
+      end
+    end
+    tb_check(found, "no write request beat 1 was seen to place the reset on");
+    #0.001;
+    check_forced_outputs_low("after rst_n fell during a write request");
+    u_host.write(40'hD003);
+
+    // register accesses while the clk domain is in reset
+    reg_peek(REG_ID);
+    register_write(REG_CONTROL, 32'h1);
+    reg_peek(REG_STATUS);
+    wait_clean_release();
+
+    // media responses left over from before the reset
+    u_media.inject(1, 3, 1);
+    cycles(12);
+    u_media.inject(0, 4, 1);
+    cycles(12);
+    reg_peek(REG_CONTROL);
+    cycles(200);
+
+    // a register access under way when rst_n asserts
+    fork
+      reg_peek(REG_STATUS);
+      begin
+        reg_cycles(2);
+        assert_clk_reset();
+      end
+    join
+    u_host.write(40'hD004);
+    wait_clean_release();
+    cycles(200);
+
+    u_host.auto_reads = 0;
+    u_host.auto_writes = 0;
+    u_host.auto_flushes = 0;
+    wait_quiet(3000, "traffic after the resets");
+    for (int i = 0; i < 5; i++)
+      u_host.read(40'hD000 + i);
+    wait_quiet(800, "read back after the resets");
+    read_counters();
+  endtask
+
+  // REGISTER DOMAIN RESET
+  task automatic reg_reset_during(bit write, logic [11:0] address, logic [31:0] wdata);
+    logic [31:0] value;
+    bit error;
+    bit aborted;
+    fork
+      u_reg.access(write, address, wdata, value, error, aborted);
+      begin
+        @(posedge reg_req);
+        @(negedge reg_clk);
+        #1.0;
+        reg_rst_n = 0;
+      end
+    join
+    tb_check(aborted, "bench register access was not cut by reg_rst_n");
+    reg_cycles(5);
+    @(negedge reg_clk);
+    #1.0;
+    reg_rst_n = 1;
+    u_reg.access(0, address == REG_CONTROL ? REG_CONTROL : REG_ID, 0, value, error, aborted, 1);
+    tb_check(!aborted && !error, "register access in the first cycle after reg_rst_n did not complete normally");
+  endtask
+
+  task automatic run_reset_reg();
+    u_media.read_latency_min = 10;
+    u_media.read_latency_max = 120;
+    u_media.write_latency_min = 10;
+    u_media.write_latency_max = 120;
+    u_host.react_min = 1;
+    u_host.react_max = 6;
+    u_host.flush_weight = 3;
+    u_host.auto_reads = 1000000;
+    u_host.auto_writes = 1000000;
+    u_host.auto_flushes = 1000000;
+    register_write(REG_CONTROL, 32'h1);
+    protocol_errors(1);
+    expect_irq(1);
+
+    reg_reset_during(1, REG_CONTROL, 32'h0);
+    expect_irq(u_sb.model.irq_enable);
+    register_write(REG_CONTROL, 32'h1);
+    reg_reset_during(0, REG_ID, 0);
+    expect_irq(1);
+    reg_reset_during(1, REG_CONTROL, 32'h0);
+    reg_peek(REG_STATUS);
+    reg_peek(REG_OCCUPANCY);
+    reg_peek(REG_ERROR_LOG);
+    expect_irq(0);
+
+    u_host.auto_reads = 0;
+    u_host.auto_writes = 0;
+    u_host.auto_flushes = 0;
+    wait_quiet(3000, "traffic across register resets");
+    read_counters();
+  endtask
+
+  // REGISTER MAP
+  task automatic run_registers();
+    logic [11:0] unmapped[] = '{12'h018, 12'h01C, 12'h030, 12'h03C, 12'h100, 12'h7FC, 12'hFFC,
+                                12'h005, 12'h006, 12'h007, 12'h022, 12'h02F};
+    reg_peek(REG_ID);
+    reg_peek(REG_CONTROL);
+    register_write(REG_CONTROL, 32'hFFFF_FFFF);
+    reg_peek(REG_CONTROL);
+    register_write(REG_CONTROL, 32'hFFFF_FFFE);
+    reg_peek(REG_CONTROL);
+    reg_peek(REG_STATUS);
+    reg_peek(REG_ERROR_LOG);
+    register_write(REG_INJECT, 32'h7);
+    reg_peek(REG_INJECT);
+    register_write(REG_INJECT, 32'h0);
+    reg_peek(REG_INJECT);
+    read_counters();
+    for (logic [11:0] address = REG_CORRECTED; address <= REG_PROTOCOL_ERRORS; address += 4) begin
+      register_write(address, $urandom);
+      reg_peek(address);
+    end
+
+    // addresses outside the map and misaligned ones change nothing
+    foreach (unmapped[i]) begin
+      register_write(unmapped[i], 32'hFFFF_FFFF);
+      reg_peek(unmapped[i]);
+    end
+    reg_peek(REG_CONTROL);
+    reg_peek(REG_INJECT);
+    register_write(REG_ID, 32'h0);
+    register_write(REG_OCCUPANCY, 32'h0);
+    reg_peek(REG_ID);
+    reg_peek(REG_OCCUPANCY);
+
+    // occupancy with requests held at media
+    u_media.hold_reads = 1;
+    u_media.hold_writes = 1;
+    for (int i = 0; i < 10; i++)
+      u_host.read(40'h600 + i);
+    for (int i = 0; i < 6; i++)
+      u_host.write(40'h680 + i);
+    u_host.flush();
+    u_host.flush();
+    wait_items(200);
+    cycles(60);
+    reg_peek(REG_OCCUPANCY);
+    u_media.hold_reads = 0;
+    u_media.hold_writes = 0;
+    wait_quiet(800, "occupancy");
+    reg_peek(REG_OCCUPANCY);
+
+    // interrupt
+    register_write(REG_CONTROL, 32'h1);
+    expect_irq(0);
+    protocol_errors(1);
+    expect_irq(1);
+    reg_peek(REG_STATUS);
+    reg_peek(REG_ERROR_LOG);
+    expect_irq(0);
+    protocol_errors(LOG_DEPTH + 1);
+    reg_peek(REG_STATUS);
+    expect_irq(1);
+    read_log(LOG_DEPTH + 1);
+    expect_irq(1);
+    register_write(REG_STATUS, 32'h0);
+    expect_irq(1);
+    register_write(REG_STATUS, 32'h100);
+    reg_peek(REG_STATUS);
+    expect_irq(0);
+    protocol_errors(1);
+    expect_irq(1);
+    register_write(REG_CONTROL, 32'h0);
+    expect_irq(0);
+    register_write(REG_CONTROL, 32'h1);
+    expect_irq(1);
+    read_log(2);
+    expect_irq(0);
+    read_counters();
+  endtask
+
+  // RANDOM
+  task automatic run_random();
+    u_media.in_order = 0;
+    u_media.read_latency_min = 1;
+    u_media.read_latency_max = 300;
+    u_media.write_latency_min = 1;
+    u_media.write_latency_max = 250;
+    u_media.ready_pct = 85;
+    u_media.gap_pct = 15;
+    u_media.gap_max = 6;
+    u_media.poison_pct = 3;
+    u_host.read_weight = 45;
+    u_host.write_weight = 40;
+    u_host.flush_weight = 5;
+    u_host.command_pct = 80;
+    u_host.crc_error_pct = 4;
+    u_host.replay_pct = 5;
+    u_host.react_min = 1;
+    u_host.react_max = 10;
+    u_host.confirm_max = 8;
+    u_host.data_delay_max = 8;
+    u_host.credit_react = 3;
+    u_host.address_base = 40'(random_range(0, 1 << 20)) << 8;
+    u_host.address_span = 256;
+    u_host.auto_reads = 900;
+    u_host.auto_writes = 800;
+    u_host.auto_flushes = 50;
+    while (u_host.auto_reads + u_host.auto_writes > 0) begin
+      reg_peek(REG_OCCUPANCY);
+      reg_peek(REG_CRC_ERRORS);
+      cycles(300);
+    end
+    wait_quiet(4000, "random traffic");
+    read_counters();
+    read_log(LOG_DEPTH + 1);
+  endtask
+
+  // WATCHDOG
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("watchdog=%d", watchdog_cycles));
+    repeat (watchdog_cycles) @(posedge clk);
+    tb_fail($sformatf("watchdog: run %s did not finish within %0d cycles", test_name, watchdog_cycles));
+    dump_state();
+    end_run();
+  end
+
+  // SEQUENCE
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    rst_n = 0;
+    reg_rst_n = 0;
+    fork
+      begin
+        repeat (12) @(posedge clk);
+        release_clk_reset();
+      end
+      begin
+        repeat (4) @(posedge reg_clk);
+        @(negedge reg_clk);
+        #1.0;
+        reg_rst_n = 1;
+      end
+    join
+    wait_ready(20);
+    cycles(4);
+    case (test_name)
+      "workload":    run_workload();
+      "reads":       run_reads();
+      "replay":      run_replay();
+      "writes":      run_writes();
+      "table_errors": run_table_errors();
+      "fences":      run_fences();
+      "ordering":    run_ordering();
+      "protocol":    run_protocol();
+      "reset_clk":   run_reset_clk();
+      "reset_reg":   run_reset_reg();
+      "registers":   run_registers();
+      "random":      run_random();
+      default:       tb_fail({"unknown test ", test_name});
+    endcase
+    end_run();
+  end
+
+endmodule
