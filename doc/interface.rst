@@ -335,7 +335,8 @@ Reads
    ``media_rsp_last``), in any order among reads and at any latency.
 4. Once both beats are stored, ``read_ready`` goes out with the read ID. A
    burst is poisoned when either beat carried ``media_rsp_poison``.
-5. The host pulls announced bursts with SEND, oldest announcement first.
+5. The host pulls announced bursts with SEND, oldest announcement first,
+   from the cycle after the announcement.
    The first beat is on ``phy_rddata`` exactly 6 cycles after the SEND was
    on ``phy_cmd`` (SEND in cycle n, beats in cycles n+6 and n+7).
    ``phy_rdcrc`` carries the CRC with beat 1, and ``phy_rddata_poison`` is
@@ -344,7 +345,8 @@ Reads
    command: clean frees the burst's buffer entry, replay asks for it again.
 
 The block holds each burst in its read buffer until it is confirmed clean, so
-a failed transfer can be replayed. The buffer has 128 entries.
+a failed transfer can be replayed. The buffer has 128 entries, and all of
+them can hold announced bursts before ``media_rsp_ready`` falls.
 
 Send and confirm rules
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -354,7 +356,7 @@ Send and confirm rules
 - A burst is "delivered" once its beat 1 has been on the pins. Confirms
   refer to the oldest burst that was sent and is not yet confirmed.
 - A clean confirm frees that burst. It is only legal once that burst has been
-  delivered.
+  delivered, so from cycle n+8 for a SEND in cycle n.
 - A replay moves the send point back to that burst, which must also have been
   delivered. Every earlier SEND that is not yet confirmed is cancelled: the
   host discards the bursts of those SENDs (including those still on their
@@ -618,9 +620,16 @@ completes with ``reg_error`` and zero data and changes nothing.
      - read, write
      - [15:0] events with codes 1 to 5 and 9. Saturates, a write clears
 
-A log entry holds [3:0] the code, [15:8] the tag, write entry or read ID
-that the event names (zero where none), and [20:16] the lane mask of a CRC
-mismatch.
+A log entry holds [3:0] the code, [15:8] what the event names and [20:16]
+the lane mask of a CRC mismatch (zero for other codes). The named field is the
+read ID for a READ without a credit (code 1), the write entry for codes 6 and
+8, the tag for code 7, the media transfer's tag for code 9, and zero
+otherwise.
+
+CORRECTED counts each table read that corrected a bit, so an error that stays
+in a stored word counts again at each read of that word. The counters also
+count events that were lost to a full log. A write to ID, ERROR_LOG or
+OCCUPANCY completes without error and changes nothing.
 
 ``reg_irq`` is high while the interrupt is enabled and the log is not empty
 or the overflow flag is set. It follows the ``clk`` domain by a few
