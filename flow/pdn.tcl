@@ -2,14 +2,16 @@ source flow/common.tcl
 load_stage floorplan
 
 # CORE GRID
-# Rails on M1 and M2, a light ladder on M5 to M7, and the main mesh on M8 and
-# M9, where the bumps land. Signals stay on M7 and below.
+# Rails on M1 and M2, a ladder on M5 to M7, and the main mesh on M8 and M9,
+# where the bumps land. Signals stay on M7 and below.
 set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -starts_with GROUND
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
+# A rail reaches M5 only through stacks of two- and three-cut vias, about
+# 22 ohm each, so M5 straps stand 1.35 um apart to keep rail runs short.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.0 -extend_to_boundary

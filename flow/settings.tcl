@@ -36,11 +36,14 @@ set signal_layers    M2-M7
 set clock_layers     M4-M7
 
 # POWER GRID
-set supply_voltage   0.63                ;# SS corner
+set supply_voltage   0.70                ;# TT, the corner that sign-off prices power at
+set ss_voltage       0.63
+set data_activity    0.25                ;# toggles per clk cycle on every data net
+set clock_sink_ff    2.0                 ;# clock pin, leaf wire and tree share per register
 set sram_power_w     0.002
 set bump_pitch       40.0                ;# per rail
 set bump_pad         16.0
-set ir_limit_pct     3.0
+set ir_budget_pct    2.5                 ;# of the 3% limit; the levels above take the rest
 
 # PLACEMENT
 set place_density    0.60

@@ -1,4 +1,4 @@
-include = ["signoff/host_layer.limits.toml"]
+include = ["signoff/host_layer.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 [files]
