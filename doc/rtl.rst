@@ -24,8 +24,9 @@ Units
    * - ``read_return``
      - bank capture registers, beat select, CRC-8 generation, PHY read outputs
    * - ``media_response``
-     - response input stage, read burst checks, ring allocation, completion
-       and read-ready announcement, write completion hand-off
+     - response input stage, one-beat skid, read burst checks, ring
+       allocation, completion and read-ready announcement, write completion
+       hand-off
    * - ``read_tags``
      - tag allocator, 16-entry wait queue, read IDs, outstanding flags, read
        tag table with SEC-DED and its read pipeline
@@ -158,15 +159,33 @@ in e+1. A beat 0 is accepted when its tag is outstanding and no beat 1 is
 awaited. It takes the ring tail, frees its tag and starts a read of the tag's
 table word. Beats are written to the bank before the checks end. A beat that
 is then dropped lands in a free entry, or in bank 1 of the pending entry,
-which the real beat 1 overwrites.
+which the real beat 1 overwrites. While the ring is full no beat is written
+except the awaited beat 1, because the tail entry is then the head entry.
 
 The table word arrives decoded in e+5 and carries the burst's read ID and
 beat 0 poison with it. The burst completes when both the check and beat 1 are
 in, and read-ready goes out on ``phy_resp`` 3 cycles later. Completions are in
 ring order because only one burst can wait for its beat 1 at a time.
 
-``media_rsp_ready`` is registered and drops when fewer than 4 ring entries
-are free. We use 125 of the 128 entries for this reason.
+All 128 entries can hold bursts. ``media_rsp_ready`` is registered, so one
+more transfer can arrive after it falls, and we size the rule for that
+transfer rather than keep entries in reserve:
+
+- Ready stays high while an entry is left after the allocation of the
+  current cycle. Two transfers in a row never hold two accepted beats 0,
+  because a second beat 0 while a beat 1 is awaited is dropped.
+- Ready also stays high while a beat 1 is awaited, since it needs no entry.
+  The last burst therefore always completes.
+- A beat 0 that arrives after ready has fallen finds the ring full and waits
+  in a one-beat skid register. Ready stays low while the skid is full, so
+  nothing can arrive behind it. The skid beat is written as soon as a clean
+  confirm frees the head entry.
+
+The skid holds only an expected beat 0, so it keeps the tag, poison bit and
+data and not the classification. The checks read the input register
+directly, and the skid's select only reaches the data, tag and poison
+muxes. Injected completions take an entry only when the ring is not full
+and no beat 0 is waiting.
 
 Tags
 ~~~~
@@ -254,6 +273,12 @@ clocked by a clock gate whose enable is
 exactly when a transfer is taken or when it holds nothing. An empty output
 stage with an empty slot queue takes a pushed transfer in the same cycle.
 
+A cycle without a push offers an all-zero item, so every request field
+(``media_req_write``, ``media_req_last``, tag, address, poison and data) is
+zero while the stage is empty. The header queue and the slots have no reset,
+and the stage reloads on every edge while empty, so the fields are known
+from the second edge of reset on.
+
 Write completions and fences
 ----------------------------
 
@@ -276,6 +301,13 @@ code one cycle later, and sets the overflow flag for the others and for a full
 log. The error bit reaches ``phy_resp`` 3 cycles after the event line. Two
 units can report code 9 in one cycle (read response and write completion).
 
+CORRECTED adds one for every decoded table read that corrected a bit, from
+both tables in the same cycle if need be. The read tag table is read at
+dispatch (not for a READ that takes the dispatch bypass) and again for the
+response check, and the write table once at dispatch. A single-bit error in a
+read tag word therefore counts once or twice. Reads whose result is thrown
+away (a response check for a tag that is not outstanding) are not counted.
+
 Clocks, resets and synchronizers
 --------------------------------
 
@@ -293,6 +325,8 @@ Clocks, resets and synchronizers
      - two bank capture registers, read data output register
    * - ``read_tags``, ``write_table``
      - table write staging
+   * - ``media_response``
+     - response skid register
    * - ``media_request``
      - four output slots, output register (enabled by ``media_req_ready``)
 
@@ -324,20 +358,13 @@ high.
 Decisions where the interface description is silent
 ---------------------------------------------------
 
-- A burst counts as delivered for a confirm on ``phy_cmd`` in cycle n+8 or
-  later (beat 1 was on the pins in n+7). A confirm in n+7 is an error.
-- Log entry names: code 1 for a READ gives its read ID, code 6 the write entry
-  and lane mask, code 7 the tag, code 8 the write entry, code 9 the media tag
-  or entry. All others are zero.
 - A tag is outstanding from the cycle its request enters the output stage
-  until beat 0 of its response is taken. A response for a tag that has been
+  until beat 0 of its response is taken, or written if it waits in the skid.
+  A response for a tag that has been
   given out but not yet requested is unexpected.
 - A write completion is taken whatever its ``media_rsp_last``.
-- Writes to ID, ERROR_LOG and OCCUPANCY complete without error and change
-  nothing.
 - An event in the same cycle as a write of 1 to STATUS bit 8 leaves the
   overflow flag set.
-- The error counters count every event, also those lost to overflow.
 - ``reg_ack``, ``reg_error``, ``reg_rdata`` and ``reg_irq`` are ANDed with the
   ``reg_clk`` reset so that they are low while ``reg_rst_n`` is asserted.
 
@@ -350,8 +377,11 @@ Where the interface description and the design rules do not meet
   the very edge of the transfer. We feed ``media_req_ready`` through one OR
   gate into the enable of the output register's clock gate instead. This
   should be reviewed with the constraints and the sign-off structure checks.
-- "The buffer has 128 entries": 125 of them can hold bursts, because
-  ``media_rsp_ready`` is a registered output.
+- "A read tag is free again as soon as beat 0 of its response is taken"
+  holds except for a beat 0 that waits in the response skid while the read
+  buffer is full. Its tag is released when the beat is written, because the
+  response check reads the tag's table word at that point and a new owner
+  must not overwrite it first. Until then OCCUPANCY counts the tag as held.
 - Bits 3, 7:6 and 63:56 of ``phy_cmd`` and all of ``scan_in`` are unread in
   the RTL. The structure check needs them listed.
 
@@ -375,6 +405,23 @@ What was run:
   read back after a FLUSH, 200 READs through the wait queue with every burst
   checked for data, CRC and a latency of 6, one replay, credits and fence; and
   full-rate reads at M = 255 (2.000 cycles per burst).
+- The project testbench in the simulator as sign-off runs it: all twelve runs
+  pass, including 128 announced bursts with SENDs held in the fences run.
+- The four-state reset check: every output known after reset, with idle data
+  inputs at zero and unknown.
+- A random test of ``media_response`` alone (not in the repository), 200,000
+  cycles per setting with confirms held back for up to 400 cycles, gaps of up
+  to 8 cycles between beat 0 and beat 1, stray beats and injected
+  completions. It checked that the ring never exceeds 128 entries and reaches
+  128, that no beat arrives while the skid is full, that no write lands in a
+  completed or unallocated entry, that every beat 0 is written with its own
+  data and that every burst completes within 10 cycles of its beat 1.
+- A flat synthesis of this revision (SS, RVT, LVT and SLVT cells): 58,027
+  cells, 15,836 of them registers, and a worst slack of -56 ps on the
+  synthesis estimate, in the write CRC of ``write_receive`` and in
+  ``fence_tracker``. None of the twenty worst endpoints is in a unit changed
+  for the skid. The revision before it gave 57,745 cells and -37 ps (write
+  entry allocator, write CRC, ``fence_tracker``).
 
 Rough cell counts from the kept hierarchy, without submodules:
 ``media_request`` 13,600, ``read_tags`` 9,400, ``write_receive`` 5,600,
@@ -382,7 +429,6 @@ Rough cell counts from the kept hierarchy, without submodules:
 ``read_buffer`` 2,400, ``register_file`` 1,500, ``write_buffer`` 1,400,
 ``media_response`` 1,000, ``fence_tracker`` 800, each SRAM wrapper 150.
 
-Not yet run: error injection and both uncorrectable paths, write CRC errors,
-unexpected responses, resets in mid-traffic, register port races, media
-back-pressure on requests, sustained write throughput, gate-level simulation
-and equivalence checking.
+The testbench runs now cover error injection, write CRC errors, unexpected
+responses, resets in traffic and the register port. Not yet run on this
+revision: gate-level simulation, equivalence checking and the layout.

@@ -351,6 +351,7 @@ module host_layer #(
     .clk                (clk),
     .reset_n            (reset_n),
     .port_reset_n       (port_reset_n),
+    .scan_en            (scan_en),
     .media_rsp_valid    (media_rsp_valid),
     .media_rsp_ready    (media_rsp_ready),
     .media_rsp_write    (media_rsp_write),

@@ -398,14 +398,16 @@ module media_request #(
   // ---------------------------------------------------------------------------
   // OUTPUT SLOTS
   // ---------------------------------------------------------------------------
-  // Transfer layout: {write, tag, address, poison, last, data}.
+  // Transfer layout: {write, tag, address, poison, last, data}. The item is all zero in a cycle
+  // without a push, because the empty output stage loads it on every edge and the header queue
+  // holds no reset.
   localparam SLOTS = 4;
 
   wire         push_read = emit_valid[2] & ~emit_write[2];
   wire         push_beat0 = emit_valid[2] & emit_write[2];
   wire         push_beat1 = emit_valid[3] & emit_write[3];
   wire         push = push_read | push_beat0 | push_beat1;
-  wire [49:0]  push_header = push_beat1 ? emit_header[3] : emit_header[2];
+  wire [49:0]  push_header = push_beat1 ? emit_header[3] : (emit_valid[2] ? emit_header[2] : 50'd0);
   wire [319:0] push_data = push_beat1 ? bank1_data : (push_beat0 ? bank0_data : 320'd0);
   wire [369:0] push_item = {push_header[49], push_header[48:42], push_header[41:2], push_header[1],
                             push_beat1 | push_read, push_data};

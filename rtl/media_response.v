@@ -4,6 +4,7 @@ module media_response (
   input          reset_n,
 
   input          port_reset_n,
+  input          scan_en,
 
   // MEDIA RESPONSE
   input          media_rsp_valid,
@@ -85,43 +86,72 @@ module media_response (
 
   assign media_rsp_ready = ready_out;
 
+  // SKID
+  // Holds a beat 0 that finds the ring full. Ready has fallen by then and stays low while the
+  // beat waits, so no other beat arrives and one entry is enough. The held beat is known to be
+  // an expected beat 0, so only its tag, poison and data are kept, and the checks below read
+  // the input register directly to keep the skid off the tag lookup path.
+  wire         stall;
+  wire         input_taken = rsp_valid & ready_seen;
+  reg          skid_valid;
+  reg  [6:0]   skid_tag;
+  reg          skid_poison;
+  reg  [319:0] skid_data;
+  wire         skid_gclk;
+
+  clock_gate u_skid_gate (
+    .clk       (clk),
+    .enable    (stall & ~skid_valid),
+    .scan_en   (scan_en),
+    .gated_clk (skid_gclk)
+  );
+
+  always @(posedge clk) begin
+    if (!reset_n)
+      skid_valid <= 1'b0;
+    else
+      skid_valid <= stall;
+  end
+
+  always @(posedge skid_gclk) begin
+    skid_tag <= rsp_tag;
+    skid_poison <= rsp_poison;
+    skid_data <= rsp_data;
+  end
+
+  wire [6:0]   head_tag = skid_valid ? skid_tag : rsp_tag;
+  wire         head_poison = skid_valid ? skid_poison : rsp_poison;
+  wire [319:0] head_data = skid_valid ? skid_data : rsp_data;
+
+  // RING SPACE
+  reg  [7:0] tail;
+  wire [7:0] used = tail - head_pointer;
+  wire       ring_full = used[7];
+  wire       last_free = used == 8'd127;
+
   // CLASSIFY
   reg       expect_beat1;
   reg [6:0] expect_tag;
   reg [6:0] pending_entry;
-  reg [7:0] tail;
 
-  wire taken = rsp_valid & ready_seen;
-  wire read_beat = taken & ~rsp_write;
-  wire candidate0 = read_beat & ~expect_beat1 & ~rsp_last;
-  wire accept0 = candidate0 & tag_outstanding;
+  wire read_beat = input_taken & ~rsp_write;
+  wire input_candidate0 = read_beat & ~expect_beat1 & ~rsp_last;
+  wire candidate0 = skid_valid | input_candidate0;
+  wire wanted0 = skid_valid | (input_candidate0 & tag_outstanding);
+  wire accept0 = wanted0 & ~ring_full;
   wire accept1 = read_beat & expect_beat1 & rsp_last & (rsp_tag == expect_tag);
 
+  assign stall = wanted0 & ring_full;
+
   assign response_tag = rsp_tag;
-  assign event_response = read_beat & ~accept0 & ~accept1;
+  assign event_response = read_beat & ~wanted0 & ~accept1;
   assign event_response_tag = rsp_tag;
-  assign completion_valid = taken & rsp_write;
+  assign completion_valid = input_taken & rsp_write;
   assign completion_entry = rsp_tag;
-
-  // RING SPACE
-  // Ready is registered, so it leaves room for the beats already on their way.
-  wire [7:0] used = tail - head_pointer;
-  wire       room = used <= 8'd124;
-  wire       inject_room = used <= 8'd123;
-
-  always @(posedge clk) begin
-    if (!reset_n) begin
-      ready <= 1'b0;
-      ready_seen <= 1'b0;
-    end else begin
-      ready <= room;
-      ready_seen <= ready_out;
-    end
-  end
 
   // INJECTED COMPLETION
   // Taken only with no burst half received, so that completions stay in ring order.
-  wire inject_take = inject_valid & ~candidate0 & ~expect_beat1 & inject_room;
+  wire inject_take = inject_valid & ~candidate0 & ~expect_beat1 & ~ring_full;
 
   assign inject_accept = inject_take;
 
@@ -143,30 +173,53 @@ module media_response (
 
   always @(posedge clk) begin
     if (accept0) begin
-      expect_tag <= rsp_tag;
+      expect_tag <= head_tag;
       pending_entry <= tail[6:0];
     end
   end
 
   assign release_valid = allocate;
-  assign release_tag = accept0 ? rsp_tag : inject_tag;
+  assign release_tag = accept0 ? head_tag : inject_tag;
+
+  // READY
+  // Ready is registered, so one more transfer can arrive after it falls. It stays high while an
+  // entry is left after this cycle's allocation, because two transfers in a row hold at most one
+  // accepted beat 0, and while a beat 1 is awaited, which needs no entry. A beat 0 that arrives
+  // after the fall waits in the skid.
+  wire full_next = ring_full | (last_free & allocate);
+  wire expect_next = accept0 | (expect_beat1 & ~accept1);
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      ready <= 1'b0;
+      ready_seen <= 1'b0;
+    end else begin
+      ready <= ~stall & (~full_next | expect_next);
+      ready_seen <= ready_out;
+    end
+  end
 
   // FILL
   // Beats are written before the checks finish. A beat that is then dropped lands in a free
-  // entry, or in the pending entry's bank 1 where the real beat 1 overwrites it.
-  assign fill_valid = read_beat;
+  // entry, or in the pending entry's bank 1 where the real beat 1 overwrites it. With the ring
+  // full the tail entry is the head entry, so only a beat for the pending entry is written.
+  wire to_pending = rsp_last & expect_beat1;
+
+  assign fill_valid = (skid_valid | read_beat) & (to_pending | ~ring_full);
   assign fill_accept = accept0 | accept1;
-  assign fill_bank = rsp_last;
-  assign fill_entry = (rsp_last & expect_beat1) ? pending_entry : tail[6:0];
-  assign fill_data = rsp_data;
+  assign fill_bank = rsp_last & ~skid_valid;
+  assign fill_entry = to_pending ? pending_entry : tail[6:0];
+  assign fill_data = head_data;
 
   // TABLE CHECK
-  assign check_claim = candidate0 | inject_take;
-  assign check_read = candidate0;
-  assign check_tag = candidate0 ? rsp_tag : inject_tag;
+  wire check_now = candidate0 & ~ring_full;
+
+  assign check_claim = check_now | inject_take;
+  assign check_read = check_now;
+  assign check_tag = candidate0 ? head_tag : inject_tag;
   assign check_valid = allocate;
   assign check_payload = inject_take ? {1'b1, 1'b1, tail[6:0], inject_read_id}
-                                     : {1'b0, rsp_poison, tail[6:0], 8'd0};
+                                     : {1'b0, head_poison, tail[6:0], 8'd0};
 
   // BEAT 1 POISON IN ARRIVAL ORDER
   reg [3:0] beat1_poison;

@@ -177,31 +177,6 @@ module read_tags #(
   assign handoff_valid = handoff;
   assign handoff_tag = handoff_number;
 
-  // READ IDS AND OUTSTANDING FLAGS
-  reg [7:0]   id_store [0:127];
-  reg [127:0] outstanding;
-
-  // Written from the staging register below, so the lookup one stage after a release still
-  // sees the released read's own ID.
-  always @(posedge clk) begin
-    if (stage_valid)
-      id_store[stage_tag] <= stage_id;
-  end
-
-  wire [127:0] set_onehot = (outstanding_set ? (128'd1 << outstanding_tag) : 128'd0)
-                            | (bypass_fire ? (128'd1 << given_tag) : 128'd0);
-  wire [127:0] clear_onehot = release_valid ? (128'd1 << release_tag) : 128'd0;
-
-  always @(posedge clk) begin
-    if (!reset_n)
-      outstanding <= 128'd0;
-    else
-      outstanding <= (outstanding & ~clear_onehot) | set_onehot;
-  end
-
-  assign response_outstanding = outstanding[response_tag];
-  assign lookup_read_id = id_store[lookup_tag];
-
   // TABLE WRITE STAGING
   // Writes go out one cycle after the decision, so the response check of a released tag reads
   // the old word before the new owner's word is written.
@@ -241,6 +216,31 @@ module read_tags #(
   wire [63:0] written_word = stage_codeword ^ {62'd0, inject_now & inject_double, inject_now};
 
   assign inject_done = inject_now;
+
+  // READ IDS AND OUTSTANDING FLAGS
+  reg [7:0]   id_store [0:127];
+  reg [127:0] outstanding;
+
+  // Written from the staging register, so the lookup one stage after a release still sees the
+  // released read's own ID.
+  always @(posedge clk) begin
+    if (stage_valid)
+      id_store[stage_tag] <= stage_id;
+  end
+
+  wire [127:0] set_onehot = (outstanding_set ? (128'd1 << outstanding_tag) : 128'd0)
+                            | (bypass_fire ? (128'd1 << given_tag) : 128'd0);
+  wire [127:0] clear_onehot = release_valid ? (128'd1 << release_tag) : 128'd0;
+
+  always @(posedge clk) begin
+    if (!reset_n)
+      outstanding <= 128'd0;
+    else
+      outstanding <= (outstanding & ~clear_onehot) | set_onehot;
+  end
+
+  assign response_outstanding = outstanding[response_tag];
+  assign lookup_read_id = id_store[lookup_tag];
 
   // TABLE
   wire [63:0] read_word;
