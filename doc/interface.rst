@@ -421,7 +421,9 @@ time, for example while the read buffer has no free entry.
 
 A media transaction is named by its tag and its write bit, so read tags and
 write entries can share numbers. A read tag is free again as soon as beat 0
-of its response is taken. Media must accept a new read request with that tag
+of its response is stored, which is the cycle after it is taken unless the
+read buffer is full. In that case the beat waits in the block, with
+``media_rsp_ready`` low, until a clean confirm frees an entry. Media must accept a new read request with that tag
 while beat 1 of the old response is still to be sent. Media must keep the
 order of requests to one address. Media latency is counted from the cycle a
 request's last transfer is taken to the cycle its response's last transfer
