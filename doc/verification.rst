@@ -26,7 +26,8 @@ Testbench
        of one ``clk`` cycle and checks them against its prediction
    * - ``tb/host_layer_host.sv``
      - host model: credit counts, read IDs, SEND and confirm timing, write
-       data placement on the DRAM bus that reads and writes share, directed
+       data placement on the DRAM bus that reads and writes share (up to 900
+       cycles after the WRITE, with idle cycles between bursts), directed
        and random commands
    * - ``tb/host_layer_media.sv``
      - media model: back-pressure, latency, in-order or random answers, gaps
@@ -91,8 +92,9 @@ and predicts:
 - which READ, WRITE and FLUSH commands are taken, from the host's own credit
   counts (a credit returned in cycle n serves a command in cycle n+1 or
   later),
-- the media request stream in host command order, with the write data and
-  poison of each write and zero data on reads,
+- every media request transfer in host command order: the write bit, the
+  address, ``media_req_last``, both data beats and the poison of each write,
+  and zero data and poison on each read,
 - read data by host command order (the last earlier write to the address
   that reached media), compared with what media returned and with what
   SEND delivers,
@@ -133,7 +135,7 @@ Fixed time bounds, where the specification gives no exact figure:
        a data burst, media transfer, the cycle after a lone beat 0)
      - 1 to 8 cycles
    * - phy_ready after ``rst_n`` rises
-     - 2 or 3 cycles
+     - 2 or 3 cycles, 0 or 1 with ``scan_mode`` high
    * - read_ready after beat 1 of the media response
      - 24 cycles
    * - write credit after the media completion
@@ -171,49 +173,52 @@ Runs
      - 700 reads at media latency 255 with every tag busy, 600 writes at
        completion latency 200 with a host that uses a credit 30 cycles after
        it returns, then 900 mixed reads and writes with fences on the PHY
-       data bus that reads and writes share. Gives the throughput figures and the activity for power
-     - 5,500
-     - 0.45
+       data bus that reads and writes share. Gives the throughput figures
+       and the activity for power
+     - 5,515
+     - 0.25
    * - reads
      - full rate at latency 200 with host reaction times of 5 and of 6
        cycles, latency 320 against the predicted 128 reads per 321 cycles,
        random out-of-order answers with gaps, back-pressure and poisoned
        beats, and all 144 credits spent with gaps of 10 to 20 cycles between
        beats, so that a tag freed by beat 0 is reissued before beat 1
-     - 8,050
-     - 0.24
+     - 8,088
+     - 0.36
    * - replay
      - 500 reads with confirms up to 6 cycles late, random replays with later
        SENDs in flight, replay with SEND in one command, and two consecutive
        replays of one burst
-     - 2,050
-     - 0.15
+     - 2,448
+     - 0.12
    * - writes
-     - CRC errors on random lanes, data 2 to 9 cycles after its WRITE,
-       back-pressure, out-of-order completions, reads of poisoned data,
-       fences, the log contents and CRC_ERRORS
-     - 4,700
-     - 0.21
+     - CRC errors on random lanes, data 2 to 9 cycles after its WRITE with 0
+       to 3 idle cycles between bursts, back-pressure, out-of-order
+       completions, reads of poisoned data, fences, the log contents and
+       CRC_ERRORS
+     - 4,879
+     - 0.17
    * - table_errors
      - single-bit and double-bit INJECT on each table, both armed at once,
        a double-bit error on a READ that waited for a tag, a dropped write
        with its fence failing and its credit back, and the same with the log
        full
-     - 9,600
+     - 9,667
      - 0.32
    * - fences
      - FLUSH with no writes, fences among poisoned and clean writes, nine
        FLUSHes against eight credits, and SENDs held with a FLUSH pending
        while the read buffer fills, then released, with the drain as the
        progress watchdog
-     - 1,950
+     - 1,952
      - 0.11
    * - ordering
      - 500 reads and writes over four addresses, a READ that waits for a tag
        followed by a WRITE to its address (old data), two WRITEs to one
-       address, two READs around a WRITE
-     - 2,400
-     - 0.14
+       address, two READs around a WRITE, then every credit spent with
+       ``media_req_ready`` held low (see below)
+     - 6,724
+     - 0.33
    * - protocol
      - SENDs in consecutive cycles, SEND with nothing announced, confirm with
        nothing delivered, reserved confirm and opcodes, two events in one
@@ -222,40 +227,73 @@ Runs
        of every address, stray media responses (completion for an entry not
        sent, beat 1 alone, two beats for a free tag, beat 0 with
        ``media_rsp_last``), the full log and PROTOCOL_ERRORS
-     - 4,750
-     - 0.18
+     - 4,780
+     - 0.27
    * - reset_clk
      - ``rst_n`` asserted with a read response beat 1 and with a write
        request beat 1 offered and ready, a WRITE in the cycle before
        ``rst_n``, a WRITE in the first cycle of ``phy_ready``, commands and
        data ignored during reset, register accesses inside and across the
-       reset, stray media responses after it, and a read back of the
-       addresses written around the resets
-     - 2,750
-     - 0.14
+       reset, stray media responses after it, a read back of the addresses
+       written around the resets, and a release with ``scan_mode`` high
+     - 2,900
+     - 0.15
    * - reset_reg
      - ``reg_rst_n`` asserted in the middle of a CONTROL write and of an ID
        read with traffic running, a request in the first ``reg_clk`` cycle
        after the reset, ``reg_irq`` before, during and after
-     - 2,600
-     - 0.18
+     - 2,611
+     - 0.15
    * - registers
      - every register, write masks, unmapped and misaligned addresses, writes
        to read-only registers, OCCUPANCY with held traffic, counters cleared
        by writes, ``reg_irq`` with enable, log, overflow and its clearing
-     - 11,200
-     - 0.52
+     - 11,234
+     - 0.33
    * - random
      - 900 reads, 800 writes and 50 fences with random latencies, order,
        gaps, poison, back-pressure, CRC errors, replays and host timing,
        with register reads under traffic
-     - 7,200
-     - 0.34
+     - 7,165
+     - 0.29
 
-The twelve runs took 3.0 seconds together in Verilator 5.046 at
-``+period_ns=1.111`` (the build not counted), and 15 seconds in the
-four-state simulator, which compiles for each run. Both give the same
-results.
+Held media requests
+~~~~~~~~~~~~~~~~~~~
+
+The end of the ordering run fills the request order of the block to its
+depth. Media holds ``media_req_ready`` low while the host sends 16 READs, 128
+WRITEs (every 32nd poisoned by a bad CRC), a FLUSH, 16 WRITEs without a
+credit and 128 more READs, half of them to addresses written in the same
+phase. All 144 read credits and 128 write credits are then spent, which the
+run checks, so 272 requests wait in command order and 16 READs wait for a
+tag.
+
+The write data is placed 200 to 900 cycles after its WRITE, so the first burst
+arrives after the last WRITE and 144 WRITEs wait for data at once. The bursts
+follow with 0 to 3 idle cycles between them, so they start in odd and even
+cycles alike. Four bursts with no WRITE waiting follow, about 10 cycles
+apart, while the stored write data is still held. Media then releases
+``media_req_ready``, and every request must come out in command order with
+its own address, write bit, data, last and poison, as the reference model
+checks for every transfer in every run.
+
+Release in scan mode
+~~~~~~~~~~~~~~~~~~~~
+
+With ``scan_mode`` high each reset synchronizer passes its reset input
+straight through, so ``phy_ready`` must rise exactly two cycles earlier than
+after the same release with ``scan_mode`` low. The reset_clk run makes both
+releases in turn and compares them (4 and 2 samples on the current RTL). It
+changes ``scan_mode`` only while ``rst_n`` is asserted, keeps ``scan_en``
+low, and ends with a third reset with ``scan_mode`` low and a write and read
+back. ``scan_out`` is not judged while ``scan_mode`` is high.
+
+Run time
+~~~~~~~~
+
+The twelve runs took 2.8 seconds together in Verilator 5.046 at
+``+period_ns=1.111`` in the sign-off bench step (the build not counted). The changed runs (writes, ordering,
+reset_clk) also pass in the four-state simulator.
 
 Figures
 -------
@@ -317,8 +355,8 @@ Results on the current RTL
      - pass
      -
    * - fences
-     - fail
-     - only 125 bursts announced with SENDs held
+     - pass
+     - failed before the read buffer fix (see below)
    * - ordering
      - pass
      -
@@ -338,10 +376,12 @@ Results on the current RTL
      - pass
      -
 
-The one failure is the read buffer capacity. With 144 READs taken and SENDs
-held, the block announces 125 bursts, takes beat 0 of the next response and
-then holds ``media_rsp_ready`` low (fences, cycle 1641). The specification
-(Reads) gives the buffer 128 entries. The same happens from a fresh reset.
+The fences run failed on the read buffer capacity before the read buffer
+fix. With 144 READs taken and SENDs held, the block announced 125 bursts,
+took beat 0 of the next response and then held ``media_rsp_ready`` low
+(fences, cycle 1641), where the specification (Reads) gives the buffer 128
+entries. With the media response changes in the RTL it announces all 128,
+and the run passes unchanged.
 
 The error bit of a write CRC mismatch (code 6) and of an unexpected media
 response (code 9) comes 6 cycles after its input, and that of codes 1 to 4
@@ -349,15 +389,100 @@ within 4. This meets the bound of 8 cycles that the specification (Errors)
 now gives. The first runs were made against an earlier bound of 4 cycles,
 which these two codes missed.
 
-With the error limit raised, nothing else fails in any run, over five seeds
-and from random starts of the bench's variables.
+Every run also passes with seeds 2 to 6 from random starts of the bench's
+variables.
 
 The checks were seen to fail on bad input. Twelve faults were forced onto
 the pins in a copy of the bench kept in the build folder: the read data, the
 read CRC, the poison bit, a read ID, returned credits, a fence result, a
 spurious error bit, a media request address, ``media_rsp_ready`` during
 reset, register read data, ``reg_irq`` and a missing read beat. Each was
-reported by a run that otherwise passes.
+reported by a run that otherwise passes. The held media requests and the
+release in scan mode were seen to fail on the mutants of the next section,
+and the check that the held phase spends every credit on a copy of the bench
+that sends one READ fewer.
+
+Mutant check
+------------
+
+Sign-off draws 30 mutants over all modules and 20 in control logic, and
+requires 26 and 14 of them to be caught. The first draw was made on the
+previous bench without the fences run, which failed then. The second is the
+full configuration with all twelve runs on the RTL with the read buffer fix.
+The RTL changes moved a few mutants of the draw, so the two sets are not
+identical.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - draw
+     - previous bench
+     - this bench
+   * - all modules
+     - 22 of 30
+     - 29 of 30
+   * - control logic
+     - 15 of 20
+     - 19 of 20
+
+The survivors of the first draw sat in the request order queues of the
+media request unit (272 request types, 128 write entries), in the write data
+slots beyond 136, in the write buffer fill path, in the scan bypass of the
+port reset synchronizer, in the read tag table and in the register port.
+All but the last two are now caught.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 14 36
+
+   * - mutant
+     - run
+     - how it shows
+   * - request type bit stuck at write (positions 168, 223), a type slot
+       that never fills (185), type valid bits held in reset or stuck low,
+       write entry slots overwritten (87, 120), entry number bit 6 inverted
+       (124)
+     - ordering
+     - a request out of command order or a hang after media releases
+       ``media_req_ready``
+   * - write data slot 136 stuck empty
+     - ordering
+     - the last held burst finds no WRITE and sets an error bit that no
+       event explains
+   * - write buffer fill stuck direct
+     - ordering
+     - beat 1 of a refused WRITE's burst overwrites a held write, and media
+       receives the wrong beat 1
+   * - scan bypass of the port reset synchronizer stuck off
+     - reset_clk
+     - ``phy_ready`` rises 2 cycles after ``rst_n`` in scan mode instead of
+       1, only one cycle earlier than without scan mode
+
+The type bit at position 168 is not in the second draw. It was checked
+against the first draw's mutant netlist, where the ordering run fails on it.
+
+Two mutants survive.
+
+- The read tag table's write enable stuck on (``sram_2p_128x64``). The
+  table's address and data registers load only with a real write, so the
+  stuck enable writes the last word again, unchanged, in every cycle. It
+  differs only before the first table write after power-up, where it writes
+  the start value of the data register to the start address, and from the
+  sign-off start of all ones that is the memory's own content. INJECT
+  corrupts the word before those registers, so it does not help either. We
+  know of no port behaviour that can show this mutant.
+- ``reg_error`` not cleared when ``reg_ack`` falls (``register_port``). It
+  then stays high after a failed access until the next acknowledge, which
+  loads the right value. The specification makes ``reg_error`` valid only
+  with ``reg_ack``, so the bench does not judge it in between. Catching it
+  needs the specification to say that ``reg_error`` is low while ``reg_ack``
+  is low.
+
+Coverage over the twelve runs is 99.8% of lines (828 of 830) and 98.5% of
+branches (402 of 408). The misses are the saturation of the four error
+counters, more than three write credits due in one cycle, and a dropped write
+that meets a write completion in the same cycle.
 
 Readings of the specification
 -----------------------------
@@ -410,19 +535,32 @@ each of them.
 - A register access that overlaps a change of the ``clk`` reset may complete
   either way, and a write that completes normally then may have landed. An
   access abandoned by ``reg_rst_n`` takes effect once or not at all.
-- The read buffer is expected to announce all 128 bursts before it stops
-  taking responses. The text also lets ``media_rsp_ready`` fall at any time,
-  so this point needs a decision (see the results above).
+- ``reg_error`` is judged only while ``reg_ack`` is high, and during
+  ``reg_rst_n``. The text gives it no value between accesses, so a block
+  that leaves it high after a failed access until the next acknowledge is
+  not caught.
+- The media request fields are not judged while ``media_req_valid`` is low.
+- The model frees a read tag when beat 0 of its response is taken. The text
+  now frees it when the beat is stored, which is later while the read
+  buffer is full. Tag reuse is therefore judged loosely in that case, and
+  OCCUPANCY is never read while a beat 0 waits in the block.
+- At most 16 WRITEs without a credit wait for data at once. The text gives
+  no limit, but the RTL keeps 16 slots beyond the 128 write entries. With 20
+  (148 WRITEs waiting), the last four bursts were discarded and logged as
+  data with no WRITE waiting, which the text does not allow. The limit
+  needs to be written down.
+- With ``scan_mode`` high only the release of the ``clk`` reset is judged.
+  The ``reg_clk`` synchronizer has no output whose delay the text fixes.
 - Figures are printed to three decimals. The throughput checks fail above
   2.0, and the latency 320 phase fails more than 0.02 away from 321/128.
 
 Limitations
 -----------
 
-- Sign-off's coverage and mutant checks have not been run on this bench yet.
 - Counter saturation at 65,535 is not reached.
-- Scan is only checked in functional mode (``scan_out`` low with
-  ``scan_mode`` low). Shift and capture are left to the scan simulation.
+- Scan is checked in functional mode (``scan_out`` low with ``scan_mode``
+  low) and by the release in scan mode. Shift and capture are left to the
+  scan simulation.
 - The ``clk`` period is fixed per run. Nothing checks behaviour at other
   phase relations of the two clocks than the one offset used.
 - Events of different codes are never made within 8 cycles of each other,

@@ -14,6 +14,9 @@ module host_layer_host
   output logic [39:0]  phy_wrcrc
 );
 
+  // Slots of the DRAM bus calendar, enough for write data held back by several hundred cycles
+  localparam int CALENDAR = 1024;
+
   typedef struct {
     int          kind;
     addr_t       address;
@@ -59,6 +62,8 @@ module host_layer_host
   int    crc_error_pct = 0;
   int    data_delay_min = 2;
   int    data_delay_max = 2;
+  int    data_gap_min = 0;      // idle cycles after each burst that follows a WRITE
+  int    data_gap_max = 0;
   int    credit_react = 1;
   bit    single_bus = 1;
   bit    noise = 1;
@@ -78,8 +83,8 @@ module host_layer_host
   int         sent_count = 0;
   int         last_send = -100;
   data_plan_t plans[$];
-  bit         data_busy[64];
-  bit         read_busy[64];
+  bit         data_busy[CALENDAR];
+  bit         read_busy[CALENDAR];
   int         data_tail = 0;
   bit         in_burst = 0;
   data_plan_t current_plan;
@@ -103,7 +108,7 @@ module host_layer_host
     phy_wrcrc = '0;
     for (int i = 0; i < 256; i++)
       id_busy[i] = 0;
-    for (int i = 0; i < 64; i++) begin
+    for (int i = 0; i < CALENDAR; i++) begin
       data_busy[i] = 0;
       read_busy[i] = 0;
     end
@@ -158,14 +163,14 @@ module host_layer_host
   // BUS CALENDAR
   function automatic bit data_slot_free(int start);
     for (int c = start; c < start + 2; c++)
-      if (data_busy[c % 64] || (single_bus && read_busy[c % 64]))
+      if (data_busy[c % CALENDAR] || (single_bus && read_busy[c % CALENDAR]))
         return 0;
     return 1;
   endfunction
 
   function automatic bit read_slot_free(int start);
     for (int c = start; c < start + 2; c++)
-      if (read_busy[c % 64] || (single_bus && data_busy[c % 64]))
+      if (read_busy[c % CALENDAR] || (single_bus && data_busy[c % CALENDAR]))
         return 0;
     return 1;
   endfunction
@@ -197,10 +202,10 @@ module host_layer_host
         break;
       end
     plans.insert(position, plan);
-    data_busy[start % 64] = 1;
-    data_busy[(start + 1) % 64] = 1;
+    data_busy[start % CALENDAR] = 1;
+    data_busy[(start + 1) % CALENDAR] = 1;
     if (in_order)
-      data_tail = start + 2;
+      data_tail = start + 2 + random_range(data_gap_min, data_gap_max);
   endfunction
 
   function automatic void make_burst(logic [4:0] bad_lanes, output beat_t beat0, output beat_t beat1, output logic [39:0] crc);
@@ -241,7 +246,7 @@ module host_layer_host
     sent_count = 0;
     last_send = -100;
     plans.delete();
-    for (int i = 0; i < 64; i++) begin
+    for (int i = 0; i < CALENDAR; i++) begin
       data_busy[i] = 0;
       read_busy[i] = 0;
     end
@@ -277,8 +282,8 @@ module host_layer_host
   // COMMANDS AND DATA
   always @(negedge clk) begin
     cycle++;
-    data_busy[(cycle + 63) % 64] = 0;
-    read_busy[(cycle + 63) % 64] = 0;
+    data_busy[(cycle + CALENDAR - 1) % CALENDAR] = 0;
+    read_busy[(cycle + CALENDAR - 1) % CALENDAR] = 0;
     if (phy_ready !== 1'b1) begin
       if (active)
         reset_state();
@@ -401,8 +406,8 @@ module host_layer_host
     sent_count++;
     last_send = cycle;
     sends_issued++;
-    read_busy[(cycle + SEND_LATENCY) % 64] = 1;
-    read_busy[(cycle + SEND_LATENCY + 1) % 64] = 1;
+    read_busy[(cycle + SEND_LATENCY) % CALENDAR] = 1;
+    read_busy[(cycle + SEND_LATENCY + 1) % CALENDAR] = 1;
   endfunction
 
   function automatic bit issue_read(addr_t address, bit force_it, output logic [63:0] word);

@@ -32,6 +32,7 @@ package host_layer_ref_pkg;
     logic         media_rsp_last;
     logic         media_rsp_poison;
     logic [319:0] media_rsp_data;
+    logic         scan_mode;
     logic [7:0]   scan_out;
   } clk_pins_t;
 
@@ -440,7 +441,7 @@ package host_layer_ref_pkg;
     endfunction
 
     function void check_known(clk_pins_t p);
-      tb_check(!$isunknown({p.phy_ready, p.phy_resp_valid, p.phy_resp, p.phy_rddata_valid, p.media_req_valid, p.media_rsp_ready, p.scan_out}),
+      tb_check(!$isunknown({p.phy_ready, p.phy_resp_valid, p.phy_resp, p.phy_rddata_valid, p.media_req_valid, p.media_rsp_ready}),
                "control output unknown after reset");
       tb_check(!$isunknown({p.phy_rddata, p.phy_rdcrc}), "read data output unknown after reset");
       if (p.media_req_valid === 1'b1)
@@ -478,18 +479,21 @@ package host_layer_ref_pkg;
         release_cycle = cycle;
       end
       check_known(p);
-      tb_check(p.scan_out === 8'd0, "scan_out not low with scan_mode low");
+      if (p.scan_mode === 1'b0)
+        tb_check(p.scan_out === 8'd0, "scan_out not low with scan_mode low");
       if (!ready) begin
+        // In scan mode the synchronizer passes rst_n straight through, which saves its two edges.
+        int latest = (p.scan_mode === 1'b1) ? 1 : 3;
         if (p.phy_ready === 1'b1) begin
-          tb_check(cycle - release_cycle inside {[2:3]},
-                   $sformatf("phy_ready rose %0d cycles after rst_n rose, expected 2 or 3", cycle - release_cycle));
+          tb_check(cycle - release_cycle inside {[latest - 1:latest]},
+                   $sformatf("phy_ready rose %0d cycles after rst_n rose, expected %0d or %0d", cycle - release_cycle, latest - 1, latest));
           ready = 1;
           reset_events++;
         end else begin
           check_forced_low(p, "before phy_ready rises");
           check_quiet_outputs(p, "before phy_ready rises");
-          if (cycle - release_cycle == 4)
-            tb_fail("phy_ready did not rise 3 cycles after rst_n rose");
+          if (cycle - release_cycle == latest + 1)
+            tb_fail($sformatf("phy_ready did not rise %0d cycles after rst_n rose", latest));
           return;
         end
       end else if (p.phy_ready !== 1'b1) begin

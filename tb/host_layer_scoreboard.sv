@@ -42,6 +42,7 @@ module host_layer_scoreboard
   input logic         reg_error,
   input logic [31:0]  reg_rdata,
   input logic         reg_irq,
+  input logic         scan_mode,
   input logic [7:0]   scan_out
 );
 
@@ -113,6 +114,7 @@ module host_layer_scoreboard
     p.media_rsp_last = media_rsp_last;
     p.media_rsp_poison = media_rsp_poison;
     p.media_rsp_data = media_rsp_data;
+    p.scan_mode = scan_mode;
     p.scan_out = scan_out;
     model.step(p);
     record_history();

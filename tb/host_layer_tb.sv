@@ -231,6 +231,7 @@ module host_layer_tb;
     .reg_error         (reg_error),
     .reg_rdata         (reg_rdata),
     .reg_irq           (reg_irq),
+    .scan_mode         (scan_mode),
     .scan_out          (scan_out)
   );
 
@@ -581,6 +582,7 @@ module host_layer_tb;
     u_host.crc_error_pct = 20;
     u_host.data_delay_min = 2;
     u_host.data_delay_max = 9;
+    u_host.data_gap_max = 3;
     u_host.address_span = 32;
     u_host.auto_writes = 300;
     u_host.auto_reads = 150;
@@ -777,6 +779,66 @@ module host_layer_tb;
     u_host.read(40'hA001);
     u_host.read(40'hA001);
     wait_quiet(800, "directed ordering");
+
+    run_held_requests();
+  endtask
+
+  // Every credit is spent while media holds media_req_ready low, so the order queues fill to
+  // their depth. The write data is held back until all WRITEs, refused ones too, wait for it.
+  task automatic run_held_requests();
+    int waited;
+    u_media.hold_requests = 1;
+    u_media.in_order = 0;
+    u_media.gap_pct = 20;
+    u_media.ready_pct = 100;
+    u_host.react_min = 1;
+    u_host.react_max = 6;
+    u_host.data_delay_min = 200;
+    u_host.data_delay_max = 900;
+    u_host.data_gap_min = 0;
+    u_host.data_gap_max = 3;
+
+    // reads ahead of the writes keep them in the queues
+    for (int i = 0; i < 16; i++)
+      u_host.read(40'hB_0000 + 64 * i);
+    for (int i = 0; i < WRITE_CREDITS; i++)
+      u_host.write(40'hB_1000 + i, (i % 32 == 5) ? 5'(random_range(1, 31)) : 5'd0);
+    u_host.flush();
+    for (int i = 0; i < 16; i++)
+      u_host.forced(ITEM_WRITE, 40'hB_2000 + i);
+    for (int i = 0; i < READ_CREDITS - 16; i++)
+      u_host.read((i % 2 == 0) ? 40'hB_1000 + i : 40'hB_3000 + i);
+    wait_items(1000);
+    tb_check(u_host.read_credits == 0 && u_host.write_credits == 0,
+             $sformatf("%0d read and %0d write credits left with media_req_ready held low", u_host.read_credits, u_host.write_credits));
+
+    // held data, then bursts with no WRITE waiting
+    waited = 0;
+    while (u_host.plans.size() > 0 || u_host.in_burst) begin
+      cycles(1);
+      waited++;
+      if (waited > 2000) begin
+        tb_fail("bench host did not place the held write data");
+        end_run();
+      end
+    end
+    cycles(12);
+    for (int i = 0; i < 4; i++) begin
+      u_host.push(ITEM_EXTRA, 0, 0, 0, 0, 0);
+      u_host.gap(9 + i);
+    end
+    wait_items(200);
+    cycles(20);
+    reg_peek(REG_OCCUPANCY);
+
+    u_media.hold_requests = 0;
+    u_host.data_delay_min = 2;
+    u_host.data_delay_max = 6;
+    u_host.data_gap_max = 0;
+    wait_quiet(6000, "requests held at media");
+    read_counters();
+    read_log(LOG_DEPTH + 1);
+    clear_counters();
   endtask
 
   // PROTOCOL ERRORS
@@ -897,6 +959,8 @@ module host_layer_tb;
   task automatic run_reset_clk();
     int   waited;
     bit   found;
+    int   functional;
+    int   scan;
     u_media.read_latency_min = 10;
     u_media.read_latency_max = 80;
     u_media.write_latency_min = 10;
@@ -998,6 +1062,37 @@ module host_layer_tb;
       u_host.read(40'hD000 + i);
     wait_quiet(800, "read back after the resets");
     read_counters();
+
+    // scan mode takes the synchronizer delay out of the release
+    release_cycles(0, functional);
+    release_cycles(1, scan);
+    $display("phy_ready after rst_n rose: %0d cycles, %0d with scan_mode high", functional, scan);
+    tb_check(scan == functional - 2, $sformatf("phy_ready rose %0d cycles after rst_n with scan_mode high and %0d without, expected two fewer",
+                                               scan, functional));
+    assert_clk_reset();
+    cycles(2);
+    scan_mode = 0;
+    u_host.write(40'hD005);
+    wait_clean_release();
+    u_host.read(40'hD005);
+    wait_quiet(800, "traffic after the scan mode reset");
+  endtask
+
+  // scan_mode only changes while rst_n is asserted
+  task automatic release_cycles(bit scan, output int count);
+    assert_clk_reset();
+    #0.001;
+    check_forced_outputs_low($sformatf("after rst_n fell with scan_mode %0d", scan));
+    cycles(2);
+    scan_mode = scan;
+    cycles(6);
+    release_clk_reset();
+    count = 0;
+    do begin
+      @(posedge clk_sample);
+      count++;
+    end while (phy_ready !== 1'b1 && count < 10);
+    cycles(20);
   endtask
 
   // REGISTER DOMAIN RESET
