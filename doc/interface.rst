@@ -388,7 +388,10 @@ beat 0, in which case it is beat 1. A beat 0 that is not followed by a valid
 cycle is discarded and logged, and consumes no WRITE. Every WRITE, refused
 ones too, takes the next data burst, so data always lands on its own
 command. A refused WRITE's data is discarded. A burst with no WRITE waiting
-for data is discarded and logged.
+for data is discarded and logged. At most 16 refused WRITEs can wait for
+their data at once, beyond the accepted ones. A host that exceeds this has
+already broken the credit rule twice, and the block then no longer keeps data
+aligned with its commands.
 
 Fences
 ~~~~~~
@@ -412,7 +415,9 @@ time, for example while the read buffer has no free entry.
 - A read request is one transfer with ``media_req_write`` low,
   ``media_req_last`` high and zero data and poison.
 - A write request is two transfers in a row (no other request between them),
-  with beat 0 and then beat 1 with ``media_req_last`` high.
+  with beat 0 and then beat 1 with ``media_req_last`` high. The write bit,
+  tag, address and poison are the same on both.
+- The request fields are undefined while ``media_req_valid`` is low.
 - A read response is two transfers in a row (no other response between
   them), beat 0 with ``media_rsp_last`` low and beat 1 with it high, both with
   the read's tag.
@@ -563,7 +568,8 @@ Register port
 The register port runs on ``reg_clk`` with a four-phase handshake. The host
 raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable,
 and holds them until ``reg_ack`` rises. ``reg_rdata`` and ``reg_error`` are
-valid while ``reg_ack`` is high. The host then drops ``reg_req``, the block
+valid while ``reg_ack`` is high, and ``reg_error`` is low while ``reg_ack``
+is low. The host then drops ``reg_req``, the block
 drops ``reg_ack``, and the host can raise ``reg_req`` again once ``reg_ack``
 is low. An access takes a few ``reg_clk`` cycles because it crosses into the
 ``clk`` domain, where the registers live.

@@ -255,6 +255,7 @@ module host_layer_scoreboard
       case (reg_state)
         REG_IDLE: begin
           tb_check(reg_ack === 1'b0, "reg_ack high with no access under way");
+          tb_check(reg_error === 1'b0, "reg_error high with no access under way");
           if (reg_req === 1'b1) begin
             open_access();
             reg_wait = 0;
