@@ -15,7 +15,11 @@ equiv_ref = $(SYNTH) ref --top $(1) $(foreach lib,$(2),--lib $(lib)) --remove-po
 equiv_run = cd $(1) && $(EQUIV) --config $(2)
 
 # SIMULATION
-SIM := poppy
+# Cell models run without their specify blocks, so with zero delay and no timing checks.
+SIM      := poppy
+SIM_SEED ?= 1
+sim_run = $(SIM) sim -f $(1) --top $(2) --seed $(SIM_SEED) -nospecify \
+  --threads $(THREADS) --build-threads $(THREADS) $(3) > $(4) 2>&1
 
 export HOOKS_DIR SYNTH_EFFORT
 
