@@ -31,12 +31,15 @@ export TOP := $(DESIGN)
 
 include tools/tools.mk
 -include model/model.mk
+include tests/tests.mk
 
 .PHONY: all synth floorplan pdn place ir-estimate equivalence check-floorplan \
-        test-check-floorplan test-ci-flow ci-flow images clean-flow FORCE
+        test-check-floorplan test-ci-flow ci-flow images clean-flow FORCE \
+        cts global-route route finish clock-report test-clock-report pictures \
+        equivalence-final
 .DELETE_ON_ERROR:
 
-all: place
+all: finish
 
 # STAGE STAMPS
 # A stage runs again only when the content of its inputs changes. Each
@@ -72,6 +75,11 @@ FLOORPLAN_INPUTS = flow/floorplan.tcl $(FLOW_COMMON) $(SDC_FILE) $(BUILD_DIR)/sy
 PDN_INPUTS       = flow/pdn.tcl $(FLOW_COMMON) $(BUILD_DIR)/floorplan.done
 PLACE_INPUTS     = flow/place.tcl flow/scan.tcl $(FLOW_COMMON) $(SDC_FILE) $(BUILD_DIR)/pdn.done
 IR_INPUTS        = flow/ir_estimate.tcl flow/bumps.tcl $(FLOW_COMMON) $(BUILD_DIR)/pdn.done
+LATE_COMMON      = flow/corners.tcl flow/metrics.tcl $(FLOW_COMMON) $(SDC_FILE)
+CTS_INPUTS       = flow/cts.tcl $(LATE_COMMON) $(BUILD_DIR)/place.done
+GROUTE_INPUTS    = flow/global_route.tcl $(LATE_COMMON) $(BUILD_DIR)/cts.done
+ROUTE_INPUTS     = flow/route.tcl $(LATE_COMMON) $(BUILD_DIR)/global_route.done
+FINISH_INPUTS    = flow/finish.tcl flow/merge_gds.py $(LATE_COMMON) $(BUILD_DIR)/route.done
 
 $(BUILD_DIR)/floorplan.inputs: $(BUILD_DIR)/synth.done FORCE
 	$(call hash_inputs,$(FLOORPLAN_INPUTS))
@@ -81,15 +89,49 @@ $(BUILD_DIR)/place.inputs: $(BUILD_DIR)/pdn.done FORCE
 	$(call hash_inputs,$(PLACE_INPUTS))
 $(BUILD_DIR)/ir_estimate.inputs: $(BUILD_DIR)/pdn.done FORCE
 	$(call hash_inputs,$(IR_INPUTS))
+$(BUILD_DIR)/cts.inputs: $(BUILD_DIR)/place.done FORCE
+	$(call hash_inputs,$(CTS_INPUTS))
+$(BUILD_DIR)/global_route.inputs: $(BUILD_DIR)/cts.done FORCE
+	$(call hash_inputs,$(GROUTE_INPUTS))
+$(BUILD_DIR)/route.inputs: $(BUILD_DIR)/global_route.done FORCE
+	$(call hash_inputs,$(ROUTE_INPUTS))
+$(BUILD_DIR)/finish.inputs: $(BUILD_DIR)/route.done FORCE
+	$(call hash_inputs,$(FINISH_INPUTS))
 
 $(BUILD_DIR)/floorplan.done: export NETLIST = $(SYNTH_DIR)/$(DESIGN).v
 $(BUILD_DIR)/%.done: $(BUILD_DIR)/%.inputs
 	$(call pnr_run,$(LOG_DIR)/$*,flow/$*.tcl)
 	cp $< $@
 
+# The last stage adds the cell layouts to the routed DEF in a GDS. Cells
+# without a layout (the fakeram and fakeregfile macros) stay empty.
+FINAL_DIR   := $(BUILD_DIR)/final
+GDS_LEFS    := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+               $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+               $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+GDS_CELLS   := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_EMPTY   := fake.*
+
+$(BUILD_DIR)/finish.done: $(BUILD_DIR)/finish.inputs
+	$(call pnr_run,$(LOG_DIR)/finish,flow/finish.tcl)
+	klayout -zz -r flow/merge_gds.py -rd def_file=$(FINAL_DIR)/$(DESIGN).def \
+	  -rd lyt_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd "lef_files=$(GDS_LEFS)" \
+	  -rd "gds_files=$(GDS_CELLS)" -rd "allow_empty=$(GDS_EMPTY)" \
+	  -rd out_file=$(FINAL_DIR)/$(DESIGN).gds > $(LOG_DIR)/merge_gds.log 2>&1 \
+	  || { tail -5 $(LOG_DIR)/merge_gds.log; exit 1; }
+	cp $< $@
+
 floorplan: $(BUILD_DIR)/floorplan.done
 pdn: $(BUILD_DIR)/pdn.done
 place: $(BUILD_DIR)/place.done
+cts: $(BUILD_DIR)/cts.done
+	cat $(BUILD_DIR)/cts.rpt
+global-route: $(BUILD_DIR)/global_route.done
+	cat $(BUILD_DIR)/global_route.rpt
+route: $(BUILD_DIR)/route.done
+	cat $(BUILD_DIR)/route.rpt
+finish: $(BUILD_DIR)/finish.done
+	cat $(BUILD_DIR)/final.rpt
 ir-estimate: $(BUILD_DIR)/ir_estimate.done
 	cat $(BUILD_DIR)/ir_estimate.rpt
 
@@ -98,6 +140,12 @@ $(BUILD_DIR)/place.v: $(BUILD_DIR)/place.done
 	$(call pnr_run,$(LOG_DIR)/netlist,flow/netlist.tcl)
 
 equivalence: $(BUILD_DIR)/place.v $(BUILD_DIR)/synth.done
+	$(equiv_recipe)
+
+# The final netlist against the RTL, as for the placed one.
+equivalence-final: EQUIV_NETLIST = $(BUILD_DIR)/final/$(DESIGN).v
+equivalence-final: EQUIV_DIR = $(realpath $(BUILD_DIR))/equivalence_final
+equivalence-final: $(BUILD_DIR)/finish.done $(BUILD_DIR)/synth.done
 	$(equiv_recipe)
 
 check-floorplan: $(BUILD_DIR)/place.done
@@ -126,11 +174,40 @@ ci-flow: $(BUILD_DIR)/place.done
 	done
 	$(MAKE) check-floorplan
 
+# CLOCK REPORT
+# Arrival at every flop and macro clock pin, one corner a run. It fails on
+# insertion over 350 ps, flop skew over 80 ps, or clock pin slew over 60 ps
+# at TT.
+CLOCK_STAGE ?= route
+clock_report = CLOCK_STAGE=$(1) CLOCK_CORNER=$(2) $(call pnr_run,$(LOG_DIR)/clock_report_$(1)_$(2),flow/clock_report.tcl)
+
+clock-report: $(BUILD_DIR)/$(CLOCK_STAGE).done
+	for corner in SS FF TT; do \
+	  $(call clock_report,$(CLOCK_STAGE),$$corner) || { grep "CLOCK REPORT FAILED" $(LOG_DIR)/clock_report_$(CLOCK_STAGE)_$$corner.log; exit 1; }; \
+	done
+	cat $(foreach corner,ss ff tt,$(BUILD_DIR)/clock_$(CLOCK_STAGE)_$(corner).rpt)
+
+# The report must refuse a skew limit that the tree cannot meet.
+test-clock-report: $(BUILD_DIR)/cts.done
+	if CLOCK_SKEW_LIMIT=5 $(call clock_report,cts,SS); then \
+	  echo "the clock report passed a 5 ps skew limit"; exit 1; fi
+	grep -q "CLOCK REPORT FAILED: clk flop skew .* over 5.0 ps" $(LOG_DIR)/clock_report_cts_SS.log
+
 # PICTURES
 images: $(BUILD_DIR)/place.done
 	for stage in floorplan pdn place; do \
 	  IMAGE_DEF=$(BUILD_DIR)/$$stage.def IMAGE_PNG=$(BUILD_DIR)/$$stage.png QT_QPA_PLATFORM=offscreen \
 	    openroad -no_splash -exit flow/image.tcl > $(LOG_DIR)/image_$$stage.log 2>&1 || exit 1; \
+	done
+
+# Pictures of the placed and the routed block for the run records, without
+# the supply grid. A palette of 32 colours keeps each under a few hundred kB.
+pictures: $(BUILD_DIR)/finish.done
+	for view in place:placed final/$(DESIGN):routed; do \
+	  png=runs/$(DESIGN)_$${view##*:}.png; \
+	  IMAGE_DEF=$(BUILD_DIR)/$${view%%:*}.def IMAGE_PNG=$$png IMAGE_RESOLUTION=0.2 IMAGE_SIGNALS_ONLY=1 \
+	    QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/image.tcl > $(LOG_DIR)/image_$${view##*:}.log 2>&1 || exit 1; \
+	  convert $$png -colors 32 PNG8:$$png || exit 1; \
 	done
 
 clean-flow:

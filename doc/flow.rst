@@ -35,17 +35,44 @@ Stages
    * - ``equivalence``
      - ``flow/netlist.tcl`` and the equivalence job
      - placed netlist proved against the RTL
+   * - ``equivalence-final``
+     - the equivalence job
+     - final netlist proved against the RTL
    * - ``ci-flow``
      - ``flow/ci_check.tcl``, ``scripts/check_floorplan.tcl``
      - constraint, macro, supply, floorplan and scan checks
+   * - ``cts``
+     - ``flow/cts.tcl``, ``flow/scan_order.tcl``
+     - port buffers, clock trees, scan order by clock leaf, setup and hold
+       repair, ``cts.rpt``
+   * - ``global-route``
+     - ``flow/global_route.tcl``
+     - global routes, repair on them, ``global_route.rpt``
+   * - ``route``
+     - ``flow/route.tcl``
+     - detailed routes, repair on extracted wires, ``route.rpt``
+   * - ``finish``
+     - ``flow/finish.tcl``, ``flow/merge_gds.py``
+     - fillers, ``final/host_layer.{odb,def,v,gds}``,
+       ``final/scan_chains.txt``, ``final.rpt``
+   * - ``clock-report``
+     - ``flow/clock_report.tcl``
+     - clock arrival at every flop and macro pin, by corner
+   * - ``pictures``
+     - ``flow/image.tcl``
+     - pictures of the placed and the routed block in ``runs/``
 
-Clock tree, routing and the final stages will follow as further scripts in
-the same form. After the tree they must set ``::clock_tree_built`` and read
-the mode file again, since the port budgets then count from the mean clock
-arrival at the port registers.
+The stages from ``cts`` on time SS and FF together (``flow/corners.tcl``)
+and write the same report (``flow/metrics.tcl``): setup and hold WNS and TNS
+at each corner, cell area, utilization, hold-buffer area, SLVT share and the
+clock arrivals, and at the routing stages the overflow and the router's
+markers. After the tree the mode file is read again with
+``::clock_tree_built`` set, since the port budgets then count from the mean
+clock arrival at the port registers.
 
-Settings are in ``flow/settings.tcl``, grouped by stage. The macro instance
-patterns there follow the RTL names (``u_read_buffer.u_bank0_lane3.u_ram``).
+Settings are in ``flow/settings.tcl``, grouped by stage, and the values
+that only one later stage uses stand in its script. The macro instance
+patterns follow the RTL names (``u_read_buffer.u_bank0_lane3.u_ram``).
 Every layout run uses four threads.
 
 Constraints
@@ -87,7 +114,7 @@ side.
    * - south, middle and north bands
      - 23.5, 37.8 and 19.4 um
    * - read and write buffer rows
-     - from y = 25.65 and y = 85.05 um
+     - from y = 25.68 and y = 85.06 um
 
 The core height follows from ``W = 2H + 2m`` on the die and
 ``W H = (A_cells + A_macros) / 0.52``, rounded to the row (0.27 um) and site
@@ -109,6 +136,10 @@ estimate of 5,900 um^2, so the core is about 10% wider and taller than the
 - Rows are cut 2 um around every macro. A soft blockage covers each pin
   channel and 2 um past its ends, so placement leaves the mouths to routing,
   while repair buffers may still go there.
+- Every macro stands on the M4 track grid (0.048 um pitch from 0.012 um),
+  so that its M4 pins lie on tracks. ``place_macro`` moves each macro by
+  less than a track to get there. Off the grid, the router found no access
+  to any of the 3,180 macro pins.
 - Taps (``TAPCELL_ASAP7_75t_R``) stand every 25 um and at the ends of every
   row piece, inside the 30 um rule. The gaps between slices are narrower
   than two halos and carry no rows.
@@ -139,6 +170,10 @@ Pins
 Lane ``j`` of ``phy_wrdata``, ``phy_rddata``, ``phy_wrcrc``, ``phy_rdcrc``,
 ``media_req_data`` and ``media_rsp_data`` is held to the span of slice ``j``,
 0.5 um in from each slice edge.
+
+The ``clk`` pin is put on the nearest M5 track and inside the die. At the
+exact middle of the edge it lay between tracks and reached 0.042 um below
+the die, and the router found no access to it.
 
 Power grid
 ----------
@@ -218,6 +253,190 @@ length, in shift order. A flush test can take the expected polarity of each
 cell from its position. Placement then runs again, timing driven, with
 repair building the buffer tree of ``scan_en``.
 
+Clock tree
+----------
+
+``flow/cts.tcl`` builds one tree for ``clk`` with the SRAM and table clock
+pins on it, and one for ``reg_clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - routed, SS
+     - routed, FF
+   * - insertion at flops (macro clock pins)
+     - 350 ps
+     - 288 ps (230 ps)
+     - 175 ps (139 ps)
+   * - spread of late arrival between flops
+     - 80 ps
+     - 53 ps
+     - 39 ps
+   * - clock pin slew
+     - 60 ps at TT
+     - 68 ps
+     - 45 ps
+
+Clock pin slew at TT is 52 ps. The figures are from ``make clock-report``
+on the final layout. Arrivals carry the derates of the mode file, so the
+late arrival of a register is 10% of its insertion above its early one.
+Sign-off also holds the registers on port paths to 30 ps of the mean
+arrival. Our report lists them against the mean that the port budgets use,
+from the earliest early to the latest late arrival, which reads wider than
+sign-off's own figure (see Results).
+
+Build
+~~~~~
+
+- The tree uses ``BUFx12_ASAP7_75t_L`` alone, root included. LVT keeps
+  the insertion under the limit with room for routing. The ``clk`` tree is
+  438 buffers, under 1% of the cells.
+- The platform estimates clock wires at 51 ohm/um. The tree routes on M4
+  to M7, so it is estimated as M5 (19 ohm/um) while it is built.
+- ``-max_skew 50`` bounds what the builder may spend, so that 30 ps of the
+  80 ps stay for routing and the derates. ``-max_slew 70`` at SS gives
+  about 50 ps at TT.
+- The 34 clock gates of the RTL (``ICGx2`` through ``clock_gate``) are
+  balanced by the builder against the free branches. Setup repair may
+  resize them.
+- ``reg_clk`` drives 82 registers and gets a tree of two levels. A port
+  net that still drives more than four loads after the build gets a root
+  buffer, since a clock without a tree fails sign-off.
+
+Macro clock pins
+~~~~~~~~~~~~~~~~
+
+The macro clock pins leave ``clk`` before the build, because the builder
+would put them on a tree of their own. After it, each macro gets a buffer
+of its own at its clock pin, fed from the net above the one of its clock
+gate. The registers that drive its inputs sit behind that gate, so they are
+a gate and a buffer later than the macro.
+
+- Measured on the routed block, the macros are clocked 53 ps ahead of the
+  mean flop arrival at SS and 30 ps at FF.
+- Hold into a macro pin at FF needs the 50 ps of the library plus 10 ps of
+  uncertainty, less the clock-to-output of the register (about 25 ps), so
+  about 35 ps. The offset at FF covers most of it, and hold repair pads
+  the rest.
+- Setup into a macro pin at SS keeps 1,111 - 30 - 50 - 53 = 978 ps for the
+  register and the wire beside the pins, and the 218 ps read (240 ps with
+  the macro derate) gains the 53 ps.
+- The first try hung the macro pins on the gate's net itself. Its long wire
+  to the tables put them 405 ps late, and hold repair needed 9,615 buffers
+  (record *Macro clock pins on the tree*).
+
+Ports and scan
+~~~~~~~~~~~~~~
+
+- A port that meets logic without a buffer or inverter between fails
+  sign-off's electrical check. Before the tree, every such port gets a
+  ``BUFx4_ASAP7_75t_R`` (801 on the final RTL, most of them inputs that
+  went straight to a register).
+- Behind the tree, each scan chain keeps its flops and its last flop and is
+  ordered again by clock leaf (``flow/scan_order.tcl``). Neighbours then
+  share a leaf buffer, and the changes of leaf along the eight chains fall
+  from 6,578 to 562 on the final RTL. The new order is listed in
+  ``scan_chains_cts.txt`` and goes with the final netlist as
+  ``final/scan_chains.txt``, while ``scan_chains.txt`` keeps the order of
+  the placed netlist. The hold buffers on scan links fell from 4,824 to
+  about 360 (record *Scan order and port buffers*).
+
+Repair
+~~~~~~
+
+After the tree the mode file is read again, setup is repaired at SS and
+hold at SS and FF together with a margin of 10 ps. Hold buffers must stay
+under 10% of the standard-cell area and SLVT under 32% of the cells.
+
+Most hold buffers sit on input port paths. An input is due 0 ps after the
+mean clock arrival, while the register that takes it sees the clock up to
+30 ps later, plus 10 ps of uncertainty, its hold time and the derates.
+About two buffers an input follow (1,630 on 751 inputs in the final
+layout). The next largest group, about 1,100, pads short paths through a
+gate between registers on different leaves, and about 360 sit on scan
+links.
+
+Routing
+-------
+
+``flow/global_route.tcl`` routes on M2 to M7 for signals and M4 to M7 for
+clocks, with these cuts of capacity:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - cut
+     - use after global route
+   * - M2
+     - 0.50
+     - 21%
+   * - M3
+     - 0.30
+     - 35%
+   * - M4
+     - 0.20
+     - 27%
+   * - M5
+     - 0.20
+     - 15%
+   * - M6
+     - 0.20
+     - 19%
+   * - M7
+     - 0.20
+     - 22%
+
+M2 carries the rails and most pin access, so it keeps half its tracks.
+Routing is light everywhere else (24% of all tracks). The tightest gcells
+lie at the pin edges of the two tables, at 105% of what detailed routing
+can fill, and 0.4% of the die is above 100%. The router is given 100
+rounds against overflow, since it otherwise ends early (record *Global
+route ending early*). Repair on the global routes (``repair_design``,
+setup, hold) runs inside an incremental route.
+
+``flow/route.tcl`` starts only from a global route without overflow and
+with setup at SS no worse than -20 ps. After detailed routing, setup and
+hold are repaired on extracted wires, with routing and extraction after each
+round, and only the ends under the hold margin get buffers. The repair ends
+on an extraction, which drops the router's patches, so a last pass of the
+router always follows, with a new seed (up to four) while markers stay.
+Some M4 pins of the tables lie 0.024 um from the tables' own supply straps
+and can take a few tries. The repairs do not buffer against crosstalk,
+which no limit of this block asks for.
+
+Finish
+------
+
+``flow/finish.tcl`` fills every gap in the rows with ``FILLER`` and
+``FILLERxp5`` cells of each threshold voltage and keeps the taps. It stops
+unless the cells cover the rows exactly. Decap cells are left out, since
+their metal may come too near the routed wires. It then writes the final
+database, the DEF for sign-off and the netlist for hand-off (without taps
+and fillers) to ``build/host_layer/final/``.
+
+``flow/merge_gds.py`` adds the cell layouts to the DEF in KLayout, with the
+layer map of the platform's ``asap7.lyt`` and the LEF files given by full
+path. The fakeram and fakeregfile macros have no layout and stay empty
+cells. Any other cell without a layout stops the merge.
+
+Clock report
+------------
+
+``make clock-report`` (``CLOCK_STAGE``, default ``route``) times one corner
+a session, as sign-off does, and writes ``clock_STAGE_CORNER.tsv`` with the
+early and late arrival and slew at every flop and macro clock pin, and
+``clock_STAGE_CORNER.rpt`` with the summary, each macro pin against the
+mean flop arrival, and the port registers against the mean arrival of the
+port budgets. It fails on insertion over 350 ps, a flop spread over 80 ps,
+or a clock pin slew over 60 ps at TT. ``CLOCK_INSERTION_LIMIT`` and
+``CLOCK_SKEW_LIMIT`` tighten the first two. ``make test-clock-report`` runs
+it with a limit of 5 ps of skew and fails unless the report refuses it. On
+the final tree it did (``CLOCK REPORT FAILED: clk flop skew 60.4 ps over
+5.0 ps``, at SS on placement estimates).
+
 Checks
 ------
 
@@ -282,9 +501,110 @@ The floorplan was derived from the first synthesis (8,493 um^2), and the
 RTL changed a little before the run above. The core is not resized for such
 changes, so check-floorplan allows a point of drift.
 
+Clock tree to GDS
+~~~~~~~~~~~~~~~~~
+
+Figures of the last full pass, from ``make finish``, on commit 6a5816e with
+edits to ``host_layer``, ``media_request``, ``media_response`` and
+``read_tags`` in the working tree (58,027 cells and 15,836 flops from
+synthesis, setup +79.6 ps after placement). Timing before routing is on
+estimated wires, and on extracted wires after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``cts``
+     - ``global-route``
+     - ``route``, ``finish``
+   * - setup WNS, TNS at SS
+     - +50.0, 0 ps
+     - +56.8, 0 ps
+     - +56.3, 0 ps
+   * - setup WNS at FF
+     - +281.2 ps
+     - +319.8 ps
+     - +325.9 ps
+   * - hold WNS at SS, FF (TNS 0)
+     - +18.3, +10.0 ps
+     - +25.8, +10.0 ps
+     - +22.1, +10.1 ps
+   * - standard cells
+     - 69,644
+     - 71,104
+     - 71,110
+   * - cell area, utilization
+     - 10,631 um^2, 58.4%
+     - 10,760 um^2, 58.8%
+     - 10,761 um^2, 58.8%
+   * - hold buffers
+     - 2,362 (1.8% of area)
+     - 3,818 (3.0%)
+     - 3,824 (3.0%)
+   * - SLVT share of cells
+     - 3.9%
+     - 3.8%
+     - 3.8%
+   * - ``clk`` insertion, flop spread (both corners)
+     - 306, 60 ps
+     - 297, 54 ps
+     - 288, 53 ps
+   * - overflowing gcell edges
+     - 
+     - 0
+     - 
+   * - router markers
+     - 
+     - 
+     - 0
+
+The fill places 323,930 filler cells. The final GDS holds every cell
+layout except the two macro masters. ``make equivalence-final`` proved the
+final netlist equivalent to the RTL, with the same job as for the placed
+one (registers free, ``scan_en`` held at 0, the 22 macros compared at their
+pins). Repair after the tree rebuilds cones of logic, so the proof of the
+placed netlist alone would not carry over. The scan flush of *Scan and
+reset checks of host_layer* passed on the final netlist with
+``SCAN_CHAINS=build/host_layer/final/scan_chains.txt``: eight chains, no
+mismatch, no macro enabled during shift.
+
+Sign-off's quick run (``--only slack,electrical,clocks``) on the final DEF
+passed all three groups (electrical 13 of 13, slack 42 of 42, clocks 16 of
+16), in 48 minutes, most of it in the clock checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - sign-off
+     - flow
+   * - setup slack at SS
+     - +63.7 ps
+     - +56.3 ps
+   * - hold slack at FF (SS)
+     - +4.4 ps (+11.7 ps)
+     - +10.1 ps (+22.1 ps)
+   * - clock latency (mean at SS)
+     - 241 ps
+     - 261 ps, late arrivals
+   * - clock skew
+     - 51 ps
+     - 53 ps flop spread
+   * - port registers against the mean
+     - 21 ps
+     -
+   * - clock pin slew at TT
+     - 51 ps
+     - 52 ps
+
 Open items:
 
 - The IR estimate is over the 3% limit on both rails (see above).
-- Hold is repaired only after the clock tree, which is not written yet.
 - The chains are unbalanced, because only 80 flops run on ``reg_clk``.
 - Sign-off's early run has not been made against these files.
+- Hold at FF reads 5.7 ps worse at sign-off than in the flow, and leaves
+  4.4 ps. Flat timing at a top can read 4 to 6 ps worse again, so the hold
+  margin should grow to about 15 ps before the block is used there.
+- About 1,630 hold buffers sit on input port paths. Registers on input
+  paths clocked a little ahead of the mean would need fewer, within
+  sign-off's 30 ps.

@@ -30,6 +30,11 @@ set core_height [expr {(-2.0 * $m * ($die_aspect - 1.0) + sqrt(pow(2.0 * $m * ($
 set core_height [expr {round($core_height / $row_height) * $row_height}]
 set core_width  [expr {$core_target / $core_height}]
 set core_width  [expr {round($core_width / $site_width) * $site_width}]
+
+# The outline was frozen with the RTL, so later netlists keep it.
+if {[info exists frozen_core]} {
+  lassign $frozen_core core_width core_height
+}
 set die_width   [expr {$core_width + 2 * $m}]
 set die_height  [expr {$core_height + 2 * $m}]
 
@@ -78,8 +83,8 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
   set left_x  [snap [expr {$center - $pin_channel / 2 - $sram_width}] $site_width]
   set right_x [snap [expr {$center + $pin_channel / 2}] $site_width]
   foreach {pattern row_y} [list $read_buffer_pattern $read_row_y $write_buffer_pattern $write_row_y] {
-    place_macro -macro_name [plain_name [find_macro $pattern $lane 0]] -location [list $left_x $row_y] -orientation MY -exact
-    place_macro -macro_name [plain_name [find_macro $pattern $lane 1]] -location [list $right_x $row_y] -orientation R0 -exact
+    place_macro -macro_name [plain_name [find_macro $pattern $lane 0]] -location [list $left_x $row_y] -orientation MY
+    place_macro -macro_name [plain_name [find_macro $pattern $lane 1]] -location [list $right_x $row_y] -orientation R0
     lappend channels [list [expr {$left_x + $sram_width}] $row_y $right_x [expr {$row_y + $sram_height}]]
   }
 }
@@ -101,8 +106,8 @@ foreach pattern $table_patterns {
 set table_y  [snap [expr {$read_row_y + $sram_height + ($middle_band - $table_height) / 2}] $row_height]
 set table_x0 [snap [expr {$m + $macro_halo}] $site_width]
 set table_x1 [snap [expr {$table_x0 + $table_width + $pin_channel}] $site_width]
-place_macro -macro_name [plain_name [lindex $tables 0]] -location [list $table_x0 $table_y] -orientation MY -exact
-place_macro -macro_name [plain_name [lindex $tables 1]] -location [list $table_x1 $table_y] -orientation R0 -exact
+place_macro -macro_name [plain_name [lindex $tables 0]] -location [list $table_x0 $table_y] -orientation MY
+place_macro -macro_name [plain_name [lindex $tables 1]] -location [list $table_x1 $table_y] -orientation R0
 lappend channels [list [expr {$table_x0 + $table_width}] $table_y $table_x1 [expr {$table_y + $table_height}]]
 
 foreach inst [concat [macros_of $sram_master] [macros_of $table_master]] {
@@ -140,7 +145,7 @@ proc edge_span {edge x0 x1} {
   return [format "%s:%.3f-%.3f" $edge $x0 $x1]
 }
 
-place_pin -pin_name clk -layer $pin_layer_vertical -location [list [expr {$die_width / 2}] 0]
+place_pin -pin_name clk -layer $pin_layer_vertical -location [list [expr {$die_width / 2}] 0] -force_to_die_boundary
 
 for {set lane 0} {$lane < $lanes} {incr lane} {
   set x0 [expr {$m + $lane * $slice_pitch + 0.5}]

@@ -6,4 +6,21 @@ foreach vt {R L SL} {
 read_lef $platform/lef/fakeram7_128x64.lef
 read_lef $platform/lef/fakeregfile_128x64.lef
 read_def $::env(IMAGE_DEF)
-save_image -resolution 0.1 $::env(IMAGE_PNG)
+
+set resolution 0.1
+if {[info exists ::env(IMAGE_RESOLUTION)]} { set resolution $::env(IMAGE_RESOLUTION) }
+
+# Where the signal routes are to show, the session drops its copy of the
+# supply wires and the fillers.
+if {[info exists ::env(IMAGE_SIGNALS_ONLY)]} {
+  set block [ord::get_db_block]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[string match FILLER* [[$inst getMaster] getName]]} { odb::dbInst_destroy $inst }
+  }
+}
+save_image -resolution $resolution $::env(IMAGE_PNG)

@@ -20,6 +20,7 @@ set scan_exclude_patterns {*u_reset_sync.* *u_reg_reset_sync.*}
 set core_utilization 0.52                ;# synthesized cells and macros over the core
 set die_aspect       2.0                 ;# width over height
 set core_margin      2.16                ;# die edge to core, eight rows
+set frozen_core      {253.368 124.740}   ;# RTL freeze: 52% of the first full synthesis (8,651 um2 of cells)
 set macro_halo       2.0                 ;# rows are cut this far around every macro
 set pin_channel      8.0                 ;# between the facing macros of a pair
 set south_share      0.55                ;# of the height left over by macro rows and the middle band
@@ -48,5 +49,5 @@ set ir_budget_pct    2.5                 ;# of the 3% limit; the levels above ta
 # PLACEMENT
 set place_density    0.60
 set setup_margin     0.0
-set hold_margin      10.0
+set hold_margin      15.0
 set scan_chains_clk  7                   ;# chains on clk; one more on reg_clk

@@ -1,0 +1,42 @@
+# TIMING CORNERS
+# common.tcl has read the SS views. The views of the other corners named in
+# timing_corners are read beside them, and each corner becomes a scene of
+# its own. The SRAM and table views are typical only, so every scene takes
+# the same macro Liberty.
+proc corner_libs {corner} {
+  set lib_dir $::platform/lib/NLDM
+  set libs {}
+  foreach vt {R L SL} {
+    lappend libs $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib
+    lappend libs $lib_dir/asap7sc7p5t_AO_${vt}VT_${corner}_nldm_211120.lib.gz
+    lappend libs $lib_dir/asap7sc7p5t_INVBUF_${vt}VT_${corner}_nldm_220122.lib.gz
+    lappend libs $lib_dir/asap7sc7p5t_OA_${vt}VT_${corner}_nldm_211120.lib.gz
+    lappend libs $lib_dir/asap7sc7p5t_SIMPLE_${vt}VT_${corner}_nldm_211120.lib.gz
+  }
+  lappend libs $lib_dir/$::sram_master.lib $lib_dir/$::table_master.lib
+  return $libs
+}
+
+foreach corner $timing_corners {
+  if {$corner eq "SS"} continue
+  foreach lib [corner_libs $corner] {
+    if {![string match *fake* $lib]} { read_liberty $lib }
+  }
+}
+
+proc define_corner_scenes {} {
+  foreach corner $::timing_corners {
+    define_scene [string tolower $corner] -liberty [corner_libs $corner]
+  }
+}
+
+# Loads a stage with its corners. Behind the tree the mode file propagates
+# the clocks and counts the port budgets from the mean arrival.
+proc load_corner_stage {stage tree_built} {
+  set ::clock_tree_built $tree_built
+  read_db $::build/$stage.odb
+  read_flow_constraints
+  define_corner_scenes
+  source $::platform/setRC.tcl
+  set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}

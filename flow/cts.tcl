@@ -1,0 +1,123 @@
+source flow/common.tcl
+set timing_corners {SS FF}
+source flow/corners.tcl
+source flow/metrics.tcl
+source flow/scan.tcl
+source flow/scan_order.tcl
+load_corner_stage place 0
+run_hook cts_start
+
+# PORT BUFFERS
+# Every port that switches needs a buffer or an inverter between it and the
+# logic. Registers count as logic here, and ports under case analysis get a
+# buffer too.
+set port_buffer BUFx4_ASAP7_75t_R
+set buffered 0
+foreach bterm [[block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getName] in {clk reg_clk}} continue
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} { set bare 1 }
+  }
+  if {$bare} {
+    insert_buffer -buffer_cell $port_buffer -net [$net getName] -buffer_name port_buffer -net_name port_net
+    incr buffered
+  }
+}
+puts "PORTS: $buffered buffers between ports and logic"
+detailed_placement
+
+# CLOCK WIRES
+# The platform estimates clock wires at 51 ohm/um. The tree routes on M4 to
+# M7, so it is estimated as M5 (19 ohm/um).
+set_wire_rc -clock -layer M5
+
+# MACRO CLOCK PINS
+# Left on clk, the macros would get a tree of their own, clocked well ahead of
+# the flops. Their clock pins leave the net for the build and join the
+# register tree after it.
+set macro_clock_pins {}
+foreach inst [concat [macros_of $sram_master] [macros_of $table_master]] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] ni {clk rclk wclk}} continue
+    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne "clk"} {
+      error "CTS: [plain_name $inst]/[[$iterm getMTerm] getName] is not on clk"
+    }
+    lappend macro_clock_pins $iterm
+    $iterm disconnect
+  }
+}
+
+# TREES
+set clock_buffer BUFx12_ASAP7_75t_L
+clock_tree_synthesis -root_buf $clock_buffer -buf_list [list $clock_buffer] \
+  -max_skew 50 -max_slew 70
+
+# Each macro gets a buffer of its own, placed at its clock pin and fed from
+# the net above the one of its clock gate. The registers behind the gate,
+# which drive the macro inputs, are then a gate and a buffer later, enough
+# for the 50 ps of hold that the macro pins ask at FF.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set macro_pins_by_inst {}
+foreach iterm $macro_clock_pins {
+  dict lappend macro_pins_by_inst [$iterm getInst] $iterm
+}
+set index 0
+dict for {inst iterms} $macro_pins_by_inst {
+  regsub {\.u_ram$} [$inst getName] {.u_gate.u_icg} gate_name
+  set gate [[block] findInst $gate_name]
+  if {$gate eq "NULL"} { error "CTS: no clock gate $gate_name beside [plain_name $inst]" }
+  set feed_net [[$gate findITerm CLK] getNet]
+  set driver [[$feed_net getFirstOutput] getInst]
+  if {[[$driver getMaster] getName] eq $clock_buffer} {
+    set feed_net [[$driver findITerm A] getNet]
+  }
+  set load_pins {}
+  foreach iterm $iterms {
+    $iterm connect $feed_net
+    lappend load_pins [plain_name $inst]/[[$iterm getMTerm] getName]
+  }
+  set box [[lindex $iterms 0] getBBox]
+  insert_buffer -buffer_cell $clock_buffer -load_pins $load_pins \
+    -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+    -buffer_name macro_clock_buffer_$index -net_name macro_clock_$index
+  incr index
+}
+
+# A clock of few registers may be left without a tree.
+foreach clock_port {clk reg_clk} {
+  set net [[[block] findBTerm $clock_port] getNet]
+  set loads [llength [$net getITerms]]
+  if {$loads > 4} {
+    insert_buffer -buffer_cell $clock_buffer -net [$net getName] -buffer_name ${clock_port}_root
+    puts "CTS: $clock_port had no tree ($loads loads), root buffer added"
+  }
+}
+
+order_chains_by_leaf $scan_chains_clk
+detailed_placement
+
+# REPAIR
+# The mode file is read again now that clocks propagate, so that the port
+# budgets count from the mean arrival at the port registers.
+set ::clock_tree_built 1
+read_flow_constraints
+estimate_parasitics -placement
+report_clock_skew
+report_clock_latency
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+stage_report cts
+report_checks -path_delay max -group_path_count 10 -format end > $build/cts_setup_end.rpt
+report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} > $build/cts_setup.rpt
+report_checks -path_delay min -group_path_count 5 -scenes ff > $build/cts_hold_ff.rpt
+report_checks -path_delay min -group_path_count 5 -scenes ss > $build/cts_hold_ss.rpt
+
+run_hook cts
+write_stage cts

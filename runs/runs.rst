@@ -1,0 +1,98 @@
+Runs of host_layer
+==================
+
+Each row is a run that decided something, from ``build/host_layer`` with
+four threads. Setup is the WNS at SS and hold the WNS at FF, both in ps and
+from the stage reached (estimates before routing, extracted wires after).
+Area is the standard-cell area without fillers. RTL is the commit that the
+run synthesized; at 45a1e30 ``rtl/`` was not yet tracked, and "and edits"
+marks changes in the working tree. The records hold cause, fix and report
+lines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - stage reached
+     - setup WNS
+     - TNS
+     - hold WNS
+     - overflow
+     - router markers
+     - area um^2
+     - record
+   * - macro pins on the gate's net
+     - 45a1e30
+     - cts
+     - +13.2
+     - 0
+     - +10.0
+     - 
+     - 
+     - 11,063
+     - *Macro clock pins on the tree*
+   * - macro pins on own buffers
+     - 45a1e30
+     - cts
+     - +28.9
+     - 0
+     - +9.7
+     - 
+     - 
+     - 10,637
+     - *Macro clock pins on the tree*
+   * - first detailed route
+     - 45a1e30
+     - global route (detailed route stopped)
+     - +32.7
+     - 0
+     - +10.0
+     - 0
+     - 
+     - 10,799
+     - *Macro pins off the routing tracks*
+   * - first pass
+     - debafee
+     - finish
+     - +35.0
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - 10,948
+     - *Scan order and port buffers*
+   * - scan order, port buffers
+     - debafee
+     - finish
+     - +43.2
+     - 0
+     - +12.7
+     - 0
+     - 0
+     - 10,649
+     - *Scan order and port buffers*
+   * - global route ending early
+     - 091aff0 and edits
+     - global route (detailed route refused)
+     - +29.3
+     - 0
+     - +10.0
+     - 2
+     - 
+     - 10,846
+     - *Global route ending early*
+   * - final pass
+     - 6a5816e and edits
+     - finish
+     - +56.3
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 10,761
+     - *Final pass*
+
+Pictures of the last layout, without the supply grid and fillers:
+``host_layer_placed.png`` (placement) and ``host_layer_routed.png``
+(routed block), from ``make pictures``.
