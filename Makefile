@@ -33,7 +33,7 @@ include tools/tools.mk
 -include model/model.mk
 include tests/tests.mk
 
-.PHONY: all synth floorplan pdn place ir-estimate equivalence check-floorplan \
+.PHONY: all synth floorplan pdn place ir-estimate equivalence check-floorplan signoff own-checks check-targets test-check-targets \
         test-check-floorplan test-ci-flow ci-flow images clean-flow FORCE \
         cts global-route route finish clock-report test-clock-report pictures \
         equivalence-final
@@ -51,10 +51,10 @@ define hash_inputs
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-FLOW_COMMON := flow/common.tcl flow/settings.tcl Makefile tools/tools.mk $(wildcard $(HOOKS_DIR)/*.tcl)
+FLOW_COMMON := flow/common.tcl flow/settings.tcl tools/tools.mk $(wildcard $(HOOKS_DIR)/*.tcl)
 
 # SYNTHESIS
-SYNTH_INPUTS = $(RTL_FILES) tools/synth.tcl $(SDC_FILE) Makefile tools/tools.mk
+SYNTH_INPUTS = $(RTL_FILES) tools/synth.tcl $(SDC_FILE) tools/tools.mk
 
 $(BUILD_DIR)/synth.inputs: FORCE
 	@test -n "$(strip $(RTL_FILES))" || { echo "no RTL in rtl/"; exit 1; }
@@ -209,6 +209,36 @@ pictures: $(BUILD_DIR)/finish.done
 	    QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/image.tcl > $(LOG_DIR)/image_$${view##*:}.log 2>&1 || exit 1; \
 	  convert $$png -colors 32 PNG8:$$png || exit 1; \
 	done
+
+# TARGETS THAT SIGN-OFF DOES NOT MEASURE
+# Hold-buffer area, SLVT share and the outline of the routed block.
+check-targets: $(BUILD_DIR)/finish.done
+	scripts/check_targets.py $(BUILD_DIR)/final.rpt $(BUILD_DIR)/floorplan.rpt
+
+test-check-targets: $(BUILD_DIR)/finish.done
+	if scripts/check_targets.py tests/cases/final_hold_over.rpt $(BUILD_DIR)/floorplan.rpt; then \
+	  echo "the target check passed 11.4% of hold buffers"; exit 1; fi
+
+# SIGN-OFF
+# From an empty build folder this runs the whole flow to GDS, the project's
+# own checks, and then the sign-off command. Both halves always run.
+SIGNOFF_OUT ?= build/signoff/$(DESIGN)
+FINAL_NETLIST = $(BUILD_DIR)/final/$(DESIGN).v
+FINAL_CHAINS = $(BUILD_DIR)/final/scan_chains.txt
+
+own-checks: $(BUILD_DIR)/finish.done
+	status=0; \
+	for target in equivalence-final clock-report check-floorplan check-targets reset-x ir-estimate; do \
+	  $(MAKE) $$target || status=1; \
+	done; \
+	$(MAKE) scan-flush SCAN_NETLIST=$(FINAL_NETLIST) SCAN_CHAINS=$(FINAL_CHAINS) || status=1; \
+	exit $$status
+
+signoff: $(BUILD_DIR)/finish.done
+	status=0; \
+	$(MAKE) own-checks || status=1; \
+	signoff run signoff/$(DESIGN).toml -j 8 --out $(SIGNOFF_OUT) || status=1; \
+	exit $$status
 
 clean-flow:
 	rm -rf $(BUILD_DIR)
