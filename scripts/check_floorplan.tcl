@@ -159,7 +159,7 @@ proc source_of {net} {
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
     if {[string match SDF* $master]} { return [list flop $inst] }
-    if {![regexp {^(BUF|HB)} $master]} { return [list other $inst] }
+    if {![regexp {^(BUF|HB|INV)} $master]} { return [list other "[plain_name $inst] ($master)"] }
     set net [[$inst findITerm A] getNet]
     if {$net eq "NULL"} { return [list none {}] }
   }
