@@ -6,7 +6,7 @@ is one script under ``flow/`` that reads the database of the stage before it
 and writes its own checkpoint (``build/host_layer/STAGE.odb`` and a DEF).
 Make drives the stages and reruns one only when the content of its inputs
 changes. The tools behind each step, and their versions, are listed in
-``tools/README.rst``.
+*Tools of the host_layer flow* under ``tools/``.
 
 Stages
 ------
