@@ -1,0 +1,402 @@
+#!/usr/bin/env python3
+import argparse
+import hashlib
+import os
+import re
+import subprocess
+import sys
+import tempfile
+
+CORNERS = ("ss", "tt", "ff")
+CLOCK_CORNERS = ("ss", "ff")
+MACRO_MASTERS = ("fakeram7_128x64", "fakeregfile_128x64")
+
+# Edge of every top port, by prefix or by full name.
+EDGES = (("phy_", "south"), ("media_", "north"), ("reg_", "west"), ("scan_", "west"))
+EDGE_NAMES = {"clk": "south", "rst_n": "south"}
+
+failures = []
+
+
+def fail(message):
+    failures.append(message)
+    print(f"HANDOFF CHECK FAILED: {message}")
+
+
+def plain(name):
+    return name.replace("\\", "").strip()
+
+
+def read_text(path):
+    with open(path) as handle:
+        return handle.read()
+
+
+def file_hash(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+# NETLIST
+def read_netlist(path, top):
+    text = read_text(path)
+    module = re.search(r"^module\s+%s\s*\(.*?^endmodule" % re.escape(top), text, re.M | re.S)
+    if not module:
+        sys.exit(f"HANDOFF CHECK FAILED: no module {top} in {path}")
+    body = module.group(0)
+    ports = {}
+    for direction, msb, lsb, name in re.findall(
+            r"^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?(\w+)\s*;", body, re.M):
+        if msb:
+            low, high = sorted((int(msb), int(lsb)))
+            for bit in range(low, high + 1):
+                ports[f"{name}[{bit}]"] = direction
+        else:
+            ports[name] = direction
+    # Pins on each net, the port counting as one. A net with a single pin has
+    # no wire and no parasitics.
+    pins = {port: 1 for port in ports}
+    connections = re.findall(r"\.\w+\(\s*([^()]*?)\s*\)", body)
+    for left, right in re.findall(r"^\s*assign\s+(.+?)\s*=\s*(.+?)\s*;", body, re.M):
+        connections += [left, right]
+    for net in connections:
+        if net and not re.match(r"^\d+'[bh]", net):
+            pins[plain(net)] = pins.get(plain(net), 0) + 1
+    nets = {net for net, count in pins.items() if count > 1}
+    masters = [master for master in re.findall(r"^\s*(\w+)\s+\\?\S+\s*\(", body, re.M) if master != "module"]
+    return ports, nets, masters
+
+
+# LAYOUT
+def read_def(path):
+    units = 1000
+    die = None
+    layers = set()
+    layer_token = re.compile(r"(?:ROUTED|NEW|FIXED|COVER|LAYER)\s+(M\d+)\b")
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = int(line.split()[3])
+            elif line.startswith("DIEAREA"):
+                numbers = [int(value) for value in re.findall(r"-?\d+", line)]
+                die = (numbers[2] - numbers[0]) / units, (numbers[3] - numbers[1]) / units
+            elif "M" in line:
+                layers.update(layer_token.findall(line))
+    if die is None:
+        sys.exit(f"HANDOFF CHECK FAILED: no DIEAREA in {path}")
+    return die, layers
+
+
+def read_lef(path, top):
+    text = read_text(path)
+    macro = re.search(r"^MACRO\s+%s\b(.*?)^END\s+%s\b" % (re.escape(top), re.escape(top)), text, re.M | re.S)
+    if not macro:
+        sys.exit(f"HANDOFF CHECK FAILED: no MACRO {top} in {path}")
+    body = macro.group(1)
+    size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
+    pins = {}
+    for name, pin_body in re.findall(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1\s*$", body, re.M | re.S):
+        shapes = []
+        layer = None
+        for line in pin_body.splitlines():
+            words = line.replace(";", " ").split()
+            if words[:1] == ["LAYER"]:
+                layer = words[1]
+            elif words[:1] == ["RECT"]:
+                shapes.append((layer, *map(float, words[1:5])))
+        direction = re.search(r"DIRECTION\s+(\w+)", pin_body)
+        use = re.search(r"USE\s+(\w+)", pin_body)
+        pins[name] = {"direction": direction.group(1) if direction else "",
+                      "use": use.group(1) if use else "SIGNAL", "shapes": shapes}
+    obstruction = re.search(r"^\s*OBS(.*?)^\s*END\s*$", body, re.M | re.S)
+    obs_layers = set(re.findall(r"LAYER\s+(\w+)", obstruction.group(1))) if obstruction else set()
+    return (float(size.group(1)), float(size.group(2))) if size else None, pins, obs_layers
+
+
+def pin_edge(shapes, width, height):
+    edges = set()
+    for _, x0, y0, x1, y1 in shapes:
+        if y0 <= 1e-3:
+            edges.add("south")
+        if y1 >= height - 1e-3:
+            edges.add("north")
+        if x0 <= 1e-3:
+            edges.add("west")
+        if x1 >= width - 1e-3:
+            edges.add("east")
+    return edges
+
+
+def expected_edge(name):
+    if name in EDGE_NAMES:
+        return EDGE_NAMES[name]
+    for prefix, edge in EDGES:
+        if name.startswith(prefix):
+            return edge
+    return None
+
+
+# LIBERTY
+def read_liberty(path):
+    text = read_text(path)
+    pins = {}
+    for group in re.split(r'\n\s*pin\("', text)[1:]:
+        name = group.split('"', 1)[0]
+        direction = re.search(r"direction\s*:\s*(\w+)", group)
+        arcs = []
+        for timing in re.split(r"\n\s*timing\(\)", group)[1:]:
+            related = re.search(r'related_pin\s*:\s*"([^"]+)"', timing)
+            kind = re.search(r"timing_type\s*:\s*(\w+)", timing)
+            first = {table: float(value) for table, value in
+                     re.findall(r'(\w+)\(\w+\)\s*\{\s*values\(\s*"\s*([-\d.eE+]+)', timing)}
+            arcs.append({"related": related.group(1) if related else "",
+                         "type": kind.group(1) if kind else "combinational",
+                         "early": "sdf_cond" in timing, "first": first})
+        pins[name] = {"direction": direction.group(1) if direction else "", "arcs": arcs}
+    return pins
+
+
+def sta_pins(path, top, work):
+    script = os.path.join(work, "read_liberty.tcl")
+    with open(script, "w") as handle:
+        handle.write(f"read_liberty {{{path}}}\n"
+                     f"foreach cell [get_lib_cells */*] {{ puts \"CELL [get_name $cell]\" }}\n"
+                     f"foreach pin [get_lib_pins */{top}/*] {{ puts \"PIN [get_name $pin] [get_property $pin direction]\" }}\n")
+    try:
+        result = subprocess.run(["sta", "-no_splash", "-exit", script], capture_output=True, text=True, timeout=600)
+    except (OSError, subprocess.TimeoutExpired) as error:
+        fail(f"OpenSTA could not read {path}: {error}")
+        return None
+    output = result.stdout + result.stderr
+    if result.returncode != 0 or re.search(r"^Error", output, re.M):
+        fail(f"OpenSTA could not read {path}: " + " ".join(output.strip().splitlines()[-2:]))
+        return None
+    cells = re.findall(r"^CELL (\S+)", output, re.M)
+    if cells != [top]:
+        fail(f"{os.path.basename(path)} holds cells {cells}, not {top} alone")
+    return {name: direction for name, direction in re.findall(r"^PIN (\S+) (\w+)", output, re.M)}
+
+
+def clock_to_output(pins):
+    figures = {}
+    for name, pin in pins.items():
+        for arc in pin["arcs"]:
+            if arc["type"] == "rising_edge" and not arc["early"]:
+                delays = [arc["first"][table] for table in ("cell_rise", "cell_fall") if table in arc["first"]]
+                if delays:
+                    figures[(name, arc["related"])] = max(delays)
+    return figures
+
+
+def minimum_periods(pins):
+    figures = {}
+    for name, pin in pins.items():
+        for arc in pin["arcs"]:
+            if arc["type"] == "minimum_period" and arc["first"]:
+                figures[name] = max(arc["first"].values())
+    return figures
+
+
+# CONSTRAINTS
+def clocked_ports(sdc_text):
+    inputs, outputs = set(), set()
+    for command, line in re.findall(r"^(set_input_delay|set_output_delay)\b(.*)$", sdc_text, re.M):
+        names = set()
+        for group in re.findall(r"\[get_ports\s+\{([^}]*)\}\]", line):
+            names.update(group.split())
+        (inputs if command == "set_input_delay" else outputs).update(names)
+    return inputs, outputs
+
+
+# PARASITICS
+def spef_nets(path):
+    names = {}
+    nets = set()
+    design = None
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("*DESIGN "):
+                design = line.split('"')[1]
+            elif line.startswith("*D_NET"):
+                net = line.split()[1]
+                nets.add(plain(names.get(net, net)))
+            elif line.startswith("*") and not line.startswith("*D_") and len(line.split()) == 2:
+                key, value = line.split()
+                if key[1:].isdigit():
+                    names[key] = value
+    return design, nets
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--top", default="host_layer")
+    parser.add_argument("--handoff", required=True, help="folder of the hand-off views")
+    parser.add_argument("--final", required=True, help="folder of the final layout")
+    parser.add_argument("--replace", action="append", default=[], metavar="NAME=PATH",
+                        help="check PATH in place of the hand-off file NAME")
+    args = parser.parse_args()
+    top = args.top
+
+    replaced = dict(item.split("=", 1) for item in args.replace)
+
+    def view(name):
+        return replaced.get(name, os.path.join(args.handoff, name))
+
+    # FILES
+    names = [f"{top}.gds", f"{top}.lef", f"{top}.v", f"{top}.sdc"]
+    names += [f"{top}_{corner}.{kind}" for corner in CORNERS for kind in ("lib", "spef")]
+    names += [f"clock_final_{corner}.{kind}" for corner in CLOCK_CORNERS for kind in ("rpt", "tsv")]
+    for name in names:
+        if not os.path.isfile(view(name)) or os.path.getsize(view(name)) == 0:
+            fail(f"{name} is missing or empty")
+    if failures:
+        return 1
+
+    with open(view(f"{top}.gds"), "rb") as handle:
+        if handle.read(4) != b"\x00\x06\x00\x02":
+            fail(f"{top}.gds does not begin with a GDSII header")
+    if file_hash(view(f"{top}.gds")) != file_hash(os.path.join(args.final, f"{top}.gds")):
+        fail(f"{top}.gds differs from the final GDS")
+
+    # NETLIST
+    ports, nets, masters = read_netlist(view(f"{top}.v"), top)
+    if file_hash(view(f"{top}.v")) != file_hash(os.path.join(args.final, f"{top}.v")):
+        fail(f"{top}.v differs from the final netlist that the equivalence check proved")
+    signal_ports = set(ports)
+    loaded_ports = {port for port in ports if port in nets}
+    print(f"netlist: {len(ports)} port bits, {len(ports) - len(loaded_ports)} unconnected, "
+          f"{len(nets)} connected nets, {len(masters)} instances")
+
+    # ABSTRACT
+    die, used_layers = read_def(os.path.join(args.final, f"{top}.def"))
+    size, lef_pins, obs_layers = read_lef(view(f"{top}.lef"), top)
+    if size is None or abs(size[0] - die[0]) > 1e-3 or abs(size[1] - die[1]) > 1e-3:
+        fail(f"LEF size {size} is not the die {die}")
+    width, height = die
+    for name in sorted(signal_ports - set(lef_pins)):
+        fail(f"pin {name} is missing from the LEF")
+    for name in sorted(set(lef_pins) - signal_ports - {"VDD", "VSS"}):
+        fail(f"LEF pin {name} is no port of the netlist")
+    for name in sorted(signal_ports & set(lef_pins)):
+        pin = lef_pins[name]
+        want = expected_edge(name)
+        edges = pin_edge(pin["shapes"], width, height)
+        if want is None:
+            fail(f"pin {name} has no edge rule")
+        elif edges != {want}:
+            fail(f"pin {name} is on the {' and '.join(sorted(edges)) or 'inside'} edge, not the {want} edge")
+        if pin["direction"].lower() != ports[name]:
+            fail(f"pin {name} is {pin['direction']} in the LEF and {ports[name]} in the netlist")
+    for name, use in (("VDD", "POWER"), ("VSS", "GROUND")):
+        pin = lef_pins.get(name)
+        if pin is None or pin["use"] != use:
+            fail(f"supply pin {name} with USE {use} is missing from the LEF")
+        elif not any(layer == "M9" and y1 - y0 >= height - 1e-3 for layer, x0, y0, x1, y1 in pin["shapes"]):
+            fail(f"supply pin {name} has no M9 strap across the die")
+    for layer in sorted(used_layers - obs_layers):
+        fail(f"the layout uses {layer}, and the LEF has no obstruction on it")
+    print(f"abstract: {size[0]} x {size[1]} um, {len(lef_pins)} pins, "
+          f"obstructions on {' '.join(sorted(obs_layers & used_layers))}")
+
+    # CONSTRAINTS
+    sdc_text = read_text(view(f"{top}.sdc"))
+    for clock in ("clk", "reg_clk"):
+        if not re.search(r"^create_clock -name %s\b" % clock, sdc_text, re.M):
+            fail(f"{top}.sdc creates no clock {clock}")
+    if "set_driving_cell" not in sdc_text:
+        fail(f"{top}.sdc has no driving cell on the inputs")
+    if re.search(r"^\s*source\b", sdc_text, re.M):
+        fail(f"{top}.sdc sources another file")
+    timed_inputs, timed_outputs = clocked_ports(sdc_text)
+    for name in sorted((timed_inputs | timed_outputs) - signal_ports):
+        fail(f"{top}.sdc constrains {name}, which is no port")
+
+    # TIMING VIEWS
+    views = {}
+    with tempfile.TemporaryDirectory() as work:
+        for corner in CORNERS:
+            path = view(f"{top}_{corner}.lib")
+            directions = sta_pins(path, top, work)
+            pins = read_liberty(path)
+            views[corner] = pins
+            if directions is None:
+                continue
+            for name in sorted(signal_ports - set(directions)):
+                fail(f"{top}_{corner}.lib has no pin {name}")
+            for name in sorted(signal_ports & set(directions)):
+                if directions[name] != ports[name]:
+                    fail(f"{top}_{corner}.lib has {name} as {directions[name]}")
+            for name in sorted(timed_inputs & loaded_ports):
+                kinds = {arc["type"] for arc in pins.get(name, {"arcs": []})["arcs"]}
+                if not {"setup_rising", "hold_rising"} <= kinds:
+                    fail(f"{top}_{corner}.lib has no setup and hold arcs on input {name}")
+            for name in sorted(timed_outputs):
+                kinds = {arc["type"] for arc in pins.get(name, {"arcs": []})["arcs"]}
+                if "rising_edge" not in kinds:
+                    fail(f"{top}_{corner}.lib has no clock-to-output arc on {name}")
+
+    # Corner order shows that each view was written with its own corner alone.
+    outputs = {corner: clock_to_output(views[corner]) for corner in CORNERS}
+    periods = {corner: minimum_periods(views[corner]) for corner in CORNERS}
+    out_of_order = []
+    for key in sorted(outputs["ss"]):
+        slow, typical, fast = (outputs[corner].get(key) for corner in CORNERS)
+        if fast is None or typical is None:
+            out_of_order.append(f"clock-to-output {key[1]} to {key[0]} is missing at TT or FF")
+        elif not fast < typical < slow:
+            out_of_order.append(f"clock-to-output {key[1]} to {key[0]} is {fast:.1f} ps at FF, "
+                                f"{typical:.1f} at TT and {slow:.1f} at SS")
+    for message in out_of_order[:10]:
+        fail(message)
+    if len(out_of_order) > 10:
+        fail(f"{len(out_of_order)} clock-to-output arcs out of corner order in all")
+    for clock in sorted(periods["ss"]):
+        if not periods["ff"].get(clock, float("inf")) < periods["ss"][clock]:
+            fail(f"minimum period of {clock} at FF is not below SS")
+    if not outputs["ss"]:
+        fail("the SS view has no clock-to-output arc")
+    print("clock-to-output (ps, least clock slew and load): port SS TT FF")
+    for key in sorted(outputs["ss"], key=lambda key: -outputs["ss"][key])[:3] + \
+            [key for key in sorted(outputs["ss"]) if key[0] in ("phy_rddata[0]", "media_req_addr[0]", "reg_rdata[0]", "scan_out[7]")]:
+        print(f"  {key[0]} ({key[1]}) " + " ".join(f"{outputs[corner].get(key, float('nan')):.1f}" for corner in CORNERS))
+    for clock in sorted(periods["ss"]):
+        print(f"minimum period of {clock}: " + " ".join(f"{periods[corner].get(clock, float('nan')):.1f}" for corner in CORNERS))
+
+    # PARASITICS
+    for corner in CORNERS:
+        design, covered = spef_nets(view(f"{top}_{corner}.spef"))
+        if design != top:
+            fail(f"{top}_{corner}.spef is for design {design}")
+        missing = sorted(nets - covered)
+        for name in missing[:10]:
+            fail(f"{top}_{corner}.spef has no net {name}")
+        if len(missing) > 10:
+            fail(f"{top}_{corner}.spef misses {len(missing)} nets in all")
+        print(f"parasitics {corner}: {len(covered)} nets, {len(nets & covered)} of {len(nets)} connected nets")
+
+    # CLOCK ARRIVALS
+    flops = sum(1 for master in masters if re.match(r"(DFF|SDF)", master))
+    macros = sum(1 for master in masters if master in MACRO_MASTERS)
+    for corner in CLOCK_CORNERS:
+        rows = read_text(view(f"clock_final_{corner}.tsv")).splitlines()[1:]
+        kinds = [row.split("\t")[1] for row in rows if row.strip()]
+        if kinds.count("flop") != flops or kinds.count("macro") != macros:
+            fail(f"clock_final_{corner}.tsv lists {kinds.count('flop')} flops and {kinds.count('macro')} "
+                 f"macros, the netlist holds {flops} and {macros}")
+        report = read_text(view(f"clock_final_{corner}.rpt"))
+        if "FAILED" in report or f"corner {corner.upper()}" not in report:
+            fail(f"clock_final_{corner}.rpt failed or is for another corner")
+    print(f"clock arrivals: {flops} flops and {macros} macros at {' and '.join(c.upper() for c in CLOCK_CORNERS)}")
+
+    if failures:
+        print(f"HANDOFF CHECK FAILED: {len(failures)} problem(s)")
+        return 1
+    print("handoff check passed")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
