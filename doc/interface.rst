@@ -681,7 +681,8 @@ synchronizer, two edges of its own clock after the reset input rises.
 Scan
 ----
 
-With ``scan_mode`` low the scan ports are inert and ``scan_out`` is low.
+With ``scan_mode`` low the scan inputs are inert. Each ``scan_out`` follows
+the last flop of its chain, so it is undefined in functional mode.
 ``scan_en`` high enables every clock gate and holds every SRAM chip enable
 off. With ``scan_mode`` high each reset synchronizer's output follows its
 reset input directly, so the tester controls the resets. There are eight

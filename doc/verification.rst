@@ -119,7 +119,8 @@ Checks made in every cycle:
   request is two transfers with one tag and address,
 - the five handshake outputs are low while ``rst_n`` is asserted and until
   ``phy_ready`` rises, checked before the next edge after the assertion,
-- ``scan_out`` is low, and no control output is unknown after reset,
+- no control output is unknown after reset (``scan_out`` is not judged,
+  because it follows the last flop of its chain in the laid-out netlist),
 - the register port follows the four-phase handshake, and its outputs are
   low during ``reg_rst_n``.
 
@@ -286,7 +287,7 @@ after the same release with ``scan_mode`` low. The reset_clk run makes both
 releases in turn and compares them (4 and 2 samples on the current RTL). It
 changes ``scan_mode`` only while ``rst_n`` is asserted, keeps ``scan_en``
 low, and ends with a third reset with ``scan_mode`` low and a write and read
-back. ``scan_out`` is not judged while ``scan_mode`` is high.
+back.
 
 Run time
 ~~~~~~~~
@@ -558,9 +559,8 @@ Limitations
 -----------
 
 - Counter saturation at 65,535 is not reached.
-- Scan is checked in functional mode (``scan_out`` low with ``scan_mode``
-  low) and by the release in scan mode. Shift and capture are left to the
-  scan simulation.
+- Scan is checked only by the release in scan mode. Shift and capture are
+  left to the scan simulation, and ``scan_out`` is never judged.
 - The ``clk`` period is fixed per run. Nothing checks behaviour at other
   phase relations of the two clocks than the one offset used.
 - Events of different codes are never made within 8 cycles of each other,

@@ -479,8 +479,6 @@ package host_layer_ref_pkg;
         release_cycle = cycle;
       end
       check_known(p);
-      if (p.scan_mode === 1'b0)
-        tb_check(p.scan_out === 8'd0, "scan_out not low with scan_mode low");
       if (!ready) begin
         // In scan mode the synchronizer passes rst_n straight through, which saves its two edges.
         int latest = (p.scan_mode === 1'b1) ? 1 : 3;
