@@ -36,8 +36,9 @@ First round
      - serious
      - read credits, a READ without one is a logged protocol error,
        ``phy_ready`` only means out of reset
-     - message model (deadlock), ``fences`` (SENDs held with a FLUSH
-       pending, progress watchdog)
+     - message model (deadlock and progress, variant
+       ``HOST_PULLS_FREELY``), ``fences`` (SENDs held with a FLUSH pending,
+       drain as the progress watchdog)
    * - 3
      - full-rate reads with a host reaction of 5 cycles. A shared bank
        priority pushes every fill back one cycle, 2.2 cycles per burst.
@@ -129,7 +130,7 @@ Second round
      - serious
      - 8 flush credits, one taken by each FLUSH and returned with its
        completion. A FLUSH without one is a logged protocol error.
-     - ``fences`` (more FLUSHes than credits), message model
+     - ``fences`` (nine FLUSHes against eight credits), message model
    * - 13
      - the SEND latency was 5 or 6 cycles by a hidden phase bit, so a host
        placing write data behind a read burst on the shared bus collides in
@@ -138,14 +139,16 @@ Second round
      - the latency is fixed at exactly 6. A burst that meets the drain phase
        is held one cycle.
      - every run that sends checks the latency of each burst, pipeline model
+       (variants ``RIGHT_PHASE_HELD`` and ``HOLD_AFTER_READ``)
    * - 14
      - every tag busy, READ A waits for a tag, WRITE A gets an entry and
        reaches media first, so READ A returns the new data
      - serious
      - every READ takes its place in the request order at decode, and later
        requests wait behind a READ that waits for a tag
-     - ``ordering`` (READ waiting for a tag, then a WRITE to its address),
-       message model
+     - ``ordering`` (READ waiting for a tag, then a WRITE to its address,
+       and every credit spent with media requests held), message model
+       (variant ``SINGLE_REQUEST_QUEUE``)
    * - 15
      - tag 5 is freed at beat 0 and reissued while beat 1 of the old response
        is held back. A media controller that retires tags on the last beat
@@ -155,7 +158,8 @@ Second round
        new request with it while beat 1 is pending (interface note, media
        channels). Freeing at the last beat instead would cost one cycle of
        reuse and full rate at M = 255.
-     - ``ordering`` (gaps between response beats with tag reuse)
+     - ``reads`` (all 144 credits spent with gaps between the beats, so a
+       tag freed by beat 0 is reissued before beat 1), message model
    * - 16
      - SENDs for A and B both corrupted. The host replays A, then replays for
        B, which moves the send point back to A again, and A is taken as B
@@ -163,4 +167,5 @@ Second round
      - serious
      - a replay cancels every earlier unconfirmed SEND. The host discards
        those bursts, sends no confirm for them and pulls them again.
-     - ``replay`` (two consecutive corrupted bursts), pipeline model
+     - ``replay`` (replays with later SENDs in flight, two replays in a
+       row), both models (variant ``REPLAY_CANCELS_IN_FLIGHT``)
