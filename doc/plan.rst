@@ -184,22 +184,25 @@ Send latency
    * - cycle
      - step
    * - 0
-     - SEND at the pins
+     - SEND at the pins, into the input register
    * - 1
-     - input register, decode, ring lookup
+     - decode, confirm, entry select, bank 0 address register when the
+       phase allows
    * - 2
-     - bank address register
+     - bank 0 access, or its address register when the phase was wrong
    * - 3
-     - SRAM access (bank 0), or the wait for the drain phase
+     - beat 0 captured, or bank 0 access
    * - 4
-     - bank select and capture
+     - beat 1 captured (early), beat 0 captured (late)
    * - 5
-     - CRC and output register
+     - beat 0 into the output register with the first half of the CRC
    * - 6
-     - first beat at the pins
+     - first beat at the pins, beat 1 and the CRC into the output register
+   * - 7
+     - second beat at the pins
 
-A SEND that meets the drain phase at once is held for one cycle after bank
-select, so the first beat is always at the pins in cycle 6. A fixed latency
+A SEND that meets the drain phase at once waits one cycle in its capture
+registers, so the first beat is always at the pins in cycle 6. A fixed latency
 lets the host place write data behind a read burst on the shared DRAM bus.
 SENDs at least 2 cycles apart keep each burst's 2 cycles on the pins apart.
 
@@ -274,14 +277,24 @@ Full scan with eight chains stitched by location, seven on ``clk`` and one on
 are held off while ``scan_en`` is high. In ``scan_mode`` the reset
 synchronizers pass their reset inputs through.
 
+RTL freeze
+----------
+
+The RTL is frozen as of commit a48ba97, after the first full pass to GDS.
+Later RTL changes need a reason from a report, a review finding or a failing
+test, and are recorded in ``runs/``. The outline was frozen with it: a die of
+257.688 x 129.060 um (core 253.368 x 124.740 um inside a 2.16 um margin),
+2:1, from 52% utilization over the first full synthesis (8,651 um^2 of
+cells and 7,785 um^2 of macros).
+
 Floorplan
 ---------
 
 Macro area is 20 x 361.2 um^2 + 2 x 280.9 um^2 = 7,785 um^2. With about
 5,900 um^2 of standard cells after scan, 52% utilization gives a core of
-about 26,300 um^2, near 230 x 115 um at 2:1. The outline is fixed from the
-first synthesis of the full design and is given in the flow note (*Flow of
-host_layer*).
+about 26,300 um^2, near 230 x 115 um at 2:1. The first synthesis of the
+full design came out at 8,651 um^2 of cells, 1.47 times the estimate, so the
+frozen core is 253.4 x 124.7 um (see RTL freeze above).
 
 - The datapath is five vertical slices, one per device lane. Slice ``j`` has
   a read buffer pair (bank 0 and bank 1 macro of lane ``j``) and a write
