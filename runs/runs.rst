@@ -92,6 +92,16 @@ lines.
      - 0
      - 10,761
      - *Final pass*
+   * - frozen outline, 15 ps hold margin
+     - a48ba97 (scripts edb1d10)
+     - finish
+     - +38.1
+     - 0
+     - +15.1
+     - 0
+     - 0
+     - 10,716
+     - *First sign-off*
 
 Pictures of the last layout, without the supply grid and fillers:
 ``host_layer_placed.png`` (placement) and ``host_layer_routed.png``
