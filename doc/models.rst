@@ -439,22 +439,24 @@ name for a directed test.
        back as a new READ before the tag reaches the waiting one. Two READs
        now wait in one slot
      - decision 5
-     - ``reads``: ``tag_handoff_before_credit``, all 144 credits spent with
-       the host answering each read-ready at once
+     - ``reads``: ``tag_handoff_before_credit``, all 144 credits spent, one
+       response every 30 cycles, and a new READ in the cycle after each
+       read-ready. Requests in command order, every READ completes
    * - ``READ_ID_IN_ENTRY`` (messages). The tag freed by beat 0 is handed to
        a waiting READ, so the read-ready after beat 1 carries the new read's
        ID for the old read's data
      - decision 6
-     - ``reads``: ``tag_reuse_read_id``, a waiting READ and gaps between the
-       beats, checking each read-ready ID against the burst's data
+     - ``reads``: ``tag_reuse_read_id``, every tag busy with READs waiting
+       and 10 to 20 cycles between the beats. Each read-ready ID is checked,
+       and one must follow a reissue of its tag
    * - ``REPLAY_RESETS_DELIVERED`` (pipeline). SEND of entry 0 delivered,
        SEND of entry 1 in flight, replay with SEND resends entry 0. A clean
        confirm in the next cycle frees entry 0 while the new SEND is at bank
        select
      - decision 1
-     - ``replay``: ``confirm_before_resend``, a clean confirm between a
-       replay with SEND and the resent burst's beat 1, which must be logged
-       as code 3 and change nothing
+     - ``replay``: ``confirm_before_resend``, a clean confirm 1 to 7 cycles
+       after a replay with SEND, which must be logged as code 3 and change
+       nothing
    * - ``REPLAY_CANCELS_IN_FLIGHT`` (both). A replay sent in the cycle of a
        later SEND's beat 1 (pipeline), or with a later burst still on its way
        (messages). That burst then advances the delivered point past the send
@@ -462,60 +464,67 @@ name for a directed test.
        accepted
      - decision 2
      - ``replay``: ``replay_with_beat1_on_pins``, replay in each cycle from
-       n+1 to n+8 of a later SEND, then a confirm that must be refused
+       n+1 to n+8 of a later SEND, with and without a SEND, then a clean
+       confirm in n+9 that must be refused
    * - ``HOLD_AFTER_READ`` (pipeline). A SEND meets the right phase, is held
        right after bank select and reads bank 0 on phase 0, in the cycle in
        which a beat 0 is written to bank 0
      - decision 11
      - ``reads``: ``send_and_fill_each_phase``, SENDs on even and odd cycles
-       while media streams read responses, checking every burst's data
+       while media streams read responses, checking every burst's data and
+       latency, with at least 40 SENDs of each parity next to a fill
    * - ``REPLAY_REWINDS_SEND`` (messages). The replay leaves the send point
        where it was, and the resent SEND returns the next read's burst
      - specification, replay rule
-     - ``replay``: ``replay_resends_head``
+     - ``replay``: ``replay_resends_head``, the random replays, each resent
+       burst checked against the oldest unconfirmed one
    * - ``SINGLE_REQUEST_QUEUE`` (messages). A WRITE passes a READ that waits
        for a tag and reaches media first, so the READ would return the new
        data
      - specification, requests in command order
-     - ``ordering``: ``read_waits_write_same_address``
+     - ``ordering``: ``read_waits_write_same_address``, the READ that waits
+       for a tag returns the old data
    * - ``FENCE_AT_COMPLETION`` (messages). The epoch counts the WRITE down
        when it goes to media, and the fence completes before the completion
      - specification, fence rule
-     - ``fences``: ``fence_waits_for_completion``, completion latency far
-       above request latency
+     - ``fences``: ``fence_waits_for_completion``, media holds the write
+       completion after taking the request while nine FLUSHes are sent
    * - ``POISON_TO_OWN_EPOCH`` (messages, poison scope). WRITE with a CRC
        error, FLUSH, then the data. The failure lands in the open epoch and
        the FLUSH reports done
      - decision 8
      - ``writes``: ``flush_before_poisoned_data``, FLUSH in the cycle after
-       the WRITE and its bad data 2 or more cycles later
+       the WRITE and its bad data 10 to 22 cycles later, four times, with a
+       clean epoch after each
    * - ``DISCARD_SLOT`` (messages). A WRITE without a credit leaves no slot,
        so its data finds no WRITE waiting (or lands on the next one)
      - specification, write data pairing
-     - ``protocol``: ``refused_write_data``
+     - ``protocol``: ``refused_write_data``, legal WRITEs after the refused
+       one, every address read back
    * - ``STRAY_BY_ISSUE`` (messages). A READ takes a tag and waits behind a
        WRITE. A stray beat 0 for that tag would be taken as its data
      - decision 7
-     - ``protocol``: ``stray_beat0_queued_tag``, stray beats for a tag held
-       by a READ that is not yet sent to media
+     - ``protocol``: ``stray_beat0_queued_tag``, stray beats for the only
+       free tag while its READ waits behind a WRITE
    * - ``TAG_FREE_ON_ACCEPT`` (pipeline). Beat 0 offered on the wrong phase
        frees its tag although it is not taken, and the tag could be reissued
        while media still holds it
      - specification, tag free at beat 0 stored
-     - ``reads``: ``beat0_held_tag_busy``, beat 0 offered with the buffer full
-       while READs wait
+     - ``reads``: ``beat0_held_tag_busy``, beat 0 held with the buffer full
+       while 16 READs wait, its tag not reused before a clean confirm
    * - ``RIGHT_PHASE_HELD`` (pipeline). A right-phase SEND goes out in 5
        cycles
      - specification, SEND latency
-     - ``workload``: SEND latency figure, and ``send_latency_each_phase``
+     - ``reads``: ``send_and_fill_each_phase``, and the SEND latency check
+       of every run
    * - ``HOST_PULLS_FREELY`` (messages, once with the deadlock check and once
        with it off so that the liveness property must find it). The host
        holds SENDs while two fences are open, the buffer is full of
        announced bursts, a beat 0 heads the response channel and both write
        completions wait behind it
      - specification, host obligations
-     - ``fences``: ``sends_held_behind_fence``, the existing case of SENDs
-       held with a FLUSH pending while the buffer fills
+     - ``fences``: ``sends_held_behind_fence``, SENDs held with two fences
+       open while the buffer fills, then the drain
 
 Checks seen to fail
 -------------------

@@ -182,23 +182,26 @@ Runs
      - full rate at latency 200 with host reaction times of 5 and of 6
        cycles, latency 320 against the predicted 128 reads per 321 cycles,
        random out-of-order answers with gaps, back-pressure and poisoned
-       beats, and all 144 credits spent with gaps of 10 to 20 cycles between
-       beats, so that a tag freed by beat 0 is reissued before beat 1
-     - 8,088
-     - 0.36
+       beats, all 144 credits spent with gaps of 10 to 20 cycles between
+       beats, so that a tag freed by beat 0 is reissued before beat 1, then
+       the directed cases of "Model counterexamples" on tags and on the
+       send pipeline
+     - 14,588
+     - 0.42
    * - replay
      - 500 reads with confirms up to 6 cycles late, random replays with later
-       SENDs in flight, replay with SEND in one command, and two consecutive
-       replays of one burst
-     - 2,448
-     - 0.12
+       SENDs in flight, replay with SEND in one command, two consecutive
+       replays of one burst, then scripted replays against bursts in flight
+       and early clean confirms
+     - 7,093
+     - 0.25
    * - writes
      - CRC errors on random lanes, data 2 to 9 cycles after its WRITE with 0
        to 3 idle cycles between bursts, back-pressure, out-of-order
        completions, reads of poisoned data, fences, the log contents and
-       CRC_ERRORS
-     - 4,879
-     - 0.17
+       CRC_ERRORS, and FLUSHes that come before their poisoned write data
+     - 7,201
+     - 0.23
    * - table_errors
      - single-bit and double-bit INJECT on each table, both armed at once,
        a double-bit error on a READ that waited for a tag, a dropped write
@@ -208,11 +211,11 @@ Runs
      - 0.32
    * - fences
      - FLUSH with no writes, fences among poisoned and clean writes, nine
-       FLUSHes against eight credits, and SENDs held with a FLUSH pending
+       FLUSHes against eight credits, and SENDs held with two FLUSHes pending
        while the read buffer fills, then released, with the drain as the
        progress watchdog
      - 1,952
-     - 0.11
+     - 0.07
    * - ordering
      - 500 reads and writes over four addresses, a READ that waits for a tag
        followed by a WRITE to its address (old data), two WRITEs to one
@@ -227,9 +230,10 @@ Runs
        and WRITE without a credit followed by legal commands and a read back
        of every address, stray media responses (completion for an entry not
        sent, beat 1 alone, two beats for a free tag, beat 0 with
-       ``media_rsp_last``), the full log and PROTOCOL_ERRORS
-     - 4,780
-     - 0.27
+       ``media_rsp_last``, read beats for the tag of a READ that has not yet
+       gone to media), the full log and PROTOCOL_ERRORS
+     - 5,392
+     - 0.19
    * - reset_clk
      - ``rst_n`` asserted with a read response beat 1 and with a write
        request beat 1 offered and ready, a WRITE in the cycle before
@@ -257,6 +261,146 @@ Runs
        with register reads under traffic
      - 7,165
      - 0.29
+
+Model counterexamples
+~~~~~~~~~~~~~~~~~~~~~
+
+Each counterexample of the protocol models (Protocol models of host_layer,
+section "Counterexamples") has a directed case in one of the twelve runs. The
+reference model's own checks judge the pins in every case. The directed
+cases add the stimulus and a check that the case was reached, so that a run
+that misses it fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 64
+
+   * - counterexample
+     - run
+     - case and check
+   * - ``TAG_HANDOFF_AT_BEAT0``
+     - reads
+     - ``tag_handoff_before_credit``. All 144 credits are spent with media
+       holding its answers, so 16 READs wait. Media then answers one read
+       every 30 cycles with the beats back to back or 1 to 2 cycles apart,
+       and the host sends a new READ in the cycle after each read_ready.
+       Every request must reach media in command order and every READ must
+       complete. At least 100 READs must arrive with all 144 credits in use
+       and none of them past beat 0 (120 on the current RTL)
+   * - ``READ_ID_IN_ENTRY``
+     - reads
+     - ``tag_reuse_read_id``, the phase with every tag busy and 10 to 20
+       cycles between the beats. Each read_ready ID must belong to the
+       oldest read whose beat 1 was taken. At least one read_ready must
+       follow a reissue of its tag to a waiting READ (11 on the current RTL)
+   * - ``REPLAY_RESETS_DELIVERED``
+     - replay
+     - ``confirm_before_resend``. SEND of burst A in cycle s, SEND of B in
+       s+6, replay with SEND in s+8, and a clean confirm 1 to 7 cycles
+       later, one case for each. The confirm must be logged as code 3 and
+       free nothing. Both bursts must come again in order and later confirms
+       must act
+   * - ``REPLAY_CANCELS_IN_FLIGHT``
+     - replay
+     - ``replay_with_beat1_on_pins``. SEND of A in cycle s, SEND of B in
+       t = s+7, replay in t+1 to t+8 (beat 1 of B is on the pins in t+7), on
+       a NOP and, from t+2, with a SEND. A clean confirm in t+9 must be
+       logged as code 3, because B was cancelled. The resent bursts must
+       come in order. The run requires exactly 22 refused confirms over both
+       cases
+   * - ``HOLD_AFTER_READ``, ``RIGHT_PHASE_HELD``
+     - reads
+     - ``send_and_fill_each_phase``. 300 reads with media answering out of
+       order and back to back, and a host reaction of 1 to 6 cycles. The
+       host sends on even cycles for the first 150 and on odd ones for the
+       rest. Every
+       beat must be on the pins exactly 6 and 7 cycles after its SEND with
+       its own data. At least 40 SENDs of each cycle parity must meet a read
+       beat taken from media in the 5 cycles after the SEND (143 even and
+       144 odd on the current RTL). The bank phase alternates every cycle,
+       so the two parities take both drain paths
+   * - ``TAG_FREE_ON_ACCEPT``
+     - reads
+     - ``beat0_held_tag_busy``. 128 announced bursts are left unpulled, then
+       all 144 credits go into new READs. The first beat 0 finds the buffer
+       full and 16 READs wait. A read request must not reuse a tag whose
+       beat 0 was offered and not taken, or taken while all 128 entries
+       were in use, before the next accepted clean confirm. The run requires
+       100 cycles of a beat 0 held in this state (165 on the current RTL)
+   * - ``REPLAY_REWINDS_SEND``
+     - replay
+     - ``replay_resends_head``, the random replays. Each resent burst is
+       compared with the oldest unconfirmed announcement, and the run
+       requires 20 replays
+   * - ``SINGLE_REQUEST_QUEUE``
+     - ordering
+     - ``read_waits_write_same_address``, the READ that waits for a tag and
+       the WRITE to its address behind it. Requests are checked in command
+       order and the READ must return the old data
+   * - ``FENCE_AT_COMPLETION``
+     - fences
+     - ``fence_waits_for_completion``, the WRITE and nine FLUSHes with media
+       holding the write completion while the request has gone out. No
+       fence may complete before the completion
+   * - ``POISON_TO_OWN_EPOCH``
+     - writes
+     - ``flush_before_poisoned_data``. A WRITE with a bad CRC on one lane,
+       its FLUSH in the next cycle, then a clean WRITE and its FLUSH, with
+       the bad data 10 to 22 cycles after its WRITE. Four times, and exactly
+       four fences must fail and four complete done
+   * - ``DISCARD_SLOT``
+     - protocol
+     - ``refused_write_data``, the WRITE without a credit followed by legal
+       WRITEs. Media must receive each legal WRITE with its own data, and
+       every address is read back
+   * - ``STRAY_BY_ISSUE``
+     - protocol
+     - ``stray_beat0_queued_tag``. 127 tags are held at media, so the next
+       READ takes the one that media does not hold. That READ waits behind
+       a WRITE whose data comes 150 cycles later, and media offers beat 0,
+       beat 1 and beat 0 again for its tag. Each must be dropped and logged
+       as code 9, and the READ must not have reached media by then
+   * - ``HOST_PULLS_FREELY``
+     - fences
+     - ``sends_held_behind_fence``, the SENDs held while the read buffer
+       fills. The run requires 128 announced bursts and two open fences
+       whose write completions wait behind the held beat 0, and the drain
+       after the host pulls is the progress check
+
+We ran the new cases against a copy of the RTL in the build folder with four
+faults that a plusarg switches on. Each fault made its run fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 15 40
+
+   * - fault
+     - run
+     - first report
+   * - a replay leaves the delivered point where it was
+     - replay
+     - no error bit for the code 3 confirm 1 cycle after the replay with
+       SEND (``confirm_before_resend``)
+   * - a replay does not cancel the SENDs in the pipeline
+     - replay
+     - no error bit for the code 3 confirm in t+9
+       (``replay_with_beat1_on_pins``)
+   * - a beat 0 frees its tag while it is offered and not taken
+     - reads
+     - tag 40 reissued while still held by a read of
+       ``beat0_held_tag_busy``
+   * - a tag counts as outstanding at media when a READ takes it
+     - protocol
+     - read_ready for the queued READ's ID with no completed read of that
+       ID (``stray_beat0_queued_tag``)
+
+A first form of the third fault, which freed the tag when a beat 0 went into
+the block's holding register on a full buffer, passed, so in this case the
+current RTL leaves the beat offered rather than taking it. The check on a
+beat 0 taken with the buffer full was therefore not seen to fail. ``TAG_HANDOFF_AT_BEAT0``,
+``READ_ID_IN_ENTRY`` and ``HOLD_AFTER_READ`` were not forced into the RTL. Their cases rest on the reference model's order,
+read ID and data checks, which were seen to fail on the forced pin faults
+listed under "Results on the current RTL".
 
 Held media requests
 ~~~~~~~~~~~~~~~~~~~
@@ -292,9 +436,12 @@ back.
 Run time
 ~~~~~~~~
 
-The twelve runs took 2.8 seconds together in Verilator 5.046 at
-``+period_ns=1.111`` in the sign-off bench step (the build not counted). The changed runs (writes, ordering,
-reset_clk) also pass in the four-state simulator.
+The twelve runs took 2.7 seconds together in Verilator 5.046 at
+``+period_ns=1.111`` in the sign-off bench step (the build not counted). The
+runs changed for the model counterexamples (reads, replay, writes, fences,
+protocol) also pass with Verilator seeds 2 and 3. They were not run in the
+four-state simulator after this change. The earlier changes (writes,
+ordering, reset_clk) were.
 
 Figures
 -------
@@ -415,17 +562,20 @@ identical.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 31 23 23 23
 
    * - draw
      - previous bench
-     - this bench
+     - twelve runs
+     - with the counterexample cases
    * - all modules
      - 22 of 30
+     - 29 of 30
      - 29 of 30
    * - control logic
      - 15 of 20
      - 19 of 20
+     - 20 of 20
 
 The survivors of the first draw sat in the request order queues of the
 media request unit (272 request types, 128 write entries), in the write data
@@ -463,7 +613,7 @@ All but the last two are now caught.
 The type bit at position 168 is not in the second draw. It was checked
 against the first draw's mutant netlist, where the ordering run fails on it.
 
-Two mutants survive.
+Two mutants survived the twelve runs before the counterexample cases.
 
 - The read tag table's write enable stuck on (``sram_2p_128x64``). The
   table's address and data registers load only with a real write, so the
@@ -480,8 +630,13 @@ Two mutants survive.
   needs the specification to say that ``reg_error`` is low while ``reg_ack``
   is low.
 
-Coverage over the twelve runs is 99.8% of lines (828 of 830) and 98.5% of
-branches (402 of 408). The misses are the saturation of the four error
+With the counterexample cases, the ``register_port`` mutant that leaves
+``reg_error`` high after ``reg_ack`` falls was caught by the reset_clk run,
+and the read tag table's write enable is the only survivor.
+
+Coverage over the twelve runs was 99.8% of lines (828 of 830) and 98.5% of
+branches (402 of 408) before the counterexample cases. With them, coverage
+passes again and the uncovered list holds only the six branches below. The misses are the saturation of the four error
 counters, more than three write credits due in one cycle, and a dropped write
 that meets a write completion in the same cycle.
 
@@ -541,10 +696,21 @@ each of them.
   that leaves it high after a failed access until the next acknowledge is
   not caught.
 - The media request fields are not judged while ``media_req_valid`` is low.
-- The model frees a read tag when beat 0 of its response is taken. The text
-  now frees it when the beat is stored, which is later while the read
-  buffer is full. Tag reuse is therefore judged loosely in that case, and
-  OCCUPANCY is never read while a beat 0 waits in the block.
+- The model frees a read tag when beat 0 of its response is taken, except
+  for a beat 0 taken while all 128 buffer entries hold bursts that are not
+  confirmed clean. Such a beat is stored only after a clean confirm, so its
+  tag must not be reused before the next accepted clean confirm. OCCUPANCY
+  is never read while a beat 0 waits in the block.
+- A read tag counts as outstanding from the cycle media takes its request.
+  Read beats for the tag of a READ that has not reached media are taken as
+  unexpected (code 9). The text names "a tag that is not outstanding"
+  without defining the start.
+- After a replay with SEND in cycle r, the confirm rule is applied to the
+  resend, so a clean confirm is legal from r+8 even though the same burst
+  was delivered before the replay. The text implies this through the
+  cancellation of the earlier SEND and does not state it directly.
+- A replay cancels a SEND whose beat 1 is on the pins in the cycle of the
+  replay command or later, so that burst needs no confirm.
 - At most 16 WRITEs without a credit wait for data at once. The text gives
   no limit, but the RTL keeps 16 slots beyond the 128 write entries. With 20
   (148 WRITEs waiting), the last four bursts were discarded and logged as
@@ -577,6 +743,9 @@ Limitations
 - The register map and interrupt are checked after settling. A register
   read under traffic is only held to the range the model passed through
   during the access.
+- The held beat 0 check covers only the beat 0 that finds all 128 entries in
+  use by reads the model knows of. With a read dropped at issue by a table
+  error outstanding, tag reuse is again judged from the transfer of beat 0.
 - The tag reissue case depends on the block allocating the freed tag to a
   waiting READ within the 10 to 20 cycle gap. The run fails if no reissue is
   seen, which would need a fresh look at the gap.

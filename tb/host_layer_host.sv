@@ -53,6 +53,8 @@ module host_layer_host
   addr_t address_base = 40'h0;
   int    address_span = 65536;
   bit    send_enable = 1;
+  bit    confirm_enable = 1;
+  int    send_parity = -1;    // SENDs only on cycles of this parity, -1 for any
   int    react_min = 2;
   int    react_max = 2;
   int    confirm_min = 0;
@@ -148,6 +150,12 @@ module host_layer_host
 
   function automatic void gap(int length);
     push(ITEM_GAP, 0, 0, 0, 0, length);
+  endfunction
+
+  // A confirm placed by the test, on a NOP or on a SEND. It goes out even where it is
+  // illegal, and it moves the host's own state only where it is legal.
+  function automatic void confirm(logic [1:0] kind, bit with_send);
+    push(ITEM_CONFIRM, 0, 0, 0, with_send, kind);
   endfunction
 
   function automatic bit idle();
@@ -347,7 +355,7 @@ module host_layer_host
     bit          allow_confirm = 1;
     logic [63:0] word;
 
-    if (sent_count > 0 && bursts[0].sent_at + SEND_LATENCY + 1 < cycle && cycle >= bursts[0].confirm_at) begin
+    if (confirm_enable && first_delivered() && cycle >= bursts[0].confirm_at) begin
       if (replay_next > 0 || random_range(1, 100) <= replay_pct)
         confirm = CONFIRM_REPLAY;
       else
@@ -356,7 +364,7 @@ module host_layer_host
 
     // Burst that a SEND would pull, counted before the confirm is applied
     candidate = (confirm == CONFIRM_REPLAY) ? 0 : sent_count;
-    send_due = send_enable && cycle - last_send >= 2 && candidate < bursts.size();
+    send_due = send_enable && cycle - last_send >= 2 && candidate < bursts.size() && (send_parity < 0 || cycle % 2 == send_parity);
     if (send_due)
       send_due = bursts[candidate].seen + bursts[candidate].react <= cycle && read_slot_free(cycle + SEND_LATENCY);
 
@@ -387,6 +395,12 @@ module host_layer_host
       phy_cmd = word;
     end
   endtask
+
+  function automatic bit first_delivered();
+    if (sent_count == 0)
+      return 0;
+    return bursts[0].sent_at + SEND_LATENCY + 1 < cycle;
+  endfunction
 
   function automatic void commit_confirm(logic [1:0] confirm);
     if (confirm == CONFIRM_CLEAN) begin
@@ -502,6 +516,14 @@ module host_layer_host
       end
       ITEM_RAW: begin
         word = item.raw;
+        allow_confirm = 0;
+      end
+      ITEM_CONFIRM: begin
+        word = command_word(item.forced ? OP_SEND : OP_NOP, 2'(item.value), 8'($urandom), addr_t'({$urandom, $urandom}));
+        if (first_delivered())
+          commit_confirm(2'(item.value));
+        if (item.forced && cycle - last_send >= 2 && sent_count < bursts.size() && bursts[sent_count].seen < cycle)
+          commit_send();
         allow_confirm = 0;
       end
       default: ;

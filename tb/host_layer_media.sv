@@ -53,6 +53,7 @@ module host_layer_media
   bit hold_reads = 0;
   bit hold_writes = 0;
   bit hold_requests = 0;
+  int response_spacing = 0;    // idle cycles after each response
   bit noise = 1;
 
   // STATE
@@ -61,6 +62,7 @@ module host_layer_media
   pending_t current;
   int       state = MEDIA_IDLE;
   int       gap_left = 0;
+  int       spacing_left = 0;
   bogus_t   bogus[$];
   bogus_t   current_bogus;
   bit       have_half = 0;
@@ -93,6 +95,26 @@ module host_layer_media
     b.tag = tag;
     b.last = last;
     bogus.push_back(b);
+  endfunction
+
+  // Lowest read tag that media does not hold
+  function automatic int free_read_tag();
+    bit held[READ_TAGS];
+    foreach (pending[i])
+      if (!pending[i].is_write)
+        held[pending[i].tag] = 1;
+    for (int tag = 0; tag < READ_TAGS; tag++)
+      if (!held[tag])
+        return tag;
+    return -1;
+  endfunction
+
+  function automatic int pending_reads();
+    int count = 0;
+    foreach (pending[i])
+      if (!pending[i].is_write)
+        count++;
+    return count;
   endfunction
 
   // Tag of an outstanding read that has not been answered yet
@@ -148,6 +170,7 @@ module host_layer_media
       pending.delete();
       state = MEDIA_IDLE;
       have_half = 0;
+      spacing_left = 0;
       quiet();
       media_req_ready = !hold_requests && random_range(1, 100) <= ready_pct;
     end else begin
@@ -159,6 +182,9 @@ module host_layer_media
           state = MEDIA_SECOND;
       end else if (state == MEDIA_SECOND) begin
         offer(0, current.tag, 1, current.poison1, current.beat1);
+      end else if (state == MEDIA_IDLE && spacing_left > 0) begin
+        quiet();
+        spacing_left--;
       end else if (state == MEDIA_IDLE) begin
         if (bogus.size() > 0) begin
           current_bogus = bogus.pop_front();
@@ -190,6 +216,8 @@ module host_layer_media
           gap_left = random_range(1, 100) <= gap_pct ? random_range(gap_min, gap_max) : 0;
           state = gap_left > 0 ? MEDIA_GAP : MEDIA_SECOND;
         end else begin
+          if (state != MEDIA_INVALID)
+            spacing_left = response_spacing;
           state = MEDIA_IDLE;
         end
       end

@@ -89,6 +89,7 @@ package host_layer_ref_pkg;
     int       send_cycle;
     int       deliver_cycle;
     bit       late_reported;
+    bit       tag_reissued;     // its tag went to media again before beat 1 was taken
     err_group table_group;
   endclass
 
@@ -184,6 +185,9 @@ package host_layer_ref_pkg;
     int       last_send;
     beat_slot beats[$];
     int       late_send_cycle;
+    int       held_tag;         // beat 0 taken with the read buffer full, tag busy until a clean confirm
+    int       last_read_ready;
+    bit [15:0] fill_history;    // bit i: a read beat was taken i+1 cycles ago
 
     // MEDIA REQUESTS
     request_item requests[$];
@@ -235,6 +239,11 @@ package host_layer_ref_pkg;
     int unexpected_media;
     int read_beat_cycles[$];
     int write_request_cycles[$];
+    int reissued_ready_count;
+    int confirms_refused;
+    int full_queue_reads;
+    int held_beat0_cycles;
+    int send_fill_count[2];     // bursts by SEND cycle parity with a fill inside their pipeline
 
     function new();
       cycle = 0;
@@ -254,6 +263,12 @@ package host_layer_ref_pkg;
       fences_failed = 0;
       replays = 0;
       unexpected_media = 0;
+      reissued_ready_count = 0;
+      confirms_refused = 0;
+      full_queue_reads = 0;
+      held_beat0_cycles = 0;
+      send_fill_count[0] = 0;
+      send_fill_count[1] = 0;
       have_previous = 0;
       trace = $test$plusargs("trace");
       clear_state();
@@ -293,6 +308,9 @@ package host_layer_ref_pkg;
       last_send = -100;
       beats.delete();
       late_send_cycle = -1;
+      held_tag = -1;
+      last_read_ready = -100;
+      fill_history = '0;
       requests.delete();
       fences.delete();
       last_fence_cycle = -100;
@@ -506,6 +524,7 @@ package host_layer_ref_pkg;
       check_response(p);
       check_read_data(p);
       check_request_hold(p);
+      note_held_beat0(p);
       if (p.media_req_valid === 1'b1 && p.media_req_ready === 1'b1)
         media_request(p);
       if (p.media_rsp_valid === 1'b1 && p.media_rsp_ready === 1'b1)
@@ -517,6 +536,7 @@ package host_layer_ref_pkg;
       read_credits += returned_read;
       flush_credits += returned_flush;
       liveness();
+      fill_history = {fill_history[14:0], p.media_rsp_valid === 1'b1 && p.media_rsp_ready === 1'b1 && p.media_rsp_write !== 1'b1};
       previous = p;
       have_previous = 1;
     endfunction
@@ -609,6 +629,9 @@ package host_layer_ref_pkg;
       r.poison = expected_poison;
       r.announced = 1;
       r.announce_cycle = cycle;
+      last_read_ready = cycle;
+      if (r.tag_reissued)
+        reissued_ready_count++;
       if (r.table_group != null)
         if (r.table_group.deadline > cycle + 8) begin
           r.table_group.deadline = cycle + 8;
@@ -692,6 +715,8 @@ package host_layer_ref_pkg;
         tb_check(p.phy_rdcrc === expected_crc, $sformatf("phy_rdcrc %h on beat %0d of read ID %0d, expected %h", p.phy_rdcrc, slot.beat, r.read_id, expected_crc));
         tb_check(p.phy_rddata_poison === r.poison, $sformatf("phy_rddata_poison %0d on beat %0d of read ID %0d, expected %0d", p.phy_rddata_poison, slot.beat, r.read_id, r.poison));
         if (slot.beat == 0) begin
+          if (fill_history[4:0] != 5'd0)
+            send_fill_count[r.send_cycle % 2]++;
           if (cycle - r.send_cycle > worst_send_latency)
             worst_send_latency = cycle - r.send_cycle;
           read_beat_cycles.push_back(cycle);
@@ -784,9 +809,15 @@ package host_layer_ref_pkg;
           tb_fail($sformatf("read request uses tag %0d, still held by the read of %h", p.media_req_tag, tag_owner[p.media_req_tag].address));
           return;
         end
+        if (held_tag == int'(p.media_req_tag)) begin
+          tb_fail($sformatf("read request reuses tag %0d while its beat 0 waits in the block for a free read buffer entry", held_tag));
+          return;
+        end
         if (awaiting != null)
-          if (awaiting.tag == int'(p.media_req_tag))
+          if (awaiting.tag == int'(p.media_req_tag)) begin
             reissue_count++;
+            awaiting.tag_reissued = 1;
+          end
         if (r.table_double)
           foreach (optional_reads[i])
             if (optional_reads[i] == r) begin
@@ -851,6 +882,8 @@ package host_layer_ref_pkg;
           last_bogus_beat0_cycle = cycle;
           return;
         end
+        if (entries_in_use() >= READ_ENTRIES && optional_reads.size() == 0 && dropped_reads.size() == 0)
+          held_tag = tag;
         tag_owner[tag] = null;
         r.beat0_taken = 1;
         r.data0 = p.media_rsp_data;
@@ -967,6 +1000,19 @@ package host_layer_ref_pkg;
       end
     endfunction
 
+    // Buffer entries from beat 0 stored to the clean confirm
+    function int entries_in_use();
+      return announced.size() + completed.size() + (awaiting != null ? 1 : 0);
+    endfunction
+
+    // A read beat 0 offered or taken with every buffer entry in use while READs wait for a tag
+    function void note_held_beat0(clk_pins_t p);
+      if (p.media_rsp_valid !== 1'b1 || p.media_rsp_write === 1'b1 || p.media_rsp_last === 1'b1)
+        return;
+      if (entries_in_use() >= READ_ENTRIES && reads_before_beat0 > READ_TAGS)
+        held_beat0_cycles++;
+    endfunction
+
     // COMMANDS
     // Queue elements are tested in nested steps, since the simulator may evaluate both sides of ||.
     function bit first_delivered();
@@ -996,9 +1042,11 @@ package host_layer_ref_pkg;
       if (confirm != CONFIRM_NONE) begin
         if (confirm == CONFIRM_RESERVED || !first_delivered()) begin
           events.push_back(new_event(ERR_CONFIRM, 1, 0, 0));
+          confirms_refused++;
         end else if (confirm == CONFIRM_CLEAN) begin
           void'(announced.pop_front());
           sent_count--;
+          held_tag = -1;
         end else begin
           sent_count = 0;
           replays++;
@@ -1077,6 +1125,8 @@ package host_layer_ref_pkg;
       item.read = r;
       requests.push_back(item);
       reads_before_beat0++;
+      if (last_read_ready == cycle - 1 && reads_before_beat0 == READ_CREDITS)
+        full_queue_reads++;
     endfunction
 
     function void accept_write(addr_t address);

@@ -492,6 +492,7 @@ module host_layer_tb;
     real rate_slow;
     real predicted;
     int  reissues;
+    int  ready_checked;
     u_host.read_weight = 100;
     u_host.write_weight = 0;
     u_host.confirm_min = 0;
@@ -530,6 +531,7 @@ module host_layer_tb;
 
     // every tag busy with READs waiting, so that a tag freed by beat 0 is reissued before beat 1
     reissues = u_sb.model.reissue_count;
+    ready_checked = u_sb.model.reissued_ready_count;
     u_media.hold_reads = 1;
     u_media.ready_pct = 100;
     u_media.gap_pct = 100;
@@ -541,12 +543,109 @@ module host_layer_tb;
     cycles(40);
     u_media.hold_reads = 0;
     wait_quiet(6000, "tag reissue");
-    $display("tags reissued while beat 1 of the old response was pending: %0d", u_sb.model.reissue_count - reissues);
+    $display("tags reissued while beat 1 of the old response was pending: %0d, their read_ready IDs checked: %0d",
+             u_sb.model.reissue_count - reissues, u_sb.model.reissued_ready_count - ready_checked);
     tb_check(u_sb.model.reissue_count > reissues, "no tag was reissued while beat 1 of its old response was pending");
+    tb_check(u_sb.model.reissued_ready_count > ready_checked, "no read_ready followed a reissue of its tag");
+
+    send_and_fill_each_phase();
+    tag_handoff_before_credit();
+    beat0_held_tag_busy();
+  endtask
+
+  // SENDs on one cycle parity and then the other while media streams beats into the buffer.
+  // The bank phase alternates every cycle, so the two parities take the two drain paths.
+  task automatic send_and_fill_each_phase();
+    int start_count[2];
+    int count[2];
+    start_count = u_sb.model.send_fill_count;
+    u_media.in_order = 0;
+    u_media.read_latency_min = 30;
+    u_media.read_latency_max = 90;
+    u_media.gap_pct = 0;
+    u_media.ready_pct = 100;
+    u_media.poison_pct = 0;
+    u_host.react_min = 1;
+    u_host.react_max = 6;
+    u_host.confirm_max = 3;
+    for (int parity = 0; parity < 2; parity++) begin
+      u_host.send_parity = parity;
+      u_host.auto_reads = 150;
+      wait_quiet(3000, "SENDs against fills");
+    end
+    u_host.send_parity = -1;
+    for (int parity = 0; parity < 2; parity++)
+      count[parity] = u_sb.model.send_fill_count[parity] - start_count[parity];
+    $display("bursts sent with a fill in their pipeline: %0d from even cycles, %0d from odd cycles", count[0], count[1]);
+    tb_check(count[0] >= 40 && count[1] >= 40,
+             $sformatf("only %0d even and %0d odd SENDs met a fill in their pipeline", count[0], count[1]));
+  endtask
+
+  // Every credit in use with 16 READs waiting for a tag. Responses come one at a time with the
+  // beats back to back, and the host spends each returned credit in the next cycle, so each
+  // new READ arrives while the freed tag is on its way to the oldest waiting READ.
+  task automatic tag_handoff_before_credit();
+    int start_count = u_sb.model.full_queue_reads;
+    int waited = 0;
+    u_media.hold_reads = 1;
+    u_media.in_order = 1;
+    u_media.read_latency_min = 20;
+    u_media.read_latency_max = 20;
+    u_media.gap_pct = 30;
+    u_media.gap_min = 1;
+    u_media.gap_max = 2;
+    u_host.react_min = 3;
+    u_host.react_max = 3;
+    u_host.confirm_min = 0;
+    u_host.confirm_max = 0;
+    u_host.auto_reads = READ_CREDITS + 120;
+    while (u_host.read_credits > 0 || u_host.auto_reads == READ_CREDITS + 120) begin
+      cycles(1);
+      if (++waited > 2000) begin
+        tb_fail("bench host did not spend every read credit");
+        end_run();
+      end
+    end
+    cycles(40);
+    u_media.response_spacing = 30;
+    u_media.hold_reads = 0;
+    while (u_host.auto_reads > 0)
+      cycles(10);
+    u_media.response_spacing = 0;
+    wait_quiet(6000, "credits spent at once with READs waiting");
+    $display("READs sent in the cycle after a read_ready with all %0d credits in use: %0d", READ_CREDITS, u_sb.model.full_queue_reads - start_count);
+    tb_check(u_sb.model.full_queue_reads - start_count >= 100,
+             $sformatf("only %0d READs met a full wait queue", u_sb.model.full_queue_reads - start_count));
+  endtask
+
+  // The read buffer is full of announced bursts that the host does not pull, then every
+  // credit goes into new READs. The first beat 0 finds no entry, so its tag stays busy while
+  // 16 READs wait.
+  task automatic beat0_held_tag_busy();
+    int start_count = u_sb.model.held_beat0_cycles;
+    u_media.in_order = 1;
+    u_media.read_latency_min = 20;
+    u_media.read_latency_max = 20;
+    u_media.gap_pct = 0;
+    u_host.react_min = 1;
+    u_host.react_max = 4;
+    u_host.send_enable = 0;
+    for (int i = 0; i < READ_ENTRIES; i++)
+      u_host.read(40'h5_0000 + 64 * i);
+    wait_announced(READ_ENTRIES, 2000);
+    for (int i = 0; i < READ_CREDITS; i++)
+      u_host.read(40'h6_0000 + 64 * i);
+    wait_items(1000);
+    cycles(150);
+    $display("cycles with a beat 0 held on a full read buffer while READs waited: %0d", u_sb.model.held_beat0_cycles - start_count);
+    tb_check(u_sb.model.held_beat0_cycles - start_count >= 100, "no beat 0 was held on a full read buffer while READs waited");
+    u_host.send_enable = 1;
+    wait_quiet(4000, "beat 0 held on a full read buffer");
   endtask
 
   // REPLAY
   task automatic run_replay();
+    int refused;
     u_media.read_latency_min = 30;
     u_media.read_latency_max = 120;
     u_media.gap_pct = 10;
@@ -567,6 +666,77 @@ module host_layer_tb;
     wait_quiet(4000, "replay");
     $display("replays: %0d", u_sb.model.replays);
     tb_check(u_sb.model.replays >= 20, $sformatf("only %0d replays were accepted", u_sb.model.replays));
+
+    refused = u_sb.model.confirms_refused;
+    u_host.replay_pct = 0;
+    u_host.replay_next = 0;
+    u_media.in_order = 1;
+    u_media.read_latency_min = 10;
+    u_media.read_latency_max = 20;
+    u_media.gap_pct = 0;
+    for (int late = 1; late < SEND_LATENCY + 2; late++)
+      confirm_before_resend(late);
+    for (int offset = 1; offset <= SEND_LATENCY + 2; offset++)
+      replay_with_beat1_on_pins(offset, 0);
+    for (int offset = 2; offset <= SEND_LATENCY + 2; offset++)
+      replay_with_beat1_on_pins(offset, 1);
+    $display("clean confirms refused after replays: %0d", u_sb.model.confirms_refused - refused);
+    tb_check(u_sb.model.confirms_refused - refused == 22,
+             $sformatf("%0d clean confirms refused after the scripted replays, expected 22", u_sb.model.confirms_refused - refused));
+    read_counters();
+    read_log(LOG_DEPTH + 1);
+    clear_counters();
+  endtask
+
+  // Two bursts announced and held, then a scripted command sequence with the host's own
+  // SENDs and confirms turned off.
+  task automatic scripted_start(addr_t address);
+    u_host.send_enable = 0;
+    u_host.confirm_enable = 0;
+    u_host.read(address);
+    u_host.read(address + 1);
+    wait_announced(2, 400);
+    cycles(2);
+  endtask
+
+  task automatic scripted_end(string where);
+    wait_items(100);
+    u_host.send_enable = 1;
+    u_host.confirm_enable = 1;
+    wait_quiet(600, where);
+  endtask
+
+  // SEND A in cycle s, SEND B in s+6, replay with SEND of A in r = s+8 while B is in flight,
+  // then a clean confirm in r+late. A's resend is delivered only in r+7, so the confirm must
+  // be refused with code 3 and both bursts must come again.
+  task automatic confirm_before_resend(int late);
+    scripted_start(40'h8_0000 + 16 * late);
+    u_host.forced(ITEM_SEND, 0);
+    u_host.gap(5);
+    u_host.forced(ITEM_SEND, 0);
+    u_host.gap(1);
+    u_host.confirm(CONFIRM_REPLAY, 1);
+    if (late > 1)
+      u_host.gap(late - 1);
+    u_host.confirm(CONFIRM_CLEAN, 0);
+    scripted_end($sformatf("clean confirm %0d cycles after a replay with SEND", late));
+  endtask
+
+  // SEND A in cycle s, SEND B in t = s+7, replay in t+offset (with or without a SEND of A),
+  // then a clean confirm in t+9, one cycle after B would count as delivered. B is cancelled
+  // by the replay and A is not yet delivered again, so the confirm must be refused.
+  task automatic replay_with_beat1_on_pins(int offset, bit with_send);
+    scripted_start(40'h9_0000 + 16 * offset + 256 * with_send);
+    u_host.forced(ITEM_SEND, 0);
+    u_host.gap(6);
+    u_host.forced(ITEM_SEND, 0);
+    if (offset > 1)
+      u_host.gap(offset - 1);
+    u_host.confirm(CONFIRM_REPLAY, with_send);
+    if (offset < SEND_LATENCY + 2)
+      u_host.gap(SEND_LATENCY + 2 - offset);
+    u_host.confirm(CONFIRM_CLEAN, 0);
+    scripted_end($sformatf("replay %0d cycles after a later SEND", offset));
   endtask
 
   // WRITES
@@ -592,6 +762,26 @@ module host_layer_tb;
     read_log(LOG_DEPTH + 1);
     clear_counters();
     read_counters();
+    flush_before_poisoned_data();
+  endtask
+
+  // A WRITE with a bad CRC, its FLUSH in the next cycle, and the data well after both. The
+  // failure belongs to that fence, not to the one of the clean WRITE that follows.
+  task automatic flush_before_poisoned_data();
+    int done = u_sb.model.fences_done;
+    int failed = u_sb.model.fences_failed;
+    u_media.ready_pct = 100;
+    for (int i = 0; i < 4; i++) begin
+      u_host.write(40'hC_0000 + 2 * i, 5'(1 << i), 10 + 4 * i);
+      u_host.flush();
+      u_host.write(40'hC_0001 + 2 * i);
+      u_host.flush();
+      wait_quiet(1000, "FLUSH ahead of poisoned write data");
+    end
+    tb_check(u_sb.model.fences_failed - failed == 4 && u_sb.model.fences_done - done == 4,
+             $sformatf("%0d fences failed and %0d done after FLUSHes ahead of poisoned data, expected 4 of each",
+                       u_sb.model.fences_failed - failed, u_sb.model.fences_done - done));
+    read_log(LOG_DEPTH + 1);
   endtask
 
   // TABLE ERRORS
@@ -723,13 +913,16 @@ module host_layer_tb;
     u_host.send_enable = 0;
     for (int i = 0; i < READ_CREDITS; i++)
       u_host.read(40'hF000 + i);
-    for (int i = 0; i < 4; i++)
-      u_host.write(40'hF800 + i);
-    u_host.flush();
+    for (int fence = 0; fence < 2; fence++) begin
+      u_host.write(40'hF800 + 2 * fence);
+      u_host.write(40'hF801 + 2 * fence);
+      u_host.flush();
+    end
     wait_items(1000);
     cycles(400);
     $display("with SENDs held: %0d bursts announced, %0d fences outstanding", u_sb.model.announced.size(), u_sb.model.fences.size());
-    tb_check(u_sb.model.announced.size() == 128, $sformatf("%0d bursts announced with SENDs held, expected the whole read buffer (128)", u_sb.model.announced.size()));
+    tb_check(u_sb.model.announced.size() == READ_ENTRIES, $sformatf("%0d bursts announced with SENDs held, expected the whole read buffer (128)", u_sb.model.announced.size()));
+    tb_check(u_sb.model.fences.size() == 2, $sformatf("%0d fences outstanding behind the held read data, expected 2", u_sb.model.fences.size()));
     u_host.send_enable = 1;
     wait_quiet(4000, "progress after the host pulls");
   endtask
@@ -938,12 +1131,48 @@ module host_layer_tb;
     cycles(20);
     u_media.hold_reads = 0;
     wait_quiet(400, "unexpected media responses");
+    stray_beat0_queued_tag();
 
     reg_peek(REG_STATUS);
     reg_peek(REG_PROTOCOL_ERRORS);
     read_log(LOG_DEPTH + 1);
     clear_counters();
     read_counters();
+  endtask
+
+  // 127 tags held at media leave one free tag, which the next READ takes. That READ waits
+  // behind a WRITE whose data is late, so media has never seen its tag, and read beats
+  // offered for that tag must be dropped as unexpected.
+  task automatic stray_beat0_queued_tag();
+    int tag;
+    int requests_taken;
+    int waited = 0;
+    u_media.hold_reads = 1;
+    for (int i = 0; i < READ_TAGS - 1; i++)
+      u_host.read(40'h5000 + i);
+    wait_items(400);
+    while (u_media.pending_reads() < READ_TAGS - 1) begin
+      cycles(1);
+      if (++waited > 400) begin
+        tb_fail("media did not receive the reads that hold the tags");
+        end_run();
+      end
+    end
+    tag = u_media.free_read_tag();
+    u_host.write(40'h5800, 0, 150);
+    u_host.read(40'h5900);
+    wait_items(50);
+    cycles(12);
+    requests_taken = u_media.reads_taken;
+    u_media.inject(0, tag, 0);
+    u_media.inject(0, tag, 1);
+    cycles(20);
+    u_media.inject(0, tag, 0);
+    cycles(20);
+    tb_check(u_media.reads_taken == requests_taken,
+             $sformatf("the READ behind the WRITE went to media before the stray beats for tag %0d", tag));
+    u_media.hold_reads = 0;
+    wait_quiet(1000, "stray beats for the tag of a queued READ");
   endtask
 
   // CLK DOMAIN RESET

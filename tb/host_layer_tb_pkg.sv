@@ -8,6 +8,7 @@ package host_layer_tb_pkg;
   localparam int READ_TAGS     = 128;
   localparam int WRITE_ENTRIES = 128;
   localparam int READ_CREDITS  = READ_TAGS + 16;
+  localparam int READ_ENTRIES  = 128;
   localparam int WRITE_CREDITS = 128;
   localparam int FLUSH_CREDITS = 8;
   localparam int SEND_LATENCY  = 6;
@@ -57,6 +58,7 @@ package host_layer_tb_pkg;
   localparam int ITEM_LONE  = 5;
   localparam int ITEM_EXTRA = 6;
   localparam int ITEM_GAP   = 7;
+  localparam int ITEM_CONFIRM = 8;
 
   // BENCH MEDIA RESPONSE STATES
   localparam int MEDIA_IDLE    = 0;
