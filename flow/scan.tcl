@@ -88,6 +88,9 @@ proc inst_center {inst} {
 # A flop whose data comes straight from a flop of another domain is the first
 # stage of a synchronizer and must not end a chain.
 proc first_sync_stage {inst domain_of} {
+  # Repair can put a buffer between the foreign driver and the first stage,
+  # so the synchronizer's own name counts as well.
+  if {[string match $::sync_first_stage_pattern [plain_name $inst]]} { return 1 }
   set net [[$inst findITerm D] getNet]
   if {$net eq "NULL"} { return 0 }
   set driver [$net getFirstOutput]

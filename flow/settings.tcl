@@ -15,6 +15,7 @@ set table_patterns       {*u_read_tags* *u_write_table*}   ;# west to east
 
 # Registers that must stay out of the scan chains (reset synchronizers).
 set scan_exclude_patterns {*u_reset_sync.* *u_reg_reset_sync.*}
+set sync_first_stage_pattern {*_sync.stage1*}   ;# first flop of every sync_cell
 
 # FLOORPLAN
 set core_utilization 0.52                ;# synthesized cells and macros over the core

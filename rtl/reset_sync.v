@@ -19,7 +19,9 @@ module reset_sync (
     end
   end
 
-  // The tester drives the reset directly in scan mode
-  assign reset_out_n = scan_mode ? reset_in_n : stage2;
+  // The tester drives the reset directly in scan mode. The input clears
+  // stage2 at once, so an OR in place of a mux gives the same output and
+  // leaves no path from the raw reset that scan_mode low does not block.
+  assign reset_out_n = stage2 | (scan_mode & reset_in_n);
 
 endmodule

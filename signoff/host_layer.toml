@@ -1,10 +1,13 @@
 include = ["signoff/host_layer.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
+[vars]
+build = "build/host_layer"                 # another layout: -D build=FOLDER
+
 [files]
-synth = "build/host_layer/synth/host_layer.v"
-def = "build/host_layer/final/host_layer.def"
-gds = "build/host_layer/final/host_layer.gds"
+synth = "$build/synth/host_layer.v"
+def = "$build/final/host_layer.def"
+gds = "$build/final/host_layer.gds"
 
 # MODES
 [[mode]]
