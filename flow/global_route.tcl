@@ -8,6 +8,9 @@ load_corner_stage cts 1
 set_global_routing_layer_adjustment M2 0.50
 set_global_routing_layer_adjustment M3 0.30
 set_global_routing_layer_adjustment M4-M7 0.20
+# M6 runs over the tables' pin channel, where one gcell row was a track short
+# after the reset bypass changed the placement. The layer is 19% used.
+set_global_routing_layer_adjustment M6 0.10
 
 # GLOBAL ROUTE
 # The router writes the congestion report only when gcells overflow. Given
