@@ -57,5 +57,37 @@ The second run, with these entries, still failed crossings on two points::
   tests a flop's driver for a foreign clock, and a repair buffer had hidden
   it. The stitch now also knows a synchronizer's first stage by its name.
 
-Both fixes need a new layout, which is in the run "reset bypass and chain
-end" of the table of runs.
+Both fixes need a new layout, which is the run "reset bypass and chain end"
+in the table of runs (RTL 426201e, scripts 83780cf). Its global route first
+left one M6 gcell row a track short over the tables' pin channel, and M6
+now keeps 90% of its tracks for the router there, against 80% on M4 to M7.
+
+The new layout was checked with ``--only`` for the checks that the fixes
+touch and those that read the layout (``-D build=build/host_layer_fix``).
+A whole run on it has not been made yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - frozen outline
+     - reset bypass and chain end
+   * - setup WNS at SS (flow)
+     - +38.1 ps
+     - +15.7 ps
+   * - hold WNS at FF (flow)
+     - +15.1 ps
+     - +15.1 ps
+   * - clk insertion at SS, last flop
+     - 295 ps
+     - 293 ps
+   * - flop skew at SS
+     - 54 ps
+     - 61 ps
+   * - hold buffers
+     - 3.0% of cell area
+     - 3.8%
+   * - crossings
+     - fail (2 items)
+     - pass (8 of 8)
+

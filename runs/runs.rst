@@ -102,7 +102,17 @@ lines.
      - 0
      - 10,716
      - *First sign-off*
+   * - reset bypass and chain end
+     - 426201e (scripts 83780cf)
+     - finish
+     - +15.7
+     - 0
+     - +15.1
+     - 0
+     - 0
+     - 10,850
+     - *First sign-off*
 
-Pictures of the last layout, without the supply grid and fillers:
-``host_layer_placed.png`` (placement) and ``host_layer_routed.png``
-(routed block), from ``make pictures``.
+Pictures of the last layout ("reset bypass and chain end"), without the
+supply grid and fillers: ``host_layer_placed.png`` (placement) and
+``host_layer_routed.png`` (routed block), from ``make pictures``.
