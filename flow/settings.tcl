@@ -43,7 +43,7 @@ set ss_voltage       0.63
 set data_activity    0.25                ;# toggles per clk cycle on every data net
 set clock_sink_ff    2.0                 ;# clock pin, leaf wire and tree share per register
 set sram_power_w     0.002
-set bump_pitch       40.0                ;# per rail
+set bump_pitch       30.0                ;# per rail; 40 left the west tables 3.1% down at sign-off
 set bump_pad         16.0
 set ir_budget_pct    2.5                 ;# of the 3% limit; the levels above take the rest
 
