@@ -146,10 +146,14 @@ extraction rules'). Other layers and vias take the platform's values. The
 run fails when the planned drop of either rail is over 2.5%. The SS case is
 reported as a bound and is not held to the budget.
 
-Bumps stand on a grid of 40 um for each rail, with VSS half a pitch off VDD
+Bumps stand on a grid of 30 um for each rail, with VSS half a pitch off VDD
 in both directions, and both grids centred on the die. A bump is modelled as
 source points every 4 um along the M9 straps of its net under its 16 um pad
-(18 bumps a rail on the first floorplan).
+(32 bumps a rail on the frozen floorplan). The first grid had 40 um, 18
+bumps a rail, and the estimates below were made with it. Sign-off's IR check
+then read 3.08% on VDD at the read tag table on the west edge, about 33 um
+from the nearest VDD bump, against the 1.35% that this estimate gives, so
+the pitch was brought down to 30 um (*First sign-off* in ``runs/``).
 
 .. list-table::
    :header-rows: 1

@@ -53,9 +53,27 @@ The second run, with these entries, still failed crossings on two points::
   term. The bypass is now ``stage2 | (scan_mode & reset_in_n)``, which is
   the same function because the reset input clears ``stage2`` at once, and
   which leaves no such path.
+The second run also failed IR on VDD, once gate simulation of the workload
+passed and power could be computed::
+
+   FAIL  ir           1 of 2 items passed
+         fail drop/VDD: 3.0836 % (at most 3), 21.6 mV at u_read_tags.u_table.u_ram (8.338, 66.912)
+
+It was stopped after 35 minutes, once its layout had been replaced, with 19
+checks passed (slack, power, routing, LVS, equivalence and the RTL
+comparison among them) and gate simulation, mutants, DRC, clocks and the
+constraint checks not yet reported. The record of its figures was therefore
+not written.
+
 - Chain 7 ended on the interrupt synchronizer's first stage. The stitch
   tests a flop's driver for a foreign clock, and a repair buffer had hidden
   it. The stitch now also knows a synchronizer's first stage by its name.
+- The read tag table sits at the west edge, about 33 um from the nearest
+  VDD bump at a 40 um pitch, and draws its 2 mW on a small footprint. The
+  bumps now stand at 30 um per rail, which brings the nearest VDD bump to
+  about 25 um. The planned estimate at the floorplan had put the worst VDD
+  point there too, at 1.35%, so its assumptions read low against sign-off's
+  workload power.
 
 Both fixes need a new layout, which is the run "reset bypass and chain end"
 in the table of runs (RTL 426201e, scripts 83780cf). Its global route first
