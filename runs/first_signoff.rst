@@ -108,4 +108,10 @@ A whole run on it has not been made yet.
    * - crossings
      - fail (2 items)
      - pass (8 of 8)
+   * - IR drop on VDD (sign-off)
+     - 3.08%, bumps at 40 um
+     - 2.36%, bumps at 30 um
+   * - workload power (sign-off)
+     - not kept
+     - 130.3 mW, 105 mW of it in the macros
 
