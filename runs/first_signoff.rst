@@ -82,7 +82,10 @@ now keeps 90% of its tracks for the router there, against 80% on M4 to M7.
 
 The new layout was checked with ``--only`` for the checks that the fixes
 touch and those that read the layout (``-D build=build/host_layer_fix``).
-A whole run on it has not been made yet.
+Structure, placement, crossings, equivalence, LVS, slack, the RTL
+comparison, routing, clocks, gate simulation and DRC passed in one run of
+52 minutes at four cores, and power and IR in another. A whole run on it
+has not been made yet.
 
 .. list-table::
    :header-rows: 1
