@@ -23,12 +23,14 @@ Placement
   not been checked.
 - The abstract blocks M1 to M9 over the whole die, so the chip routes
   nothing across an instance.
-- The instances stand side by side at the same y, with an x offset that is
-  a multiple of the bump pitch, so that one bump array lands on both at the
-  positions that sign-off checked. The smallest such offset is 270 um, which
-  leaves a gap of 12.3 um. The gap must also carry the chip's routes to the
-  west-edge pins of the eastern instance, since the block has no pins on its
-  east edge.
+- The instances stand side by side at the same y, 280 um apart from origin
+  to origin, which leaves a gap of 22.312 um. The pad array of *Power grid
+  of host_layer* (section "Feeds") repeats every 40 um along its rows, so
+  one array lands on both instances at the positions that sign-off checked
+  whenever the offset is a multiple of 40 um, and 280 um is the smallest
+  that clears the die. The gap also carries the chip's routes to the
+  west-edge pins of the eastern instance, since the block has no pins on
+  its east edge.
 
 Each instance takes the ``clk`` and ``rst_n`` of its own subchannel, and
 has its own PHY side, media channels, register port and scan chains.
@@ -39,9 +41,11 @@ Power
 -----
 
 *Power grid of host_layer* states, once, the load that sign-off prices (under
-Load), the bump positions and pitch that the chip must give each instance
-and the share of the IR-drop limit left to the chip (under Feeds). Both
-instances need the full feed, since each draws that load on its own. The
+Load), the pad array that the chip must give each instance and the share of
+the IR-drop limit left to the chip (under Feeds). The array has 16 um pads
+at least 40 um apart centre to centre, whatever their rails, so a package
+can build it. Both instances need the full feed, since each draws that load
+on its own. The
 power and IR figures rest on the SRAM and table abstract models, so they
 are estimates.
 

@@ -42,13 +42,15 @@ VDD.
      - 10.8 um
      - M8
    * - M8, M9
-     - mesh to the die edge
-     - 1.6 um
-     - 10 um
+     - mesh to the die edge, 1.1 um apart
+     - 1.9 um
+     - 6.0 um
      - each other (cut pitch 0.114 um)
 
-A macro grid puts M5 straps at 2.4 um over every SRAM and table to take
-their M4 supply pins. Signals and clocks keep M2 to M7.
+A macro grid puts M5 straps at 1.2 um over every SRAM and table to take
+their M4 supply pins. Signals and clocks keep M2 to M7. The M8 and M9 straps
+are as wide as the kit allows (2 um at most, and 1 um apart once both edges
+are longer than 1 um), since those layers carry no signal.
 
 Load
 ----
@@ -56,10 +58,11 @@ Load
 Sign-off prices power at TT (0.7 V, 25 C) on the final netlist, with the
 activity of the workload run and without glitches. Every standard cell draws
 what its Liberty view gives at that activity. Every macro draws what its kit
-Liberty view gives (the clock pin energy at 900 MHz and the leakage) plus
-2 mW from ``macro_mw`` in the locked limits. The IR check then solves each
-rail at that power. On the release layout (record *Release 1.0*) this load
-is:
+Liberty view gives (the clock pin energy at 900 MHz and the leakage), and
+``macro_mw`` in the locked limits adds nothing to it. The kit views draw at
+least the 2 mW per SRAM macro that the static IR target assumes. The IR
+check then solves each rail at that power. The floorplan estimate gives this
+load:
 
 .. list-table::
    :header-rows: 1
@@ -67,54 +70,66 @@ is:
    * - part
      - each
      - total
-   * - standard cells (sequential 14.4, clock tree 5.8, combinational 5.1)
+   * - standard cells (sequential and clock tree 20.0, combinational 5.1)
      -
-     - 25.2 mW
-   * - ``fakeram7_128x64``, kit view and 2 mW
-     - 2.56 + 2.0 = 4.56 mW
-     - 91.2 mW
-   * - ``fakeregfile_128x64`` (read tag table, write table), kit view and
-       2 mW
-     - 4.98 + 2.0 = 6.98 mW
-     - 14.0 mW
+     - 25.1 mW
+   * - ``fakeram7_128x64``, kit view
+     - 2.56 mW
+     - 51.1 mW
+   * - ``fakeregfile_128x64`` (read tag table, write table), kit view
+     - 4.98 mW
+     - 10.0 mW
    * - total
      -
-     - 130.3 mW
+     - 86.2 mW
 
-The tables draw half again as much as an SRAM because they have two clock
-pins, and they sit side by side at the west end of the middle band. The read
-tag table, on the west edge, has the worst drop on VDD.
+The tables draw about twice as much as an SRAM because they have two clock
+pins, and they sit side by side in the west of the middle band. The read tag
+table has the worst drop on both rails.
 
 Feeds
 -----
 
-The chip feeds the block through bumps on the M9 straps, at a pitch of 30 um
-for each rail. The VDD and VSS bump grids are offset by half a pitch in both
-directions, and together they are centred on the die. Each pad is 16 um
-wide. On the frozen die this gives 32 bumps a rail.
+The chip feeds the block from one array of 16 um pads on a triangular
+lattice. Any two pads, of either rail, stand at least 40 um apart centre to
+centre. The pads of a row are 40 um apart, the rows 34.65 um apart (0.01 um
+over the exact lattice, so that rounding never brings two pads nearer than
+40 um), and each row is offset by 20 um from the one below. The rows
+alternate VDD and VSS, starting with VDD at the bottom, and the array is
+centred on the die. On the frozen die this gives four rows, 14 VDD pads and
+12 VSS pads.
 
 .. list-table::
    :header-rows: 1
 
    * - rail
-     - pad centres (um, i = 0 to 7, j = 0 to 3)
+     - row centre y (um)
+     - pad centres x (um)
    * - VDD
-     - x = 31.344 + 30 i, y = 27.03 + 30 j
+     - 12.555 and 81.855
+     - 8.844 + 40 i, i = 0 to 6
    * - VSS
-     - x = 16.344 + 30 i, y = 12.03 + 30 j
+     - 47.205 and 116.505
+     - 28.844 + 40 i, i = 0 to 5
 
-Sign-off models a bump as points every 4 um along the M9 straps of its net
+The array repeats every 40 um along its rows, so an offset of any multiple
+of 40 um in x carries it onto itself. Two instances 280 um apart at the same
+y take one array (*Integration notes for host_layer*, section "Placement").
+
+Sign-off models a pad as points every 4 um along the M9 straps of its net
 under the pad, held at the ideal supply. The chip must give feeds at these
 positions, and must keep the drop from its supply to the M9 landing within
-0.5% (3.5 mV) at the load above. A mirrored or rotated block puts its straps
-elsewhere, and has not been checked.
+0.5% (3.5 mV) at the load above. The block keeps 2.5% of the 3% limit for
+its own grid. A mirrored or rotated block puts its straps elsewhere, and has
+not been checked.
 
 ``flow/bumps.tcl`` writes the points as ``build/host_layer/power_sources.toml``
 (a ``[power]`` table with ``sources.VDD`` and ``sources.VSS``, each point
-layer, x, y in um) whenever the estimate runs. A copy is kept as
-``signoff/power_sources.toml`` and is included by the sign-off
-configuration. It must be copied again whenever the die, the M9 straps or
-the pitch change.
+layer, x, y in um) and the pad centres as ``bump_pads.csv`` whenever the
+estimate runs, and fails if two pads come nearer than 40 um. A copy of the
+sources is kept as ``signoff/power_sources.toml`` and is included by the
+sign-off configuration. It must be copied again whenever the die, the M9
+straps or the array change.
 
 Drop estimate
 -------------
@@ -129,7 +144,8 @@ as sign-off takes for both.
 The power follows sign-off's load.
 
 - Each macro gets its kit Liberty power at TT with the clocks at their own
-  rate, plus the ``macro_mw`` of its master, read from the locked limits.
+  rate, plus the ``macro_mw`` of its master (now 0), read from the locked
+  limits.
 - The standard cells are first given a planned power that only sets where
   the current is drawn. Every data net toggles 0.25 times a cycle, with no
   propagation, and each register gets 2 fF switched every cycle for its
@@ -145,13 +161,17 @@ when either rail is over 2.5%. The report
 of each rail, the instance with the worst drop, and the read tag table's
 drop with and without the bump feed.
 
-``make test-ir-estimate`` runs the estimate with bumps at 60 um
-(``tests/cases/wide_bump_pitch.tcl``, read through ``IR_SETTINGS``) in a
-folder of its own, and fails unless the estimate refuses it. It did::
+``make test-ir-estimate`` runs the estimate with the pads 80 um apart (four
+VDD and three VSS, ``tests/cases/wide_bump_pitch.tcl``, read through
+``IR_SETTINGS``) in a folder of its own, and fails unless the estimate
+refuses it. It did::
 
-   IR ESTIMATE FAILED: VDD drop 4.49% at u_read_tags.u_table.u_ram is over
-   the budget of 2.5%; VSS drop 3.14% at u_write_buffer.u_bank1_lane4.u_ram
+   IR ESTIMATE FAILED: VDD drop 2.84% at u_read_tags.u_table.u_ram is over
+   the budget of 2.5%; VSS drop 2.87% at u_read_buffer.u_bank0_lane0.u_ram
    is over the budget of 2.5%
+
+With pads 60 um apart the estimate read 1.63% and 1.48%, so the grid, not
+the array, now sets most of the drop.
 
 Calibration
 -----------
@@ -221,42 +241,69 @@ table are made again from its ``ir/`` outputs.
 Read tag table
 --------------
 
-The worst VDD point is the read tag table at the west edge
-(x = 8.3 um, y = 66.9 um). Its drop has two parts, which the report gives
-apart by solving each rail a second time fed along every M9 strap.
+The read tag table has the worst drop on both rails. Its drop has two
+parts, which the estimate gives apart by solving each rail a second time fed
+along every M9 strap: the grid below M9, and the spread from the pads
+through M9 and M8. The table's 5 mW enters through its M4 pins and the macro
+grid's M5 straps, and the cells around it draw through the stacks from their
+rails to the core M5 straps at 1.35 um.
+
+In release 1.0 the bumps stood on two 30 um grids, one a rail, offset by
+15 um, and the nearest pads of the two rails were 21 um apart, so that
+16 um pads overlapped at their corners. No package builds that. The pitch
+had been tightened from 50 to 40 to 30 um until the drop passed, with the
+grid and floorplan unchanged, and the table lay at the die edge west of the
+first VDD pad column, with about half its drop below M9.
+
+For release 1.1 the feed became the single array above, and we closed the
+drop on it by the grid and the floorplan. Each row below is ``make
+ir-estimate`` on the ``pdn.odb`` of that trial, at the load above (86.2 mW),
+with the worst point at the read tag table in every row.
 
 .. list-table::
    :header-rows: 1
 
-   * - solved drop at the read tag table
+   * - trial on the 40 um array
      - VDD
      - VSS
-   * - grid below M9 (fed along every M9 strap)
-     - 9.04 mV
-     - 9.15 mV
-   * - with bumps at 30 um
-     - 17.50 mV
-     - 11.62 mV
-   * - with bumps at 40 um
-     - 24.93 mV
-     - 12.03 mV
-   * - with bumps at 60 um
-     - 34.93 mV
-     - 20.89 mV
+     - read tag table below M9, VDD and VSS
+   * - 1.0 grid and floorplan
+     - 1.48%
+     - 1.93%
+     - 6.50 and 6.67 mV
+   * - M8 and M9 at 1.9 um, 6.0 um pitch
+     - 0.93%
+     - 1.41%
+     - 6.02 and 5.82 mV
+   * - and macro M5 straps at 1.2 um
+     - 0.79%
+     - 1.18%
+     - 4.16 and 4.81 mV
+   * - and the tables centred at x = 28.844 um (release 1.1)
+     - 0.80%
+     - 1.08%
+     - 4.67 and 5.11 mV
+   * - 1.0 mesh, macro M5 at 1.2 um, tables at x = 28.844 um
+     - 1.34%
+     - 1.49%
+     - 5.31 and 5.56 mV
+   * - 1.0 mesh, macro M5 at 1.2 um, tables at x = 48.844 um
+     - 1.24%
+     - 1.37%
+     - 4.46 and 5.53 mV
+   * - 1.1 grid, tables at x = 48.844 um
+     - 0.70%
+     - 1.01%
+     - 3.90 and 4.83 mV
 
-About half of the drop at 30 um is local. The table's 7 mW enters through
-its M4 pins and the macro grid's M5 straps at 2.4 um, and the cells around
-it draw through the stacks from their rails to the core straps at
-1.35 um. The nearest VSS bump stands closer to the table than the nearest
-VDD bump, which is why the pitch moves VSS much less. A change of the M5
-straps over or around the tables shows in the first part, and a change of
-pitch in the second, so the estimate must be run again on every new
-``pdn.odb``.
-
-On a trial grid in which the core M5 straps stop 1.5 um short of every
-macro, the estimate read 15.95 mV (2.28%) on VDD and 10.64 mV (1.52%) on
-VSS, both at the read tag table. The grid below M9 there rose from 9.04 to
-9.12 mV on VDD and from 9.15 to 9.35 mV on VSS.
+Each step has its own cause. The wide mesh halves the resistance of the
+spread between pads, which was the larger part of the drop at the table.
+The macro straps at 1.2 um double the vias from the M4 supply pins to M5
+and from M5 to M6. Centring the table pair under a VSS pad column, with VDD
+pads near both of its ends, takes it off the die edge. Moving the pair a
+further 20 um east gained under 0.1 point, so we kept it at 28.844 um, which
+disturbs the placement least. The array alone (pads 60 um apart) would
+still pass at 1.63% and 1.48%.
 
 Grid choices
 ------------
@@ -306,8 +353,9 @@ M5 strap and the M4 tracks on every rail at each strap. Global routing of a
 throwaway placement lost 15% of the M5 resources, 6% of M3 and 5% of M4 to
 the denser grid, with usage under 23% on every layer and no overflow.
 
-The bumps moved from 40 to 30 um once sign-off read 3.08% on VDD at the read
-tag table (*First sign-off* in ``runs/``).
+In release 1.0 the bumps moved from 40 to 30 um per rail once sign-off read
+3.08% on VDD at the read tag table (*First sign-off* in ``runs/``). Release
+1.1 replaced that feed (see Read tag table).
 
 Open points
 -----------

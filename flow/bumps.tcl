@@ -1,28 +1,51 @@
 # BUMPS
-# Each rail has bumps on a square grid of bump_pitch, and the VSS grid sits
-# half a pitch off the VDD grid in both directions. The two grids together
-# are centred on the die. A bump feeds the M9 straps of its net under its
-# pad, as points every 4 um along each strap.
+# One pad array feeds both rails. Pads stand on a triangular lattice with
+# bump_pitch between any two neighbours, in rows that alternate VDD and VSS,
+# each row half a pitch off the one below. The rows are 0.01 um further apart
+# than the exact lattice, so that no two pads come nearer than bump_pitch
+# by rounding. The array is centred on the die, and a pad feeds the M9
+# straps of its net under it, as points every 4 um along each strap.
 
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set die [[ord::get_db_block] getDieArea]
 set die_width  [expr {[$die xMax] / double($dbu)}]
 set die_height [expr {[$die yMax] / double($dbu)}]
 set point_step 4.0
+set row_pitch  [expr {ceil($bump_pitch * sqrt(3.0) / 2.0 * 100.0) / 100.0}]
 
-proc bump_centres {length pitch pad offset} {
-  set first [expr {$length / 2 + $offset}]
-  set first [expr {$first - floor(($first - $pad / 2) / $pitch) * $pitch}]
-  set centres {}
-  for {set c $first} {$c + $pad / 2 <= $length + 1e-6} {set c [expr {$c + $pitch}]} {
-    lappend centres $c
+set row_count [expr {int(floor(($die_height - $bump_pad) / $row_pitch + 1e-9)) + 1}]
+set first_y   [expr {($die_height - ($row_count - 1) * $row_pitch) / 2.0}]
+set even_count [expr {int(floor(($die_width - $bump_pad) / $bump_pitch + 1e-9)) + 1}]
+set first_x    [expr {($die_width - ($even_count - 1) * $bump_pitch) / 2.0}]
+
+array unset pads
+for {set row 0} {$row < $row_count} {incr row} {
+  set net_name [lindex $bump_rails [expr {$row % 2}]]
+  set y [expr {$first_y + $row * $row_pitch}]
+  set x [expr {$first_x + ($row % 2) * $bump_pitch / 2.0}]
+  for {} {$x + $bump_pad / 2.0 <= $die_width + 1e-6} {set x [expr {$x + $bump_pitch}]} {
+    lappend pads($net_name) [list $x $y]
   }
-  return $centres
 }
 
+# SPACING
+set all_pads [concat $pads(VDD) $pads(VSS)]
+set nearest ""
+foreach a $all_pads {
+  foreach b $all_pads {
+    if {$a eq $b} continue
+    set distance [expr {hypot([lindex $a 0] - [lindex $b 0], [lindex $a 1] - [lindex $b 1])}]
+    if {$nearest eq "" || $distance < $nearest} { set nearest $distance }
+  }
+}
+if {$nearest < $bump_pitch - 1e-6} {
+  error [format "BUMPS: two pads stand %.3f um apart, under %.1f um" $nearest $bump_pitch]
+}
+
+# SOURCE POINTS
 array unset bump_points
 set bump_count {}
-foreach net_name {VDD VSS} offset [list [expr {-$bump_pitch / 4}] [expr {$bump_pitch / 4}]] {
+foreach net_name {VDD VSS} {
   set straps {}
   foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
     foreach box [$swire getWires] {
@@ -33,37 +56,37 @@ foreach net_name {VDD VSS} offset [list [expr {-$bump_pitch / 4}] [expr {$bump_p
   }
 
   set points {}
-  set bumps 0
-  foreach bx [bump_centres $die_width $bump_pitch $bump_pad $offset] {
-    foreach by [bump_centres $die_height $bump_pitch $bump_pad $offset] {
-      set pad_x0 [expr {$bx - $bump_pad / 2}]
-      set pad_x1 [expr {$bx + $bump_pad / 2}]
-      set pad_y0 [expr {$by - $bump_pad / 2}]
-      set pad_y1 [expr {$by + $bump_pad / 2}]
-      set covered 0
-      foreach strap $straps {
-        lassign $strap x0 y0 x1 y1
-        if {$x0 < $pad_x0 || $x1 > $pad_x1} continue
-        set x [expr {($x0 + $x1) / 2}]
-        for {set y [expr {max($pad_y0, $y0) + $point_step / 2}]} {$y < min($pad_y1, $y1)} {set y [expr {$y + $point_step}]} {
-          lappend points [list $x $y]
-          set covered 1
-        }
+  foreach pad $pads($net_name) {
+    lassign $pad bx by
+    set pad_x0 [expr {$bx - $bump_pad / 2}]
+    set pad_x1 [expr {$bx + $bump_pad / 2}]
+    set pad_y0 [expr {$by - $bump_pad / 2}]
+    set pad_y1 [expr {$by + $bump_pad / 2}]
+    set covered 0
+    foreach strap $straps {
+      lassign $strap x0 y0 x1 y1
+      if {$x0 < $pad_x0 || $x1 > $pad_x1} continue
+      set x [expr {($x0 + $x1) / 2}]
+      for {set y [expr {max($pad_y0, $y0) + $point_step / 2}]} {$y < min($pad_y1, $y1)} {set y [expr {$y + $point_step}]} {
+        lappend points [list $x $y]
+        set covered 1
       }
-      if {!$covered} { error "BUMPS: $net_name bump at $bx $by covers no M9 strap" }
-      incr bumps
     }
+    if {!$covered} { error "BUMPS: $net_name pad at $bx $by covers no M9 strap" }
   }
-  if {$bumps == 0} { error "BUMPS: no $net_name bump fits the die" }
+  if {[llength $pads($net_name)] == 0} { error "BUMPS: no $net_name pad fits the die" }
   set bump_points($net_name) $points
-  dict set bump_count $net_name $bumps
-  puts "BUMPS: $net_name $bumps bumps, [llength $points] source points"
+  dict set bump_count $net_name [llength $pads($net_name)]
+  puts "BUMPS: $net_name [llength $pads($net_name)] pads, [llength $points] source points"
 }
+puts [format "BUMPS: %d rows %.2f um apart, nearest pads %.3f um apart" $row_count $row_pitch $nearest]
 
 # SIGN-OFF SOURCES
 set sources_file [open $build/power_sources.toml w]
 puts $sources_file "# Generated by flow/bumps.tcl (make ir-estimate). Do not edit."
-puts $sources_file "# Bumps at $bump_pitch um per rail, $bump_pad um pads: [dict get $bump_count VDD] VDD and [dict get $bump_count VSS] VSS."
+puts $sources_file [format "# One array of %.0f um pads, %.1f um apart on a triangular lattice, rows %.2f um apart" \
+                      $bump_pad $bump_pitch $row_pitch]
+puts $sources_file "# alternating [join $bump_rails { and }]: [dict get $bump_count VDD] VDD and [dict get $bump_count VSS] VSS pads."
 puts $sources_file ""
 puts $sources_file "\[power\]"
 foreach net_name {VDD VSS} {
@@ -75,3 +98,10 @@ foreach net_name {VDD VSS} {
   puts $sources_file "sources.$net_name = \[\n  [join $entries ",\n  "]\n\]"
 }
 close $sources_file
+
+set pad_file [open $build/bump_pads.csv w]
+puts $pad_file "net,x_um,y_um"
+foreach net_name {VDD VSS} {
+  foreach pad $pads($net_name) { puts $pad_file [format "%s,%.3f,%.3f" $net_name {*}$pad] }
+}
+close $pad_file

@@ -90,8 +90,9 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
 }
 
 # TAG TABLES
-# Both tables stand upright at the west end of the middle band, facing each
-# other across a pin channel like the buffer pairs.
+# Both tables stand upright in the west of the middle band, facing each
+# other across a pin channel like the buffer pairs. The pair is centred
+# under a column of the bump array, away from the die edge.
 set tables {}
 foreach pattern $table_patterns {
   set found {}
@@ -104,7 +105,10 @@ foreach pattern $table_patterns {
   lappend tables [lindex $found 0]
 }
 set table_y  [snap [expr {$read_row_y + $sram_height + ($middle_band - $table_height) / 2}] $row_height]
-set table_x0 [snap [expr {$m + $macro_halo}] $site_width]
+set table_x0 [snap [expr {$table_center_x - $pin_channel / 2 - $table_width}] $site_width]
+if {$table_x0 < $m + $macro_halo} {
+  error "FLOORPLAN: the tables do not fit west of x = $table_center_x um"
+}
 set table_x1 [snap [expr {$table_x0 + $table_width + $pin_channel}] $site_width]
 place_macro -macro_name [plain_name [lindex $tables 0]] -location [list $table_x0 $table_y] -orientation MY
 place_macro -macro_name [plain_name [lindex $tables 1]] -location [list $table_x1 $table_y] -orientation R0

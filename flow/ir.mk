@@ -3,9 +3,9 @@
 # must run it again.
 IR_INPUTS += signoff/$(DESIGN).limits.toml
 
-# The estimate must refuse bumps at 60 um, which leave the read tag table
-# about 4.5% down. It runs in a folder of its own, so that the sign-off
-# sources of the real pitch are not overwritten.
+# The estimate must refuse pads 80 um apart (four VDD and three VSS), which
+# leave the read tag table 2.8% down on VDD. It runs in a folder of its own,
+# so that the sign-off sources of the real array are not overwritten.
 IR_TEST_DIR := $(BUILD_DIR)/tests/ir_wide_bumps
 
 test-ir-estimate: $(BUILD_DIR)/pdn.done
@@ -13,8 +13,8 @@ test-ir-estimate: $(BUILD_DIR)/pdn.done
 	ln -sf $(abspath $(BUILD_DIR))/pdn.odb $(IR_TEST_DIR)/pdn.odb
 	if BUILD_DIR=$(IR_TEST_DIR) IR_SETTINGS=tests/cases/wide_bump_pitch.tcl \
 	  $(call pnr_run,$(LOG_DIR)/ir_wide_bumps,flow/ir_estimate.tcl); then \
-	  echo "the IR estimate passed bumps at 60 um"; exit 1; fi
+	  echo "the IR estimate passed pads 80 um apart"; exit 1; fi
 	grep -q "IR ESTIMATE FAILED: VDD drop .* is over the budget" $(LOG_DIR)/ir_wide_bumps.log
-	@echo "the IR estimate refused bumps at 60 um"
+	@echo "the IR estimate refused pads 80 um apart"
 
 .PHONY: test-ir-estimate

@@ -1,1 +1,1 @@
-set bump_pitch 60.0
+set bump_pitch 80.0
