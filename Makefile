@@ -78,7 +78,7 @@ IR_INPUTS        = flow/ir_estimate.tcl flow/bumps.tcl $(FLOW_COMMON) $(BUILD_DI
 LATE_COMMON      = flow/corners.tcl flow/metrics.tcl $(FLOW_COMMON) $(SDC_FILE)
 CTS_INPUTS       = flow/cts.tcl $(LATE_COMMON) $(BUILD_DIR)/place.done
 GROUTE_INPUTS    = flow/global_route.tcl $(LATE_COMMON) $(BUILD_DIR)/cts.done
-ROUTE_INPUTS     = flow/route.tcl $(LATE_COMMON) $(BUILD_DIR)/global_route.done
+ROUTE_INPUTS     = flow/route.tcl flow/decap.tcl $(LATE_COMMON) $(BUILD_DIR)/global_route.done
 ECO_INPUTS       = flow/eco.tcl $(LATE_COMMON) $(BUILD_DIR)/route.done
 FINISH_INPUTS    = flow/finish.tcl flow/merge_gds.py $(LATE_COMMON) $(BUILD_DIR)/eco.done
 
@@ -139,6 +139,25 @@ finish: $(BUILD_DIR)/finish.done
 	cat $(BUILD_DIR)/final.rpt
 ir-estimate: $(BUILD_DIR)/ir_estimate.done
 	cat $(BUILD_DIR)/ir_estimate.rpt
+
+# DECAP CHECK
+# The route stage must refuse a decap target of 400 pF, more than the free
+# rows hold, and a table master that the design does not use. Both runs stop
+# before detailed routing, in a folder of their own.
+DECAP_TEST_DIR := $(BUILD_DIR)/tests/decap
+decap_test = BUILD_DIR=$(DECAP_TEST_DIR) DECAP_SETTINGS=tests/cases/$(1).tcl $(call pnr_run,$(LOG_DIR)/$(1),flow/route.tcl)
+
+test-decap: $(BUILD_DIR)/global_route.done
+	mkdir -p $(DECAP_TEST_DIR)
+	ln -sf $(abspath $(BUILD_DIR))/global_route.odb $(DECAP_TEST_DIR)/global_route.odb
+	cp $(BUILD_DIR)/global_route.rpt $(DECAP_TEST_DIR)/global_route.rpt
+	if $(call decap_test,decap_over_rows); then echo "the route stage passed a decap target of 400 pF"; exit 1; fi
+	grep -q "DECAP FAILED: placed .* pF of the 400.00 pF target" $(LOG_DIR)/decap_over_rows.log
+	if $(call decap_test,decap_no_table); then echo "the route stage passed a design without tables"; exit 1; fi
+	grep -q "DECAP FAILED: no fakeregfile_64x64 in the design" $(LOG_DIR)/decap_no_table.log
+	@echo "the route stage refused both decap cases"
+
+.PHONY: test-decap
 
 # CHECKS
 $(BUILD_DIR)/place.v: $(BUILD_DIR)/place.done

@@ -357,6 +357,100 @@ In release 1.0 the bumps moved from 40 to 30 um per rail once sign-off read
 3.08% on VDD at the read tag table (*First sign-off* in ``runs/``). Release
 1.1 replaced that feed (see Read tag table).
 
+Decap
+-----
+
+The 22 macro clock pins and about 15,750 flops switch on the same clk edge,
+and the abstract blocks every layer, so the chip cannot add decap over the
+block. Release 1.0 had none. The route stage now places decap cells
+(``DECAPx1`` to ``DECAPx10``) in the free rows ahead of detailed routing,
+since decap added as fill after routing comes too near the routed wires.
+Each cell takes the threshold flavour of the cell it abuts.
+
+The kit's Liberty has no decap cells. Each x1 unit holds the three-fin NMOS
+and PMOS of an INVx1 (kit SPICE netlist), so we give it INVx1's input
+capacitance at TT, 0.62 fF. A ``DECAPx10`` then holds 6.2 fF in 1.19 um of
+row.
+
+Most of the decap goes near the parts that draw on the edge, and the rest
+goes by the VDD drop. The drop is solved with the grid fed along every M9
+strap, so the bump arrangement does not shape it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - share
+     - rule
+     - placed
+   * - tables
+     - 6 pF each, within 10 um of the outline
+     - 4.7 pF
+   * - buffers that drive macro clock pins (22)
+     - 1 pF each, within 10 um
+     - 17.4 pF
+   * - registers on a PHY or media port (1,498)
+     - 10 fF each, within 10 um
+     - 18.6 pF
+   * - the rest
+     - over 10 um tiles by the summed VDD drop of their cells
+     - 59.7 pF
+
+The tables sit between SRAM rows with 2 um halos, so the rows near them
+hold only 4.7 pF of the 12 pF asked. The drop share adds more there.
+
+We aim at 100 pF, which takes about 60% of the free row area and leaves 17%
+of the rows to fillers and ECO buffers. On the release 1.0 layout (global
+route of the release build, then route, ECO and finish with decap) the final
+layout holds 34,188 decap cells on 5,716 um2 with 100.3 pF. The rows went
+from 54.2% to 82.8% used. Against the load above this is 1.16 pF per mW, or
+4.0 pF per mW of standard-cell load. The rows hold at most about 147 pF.
+
+The supply droop on the clk edge is estimated from the charge drawn per
+cycle, P / (V f) at 0.7 V and 900 MHz, against the decap and the
+capacitance of the cells that do not switch:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - charge per cycle, whole block (86.2 mW)
+     - 136.8 pC
+   * - charge per cycle, sequential and clock tree (20.0 mW), taken on the
+       edge
+     - 31.7 pC
+   * - non-switching capacitance: 115 pF of data input pins (TT Liberty) and
+       82 pF of wire (471,835 um at 0.173 fF/um), three quarters of it
+     - 148 pF
+   * - decap
+     - 100.3 pF
+   * - droop without decap, 31.7 pC / 148 pF
+     - 214 mV (31%)
+   * - droop with decap, 31.7 pC / 248 pF
+     - 128 mV (18%)
+
+The estimate rests on these assumptions:
+
+- All the sequential and clock-tree charge is drawn on the edge, and the
+  combinational 8 pC is spread over the cycle. This is an upper figure,
+  because the flops' internal nodes that fall on the rising edge were
+  charged on the falling one, and the tree spreads the edge over 98 to
+  295 ps of arrival.
+- The data nets toggle 0.25 times a cycle, so three quarters of their gate
+  and wire capacitance holds its level and lies between the rails through
+  the driving cell. Junction, well and internal cell capacitance are left
+  out.
+- Nothing comes from the grid, the bumps or the package during the edge.
+  These carry much of the charge within the tree's spread.
+- The macros' 97 pC a cycle is left out and must be met by each macro's own
+  decoupling. Drawn from the block's capacitance, it alone would give
+  390 mV. The fakeram views say nothing about it, so this must be checked
+  with the real macros.
+
+The load figures are the floorplan estimate above and must be taken again
+from sign-off. Sign-off's power does not see the decap, since the cells
+have no Liberty view, so their gate leakage is not counted.
+
 Open points
 -----------
 

@@ -6,8 +6,8 @@ load_corner_stage eco 1
 
 # FILLERS
 # Every gap in the rows is filled and the taps stay. Each threshold voltage
-# needs fillers of its own flavour beside it. The decap cells are left out,
-# since their metal may come too near the routed wires.
+# needs fillers of its own flavour beside it. Decap went in before detailed
+# routing, since decap added now may come too near the routed wires.
 set filler_masters {}
 foreach flavor {R L SL} {
   lappend filler_masters FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
@@ -42,7 +42,12 @@ file mkdir $build/final
 write_db $build/final/$top.odb
 write_def $build/final/$top.def
 file copy -force $build/scan_chains_cts.txt $build/final/scan_chains.txt
-write_verilog -remove_cells [concat $tap_master $filler_masters] $build/final/$top.v
+set decap_masters {}
+foreach inst [[block] getInsts] {
+  set name [[$inst getMaster] getName]
+  if {[string match DECAP* $name] && $name ni $decap_masters} { lappend decap_masters $name }
+}
+write_verilog -remove_cells [concat $tap_master $filler_masters $decap_masters] $build/final/$top.v
 
 # REPORTS
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules

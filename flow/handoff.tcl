@@ -10,7 +10,12 @@ set filler_masters {}
 foreach flavor {R L SL} {
   lappend filler_masters FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
 }
-write_verilog -remove_cells [concat $tap_master $filler_masters] $handoff/$top.v
+set decap_masters {}
+foreach inst [[block] getInsts] {
+  set name [[$inst getMaster] getName]
+  if {[string match DECAP* $name] && $name ni $decap_masters} { lappend decap_masters $name }
+}
+write_verilog -remove_cells [concat $tap_master $filler_masters $decap_masters] $handoff/$top.v
 
 # VIEW CONSTRAINTS
 # The timing views are written from a copy of the mode file without the

@@ -15,6 +15,11 @@ if {[report_value global_route setup_wns_ss_ps] < $route_entry_slack} {
 }
 load_corner_stage global_route 1
 
+# DECAP
+# Decap goes in ahead of detailed routing. Added after it, as fill, its M1
+# comes too near the routed wires.
+source flow/decap.tcl
+
 # PIN ACCESS
 # The table and SRAM pins sit on M4 at the west edge of each master, 0.024 um
 # from its own M4 supply strips. A via dropped on such a pin widens the M4

@@ -38,6 +38,14 @@ set pin_min_distance     2               ;# tracks
 set signal_layers    M2-M7
 set clock_layers     M4-M7
 
+# DECAP
+set decap_target_pf        100.0         ;# whole block, about 1.2 pF per mW of load
+set decap_table_pf         6.0           ;# each table
+set decap_clock_buffer_pf  1.0           ;# each buffer that drives macro clock pins
+set decap_port_register_ff 10.0          ;# each register on a PHY or media port
+set decap_reach            10.0          ;# um from the shape that the share is for
+set decap_tile             10.0          ;# um, for the rest, shared by the VDD drop
+
 # POWER GRID
 set supply_voltage   0.70                ;# TT, the corner that sign-off prices power at
 set data_activity    0.25                ;# toggles per clk cycle on every data net

@@ -1,0 +1,1 @@
+set table_master fakeregfile_64x64

@@ -1,0 +1,1 @@
+set decap_target_pf 400.0
