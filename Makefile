@@ -278,3 +278,4 @@ clean-flow:
 
 include flow/handoff.mk
 include flow/ir.mk
+include flow/trial_top.mk

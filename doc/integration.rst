@@ -22,15 +22,36 @@ Placement
   bumps that sign-off checked, and would face its register pins east. It has
   not been checked.
 - The abstract blocks M1 to M9 over the whole die, so the chip routes
-  nothing across an instance.
-- The instances stand side by side at the same y, 280 um apart from origin
-  to origin, which leaves a gap of 22.312 um. The pad array of *Power grid
-  of host_layer* (section "Feeds") repeats every 40 um along its rows, so
-  one array lands on both instances at the positions that sign-off checked
-  whenever the offset is a multiple of 40 um, and 280 um is the smallest
-  that clears the die. The gap also carries the chip's routes to the
-  west-edge pins of the eastern instance, since the block has no pins on
-  its east edge.
+  nothing across an instance. Each signal pin is cut out of the obstruction
+  on its own layer (M5 on the south and north edges, M4 on the west edge),
+  so that the chip's router can reach it from outside the die. A cut-out is
+  open to the die edge, 0.072 um wider than the pin on each side and
+  0.084 um longer than it, which is the wide-metal spacing of M4 and M5
+  plus half a wire width for the wire end. The hand-off fails unless the
+  obstructions of every layer cover the die less the cut-outs exactly,
+  without overlap. The supply pins stay on the M9 straps.
+- ``make trial-top`` checks two instances together. It places two
+  instances of the hand-off abstract (``TRIAL_LEF``) in a top of their own,
+  with ``TRIAL_OFFSET`` between their origins, and routes every signal pin
+  to a pin of the top. The PHY pins go to the top's south edge, the media
+  pins to its north edge, the west pins of the western instance to its west
+  edge and those of the eastern instance through the gap to the nearer of
+  the north and south edges. It fails on any router marker or open net. The
+  top has no power grid and no timing.
+- The instances stand side by side at the same y, 281.232 um apart from
+  origin to origin, which leaves a gap of 23.544 um. The gap also carries
+  the chip's routes to the west-edge pins of the eastern instance, since
+  the block has no pins on its east edge.
+- The offset must be a whole number of pad pitches, so that one array of
+  *Power grid of host_layer* (section "Feeds") lands on both instances at
+  the positions that sign-off checked. It must also be a whole number of
+  M5 track pitches (0.048 um), because the router enters a block pin only
+  on a track of the pin's layer. The pad pitch of 40.176 um is 93 steps of
+  0.432 um, the grid that the placement sites and the M1, M3 and M5 tracks
+  share, and 281.232 um is seven pitches, the least that clears the die. At
+  280.000 um the eastern instance's M5 pins lay 0.016 um off the tracks
+  that fit the western one, and the trial top stopped before routing on
+  either abstract (record *Trial top with two instances*).
 
 Each instance takes the ``clk`` and ``rst_n`` of its own subchannel, and
 has its own PHY side, media channels, register port and scan chains.
@@ -45,9 +66,8 @@ Load), the pad array that the chip must give each instance and the share of
 the IR-drop limit left to the chip (under Feeds). The array has 16 um pads
 at least 40 um apart centre to centre, whatever their rails, so a package
 can build it. Both instances need the full feed, since each draws that load
-on its own. The
-power and IR figures rest on the SRAM and table abstract models, so they
-are estimates.
+on its own. The power and IR figures rest on the SRAM and table abstract
+models, so they are estimates.
 
 Clocks
 ------

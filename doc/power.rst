@@ -92,12 +92,12 @@ Feeds
 
 The chip feeds the block from one array of 16 um pads on a triangular
 lattice. Any two pads, of either rail, stand at least 40 um apart centre to
-centre. The pads of a row are 40 um apart, the rows 34.65 um apart (0.01 um
-over the exact lattice, so that rounding never brings two pads nearer than
-40 um), and each row is offset by 20 um from the one below. The rows
-alternate VDD and VSS, starting with VDD at the bottom, and the array is
-centred on the die. On the frozen die this gives four rows, 14 VDD pads and
-12 VSS pads.
+centre. The pads of a row are 40.176 um apart, the rows 34.80 um apart
+(rounded up from the exact lattice, so that no two pads come nearer than
+the pitch), and each row is offset by half a pitch from the one below. The
+rows alternate VDD and VSS, starting with VDD at the bottom, and the array
+is centred on the die. On the frozen die this gives four rows, 14 VDD pads
+and 12 VSS pads.
 
 .. list-table::
    :header-rows: 1
@@ -106,15 +106,17 @@ centred on the die. On the frozen die this gives four rows, 14 VDD pads and
      - row centre y (um)
      - pad centres x (um)
    * - VDD
-     - 12.555 and 81.855
-     - 8.844 + 40 i, i = 0 to 6
+     - 12.330 and 81.930
+     - 8.316 + 40.176 i, i = 0 to 6
    * - VSS
-     - 47.205 and 116.505
-     - 28.844 + 40 i, i = 0 to 5
+     - 47.130 and 116.730
+     - 28.404 + 40.176 i, i = 0 to 5
 
-The array repeats every 40 um along its rows, so an offset of any multiple
-of 40 um in x carries it onto itself. Two instances 280 um apart at the same
-y take one array (*Integration notes for host_layer*, section "Placement").
+The pitch is 93 steps of the 0.432 um grid that the placement sites and
+the M1, M3 and M5 tracks share. The array repeats every pitch along its
+rows, so two instances 281.232 um apart at the same y (seven pitches) take
+one array and keep their pins on the same tracks (*Integration notes for
+host_layer*, section "Placement").
 
 Sign-off models a pad as points every 4 um along the M9 straps of its net
 under the pad, held at the ideal supply. The chip must give feeds at these
@@ -126,7 +128,7 @@ not been checked.
 ``flow/bumps.tcl`` writes the points as ``build/host_layer/power_sources.toml``
 (a ``[power]`` table with ``sources.VDD`` and ``sources.VSS``, each point
 layer, x, y in um) and the pad centres as ``bump_pads.csv`` whenever the
-estimate runs, and fails if two pads come nearer than 40 um. A copy of the
+estimate runs, and fails if two pads come nearer than the pitch. A copy of the
 sources is kept as ``signoff/power_sources.toml`` and is included by the
 sign-off configuration. It must be copied again whenever the die, the M9
 straps or the array change.
@@ -258,7 +260,9 @@ first VDD pad column, with about half its drop below M9.
 For release 1.1 the feed became the single array above, and we closed the
 drop on it by the grid and the floorplan. Each row below is ``make
 ir-estimate`` on the ``pdn.odb`` of that trial, at the load above (86.2 mW),
-with the worst point at the read tag table in every row.
+with the worst point at the read tag table in every row. All but the last
+row had pads exactly 40 um apart, before the pitch was put on the track
+grid.
 
 .. list-table::
    :header-rows: 1
@@ -279,10 +283,14 @@ with the worst point at the read tag table in every row.
      - 0.79%
      - 1.18%
      - 4.16 and 4.81 mV
-   * - and the tables centred at x = 28.844 um (release 1.1)
+   * - and the tables centred at x = 28.844 um
      - 0.80%
      - 1.08%
      - 4.67 and 5.11 mV
+   * - pitch 40.176 um, tables at x = 28.404 um (release 1.1)
+     - 0.78%
+     - 1.09%
+     - 4.59 and 5.13 mV
    * - 1.0 mesh, macro M5 at 1.2 um, tables at x = 28.844 um
      - 1.34%
      - 1.49%
@@ -301,9 +309,10 @@ spread between pads, which was the larger part of the drop at the table.
 The macro straps at 1.2 um double the vias from the M4 supply pins to M5
 and from M5 to M6. Centring the table pair under a VSS pad column, with VDD
 pads near both of its ends, takes it off the die edge. Moving the pair a
-further 20 um east gained under 0.1 point, so we kept it at 28.844 um, which
-disturbs the placement least. The array alone (pads 60 um apart) would
-still pass at 1.63% and 1.48%.
+further 20 um east gained under 0.1 point, so we kept it under the first
+VSS column, which disturbs the placement least. The array alone (pads 60 um apart) would
+still pass at 1.63% and 1.48%. The block keeps its 2.5% share of the 3%
+limit, and the chip keeps 0.5%.
 
 Grid choices
 ------------

@@ -60,5 +60,19 @@ foreach net_name {VDD VSS} {
 
 # ABSTRACT
 # Every layer in use is blocked over the whole die. M8 and M9 carry the
-# block's mesh, so the chip routes nothing across it.
-write_abstract_lef -bloat_occupied_layers $handoff/$top.lef
+# block's mesh, so the chip routes nothing across it. Each signal pin is then
+# cut out of the obstruction on its own layer, so that the chip's router can
+# reach it from outside the die.
+#
+# The technology LEF sets USEMINSPACING OBS OFF, so a wire keeps the spacing
+# of wide metal from the obstruction, 0.072 um on M4 and M5 by their spacing
+# tables. That also covers their end-of-line rules (0.024 um within 0.04 um,
+# keep-out 0.048 um). The cut-out is 0.072 um wider than the pin on each side
+# and reaches 0.084 um past its inner end, the spacing plus the half width
+# (0.012 um) by which a wire ends past its last point. The script derives
+# both figures from the technology LEF and checks the result.
+set bloated $build/abstract_bloated.lef
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+write_abstract_lef -bloat_occupied_layers $bloated
+puts [exec python3 scripts/abstract_cutouts.py --tech $tech_lef --macro $top $bloated $handoff/$top.lef 2>@1]
+puts [exec python3 scripts/abstract_cutouts.py --tech $tech_lef --macro $top --check $handoff/$top.lef 2>@1]

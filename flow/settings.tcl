@@ -25,7 +25,7 @@ set frozen_core      {253.368 124.740}   ;# RTL freeze: 52% of the first full sy
 set macro_halo       2.0                 ;# rows are cut this far around every macro
 set pin_channel      8.0                 ;# between the facing macros of a pair
 set south_share      0.55                ;# of the height left over by macro rows and the middle band
-set table_center_x   28.844              ;# under a VSS column of the bump array
+set table_center_x   28.404              ;# under a VSS column of the bump array
 set channel_mouth    2.0                 ;# soft blockage past the ends of each pin channel
 set tap_distance     25.0
 
@@ -53,7 +53,7 @@ set clock_sink_ff    2.0                 ;# clock pin, leaf wire and tree share 
 set mesh_strap       {1.9 1.1 6.0}      ;# M8 and M9 width, spacing, pitch
 set macro_strap_pitch 1.2                ;# M5 over the macros
 set macro_grid_halo  1.5                 ;# core straps clear of every macro edge
-set bump_pitch       40.0                ;# between any two pads of the array
+set bump_pitch       40.176              ;# between neighbouring pads, 93 steps of the 0.432 um site and M1, M3, M5 track grid
 set bump_rails       {VDD VSS}           ;# bottom row first, then alternating
 set bump_pad         16.0
 set ir_budget_pct    2.5                 ;# of the 3% limit; the levels above take the rest
