@@ -77,78 +77,128 @@ Clocks
 100 MHz.
 
 The block's own insertion delay is at most 350 ps at every flop and SRAM
-clock pin, with at most 80 ps of skew between flops. The port budgets count
-from the mean clock arrival at the block's port registers, so the chip must
-clock the PHY's and the media controller's registers at that arrival. The
-hand-off SDC names the register nearest the mean as the reference of each
-budget.
+clock pin, with at most 80 ps of skew between flops. Those limits are
+checked by the clock report of the flow, with sign-off's derates.
+
+The chip must clock the PHY's and the media controller's registers at the
+reference arrival of ``clk`` below, and the register bus at that of
+``reg_clk``. The reference is the nominal arrival at the block's port
+registers, timed as the views are written:
+
+- the clock port is driven ideally, since the views are written without
+  the mode's driving cell and their clock paths start at the bare pin
+- each corner is timed in a session of its own on that corner's hand-off
+  SPEF
+- no derate is applied. Sign-off derates every cell and net delay by 0.95
+  early and 1.05 late, and the SRAM and table cells by 0.90 and 1.10. The
+  chip applies its own derate on top of the reference.
+
+Port registers are the flops in the fanout of a functional input and in the
+fanin of an output. Without derate the early and late arrivals at a pin
+still differ by up to 18 ps at SS, so the reference is the mean of the
+midway point between them.
 
 .. list-table::
    :header-rows: 1
 
-   * - arrival after the clock pin, release run (ps)
+   * - reference arrival after the clock port, 1.0 layout (ps)
+     - SS
+     - TT
+     - FF
+   * - ``clk`` (1,509 port registers)
+     - 220.6
+     - 165.0
+     - 133.9
+   * - ``reg_clk`` (56 port registers)
+     - 53.1
+     - 39.8
+     - 32.2
+
+The groups behind it, from the same run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - nominal arrival, 1.0 layout (ps)
      - corner
      - min
      - max
-     - mean
+     - early
+     - late
      - skew
    * - ``clk`` at 15,754 flops
      - SS
-     - 213.1
-     - 294.7
-     - 272.6
-     - 48.4
+     - 195.4
+     - 251.2
+     - 216.8
+     - 230.2
+     - 46.1
    * - ``clk`` at 22 SRAM and table clock pins
      - SS
-     - 179.7
-     - 232.2
-     - 219.5
-     - 27.4
-   * - ``clk`` at 1,505 port registers
+     - 160.2
+     - 191.6
+     - 172.9
+     - 179.6
+     - 26.0
+   * - ``clk`` at 1,509 port registers
      - SS
-     - 213.1
-     - 291.5
-     - 269.5
-     - 45.2
-   * - ``reg_clk`` at 82 flops (21 port registers)
-     - SS
-     - 56.1
-     - 66.9
-     - 66.4
-     - 1.1
+     - 195.4
+     - 248.1
+     - 214.1
+     - 227.2
+     - 43.0
+   * - ``clk`` at 15,754 flops
+     - TT
+     - 143.7
+     - 191.2
+     - 161.9
+     - 171.4
+     - 41.1
+   * - ``clk`` at 1,509 port registers
+     - TT
+     - 143.7
+     - 188.4
+     - 160.3
+     - 169.6
+     - 38.3
    * - ``clk`` at 15,754 flops
      - FF
-     - 119.2
-     - 177.6
-     - 157.1
-     - 40.5
+     - 114.7
+     - 158.1
+     - 131.3
+     - 138.6
+     - 38.5
    * - ``clk`` at 22 SRAM and table clock pins
      - FF
-     - 98.3
-     - 137.5
-     - 127.2
-     - 26.0
-   * - ``clk`` at 1,504 port registers
+     - 92.5
+     - 120.0
+     - 106.1
+     - 110.1
+     - 24.9
+   * - ``clk`` at 1,509 port registers
      - FF
-     - 119.2
-     - 174.6
-     - 155.9
-     - 37.5
-   * - ``reg_clk`` at 82 flops (21 port registers)
-     - FF
-     - 32.7
-     - 39.0
-     - 38.6
-     - 1.2
+     - 114.7
+     - 155.3
+     - 130.3
+     - 137.4
+     - 35.7
 
-Min is the earliest early arrival, max the latest late arrival, mean the
-mean late arrival and skew the spread of late arrivals in the group, all
-with derates. ``make handoff`` writes every pin's arrival to
-``clock_final_ss.tsv`` and ``clock_final_ff.tsv`` and this summary to
-``clock_groups.rpt``. Port registers are the flops on the paths of the
-ports, so the set differs by one flop between the corners. Sign-off's own
-mean arrival at its port registers, from which it counts the budgets, was
-258.6 ps at SS and 149.2 ps at FF.
+Min is the earliest early arrival, max the latest late arrival, early and
+late the mean early and late arrival, and skew the spread of late arrivals
+in the group. ``make handoff`` writes every pin's arrival to
+``clock_arrivals_ss.tsv``, ``_tt.tsv`` and ``_ff.tsv`` and the groups, the
+references and the derates to ``clock_groups.rpt``. These figures come from
+the release 1.0 layout and will be refreshed by the release 1.1 run.
+
+The port budgets in the hand-off SDC count from one register named as the
+reference pin of each budget, the register nearest sign-off's mean arrival
+over all flops. Sign-off measures that mean with the driving cell and its
+derates (258.6 ps at SS and 149.2 ps at FF on the 1.0 layout), so it is no
+figure for the chip. The release 1.0 notes gave the mean late arrival at
+the port registers behind the driving cell and with the late derate
+(269.5 ps at SS and 155.9 ps at FF). A chip balanced to those figures
+clocks its neighbours late against the port registers, by 18.5 ps at FF
+against the nominal late mean of 137.4 ps.
 
 Resets
 ------
@@ -280,8 +330,9 @@ the final database, and ``make check-handoff`` checks them.
        SRAM and table cells are empty and must be merged at the chip.
    * - ``host_layer.lef``
      - all
-     - abstract of the die size, every port on its edge, M1 to M9 blocked,
-       VDD and VSS pins on the full M9 straps
+     - abstract of the die size, every port on its edge, M1 to M9 blocked
+       but for a cut-out at each signal pin, VDD and VSS pins on the full M9
+       straps
    * - ``host_layer.v``
      - all
      - the final netlist without taps and fillers, the netlist that the
@@ -298,11 +349,12 @@ the final database, and ``make check-handoff`` checks them.
      - the routed wires. The platform has one RC model, which sign-off
        takes unscaled for both the SS maximum and the FF minimum, so the
        three files are one extraction.
-   * - ``clock_final_ss.rpt``, ``clock_final_ff.rpt`` and their ``.tsv``,
+   * - ``clock_arrivals_ss.tsv``, ``_tt.tsv``, ``_ff.tsv``,
        ``clock_groups.rpt``
-     - SS, FF
-     - early and late arrival and slew at every flop and macro clock pin,
-       and a summary of each group
+     - SS, TT, FF
+     - nominal early and late arrival and slew at every flop and macro clock
+       pin, timed as the views are written, and a summary of each group with
+       the reference arrival and sign-off's derates (section "Clocks")
 
 The timing views are written from the functional mode without its driving
 cell, because a model writer can count the driver of the clock port into
@@ -333,7 +385,15 @@ Some ports have no arcs in the views:
   SS, and each clock's minimum period is smaller at FF than at SS
 - each SPEF holds every net with two pins or more
 - each clock listing has exactly one row for every flop and macro of the
-  netlist
+  netlist, and ``clock_groups.rpt`` gives the groups and references of its
+  listings within rounding
+- at each corner, the earliest and latest arrival of each clock in the
+  listing equal the view's ``min_clock_tree_path`` and
+  ``max_clock_tree_path`` at zero clock slew within 5 ps
+- at each corner, every port register that sets an arc of a compared port
+  is a port register of the listing, and its arrival there equals the
+  clock that the view carries for it within 5 ps, and within 2 ps on the
+  mean of each clock's registers
 
 - at SS, TT and FF, the timing model agrees with flat timing of the final
   netlist and that corner's SPEF within 5 ps or 2% of the arc, whichever is
@@ -345,9 +405,58 @@ The comparison leaves out ``clk``, ``reg_clk``, ``rst_n`` and
 the model's arcs count from the clock port. The largest difference in the
 release run was 3.2 ps at TT on the setup of ``scan_in[6]`` (4.9 ps on the
 layout of the run "reset bypass and chain end"), whose long input net the
-model takes as a lumped pin load. The model's setup and hold arcs were seen to carry the block's 5%
-derates, and its clock-to-output arcs not, so the chip must apply its own
-derate to the latter only (one experiment, not checked further).
+model takes as a lumped pin load.
+
+Whether the views carry the mode's clock uncertainty and derates is
+settled by the check. It times the bare arcs of each view, with neither
+uncertainty nor derate, against flat timing of the same ports four times:
+nominal, with the derates, with the uncertainty (30 ps setup, 10 ps hold),
+and with both. The column near zero names what the arcs hold. The median
+differences on the 1.0 layout (model less flat, ps, 775 inputs and 795
+outputs) were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - arcs, corner
+     - nominal
+     - derates
+     - uncertainty
+     - both
+   * - setup, SS / FF
+     - -18.4 / -10.0
+     - -0.0 / +0.0
+     - +11.6 / +20.0
+     - +30.0 / +30.0
+   * - hold, SS / FF
+     - -18.8 / -10.6
+     - +0.0 / -0.0
+     - -8.8 / -0.6
+     - +10.0 / +10.0
+   * - clock-to-output late, SS / FF
+     - -0.0 / +0.1
+     - -20.1 / -10.5
+     - -0.0 / +0.1
+     - -20.1 / -10.5
+   * - clock-to-output early, SS / FF
+     - -0.2 / -0.1
+     - +18.3 / +10.1
+     - -0.2 / -0.1
+     - +18.3 / +10.1
+
+TT lies between them, and no single port was more than 0.6 ps off in the
+matching column. So:
+
+- no arc carries clock uncertainty. The chip applies its own once.
+- the setup and hold arcs carry the block's derates. They are timing
+  checks, which the chip's ``-cell_delay`` and ``-net_delay`` derates leave
+  alone, so the chip must put no ``-cell_check`` derate on the block.
+- the clock-to-output arcs are nominal. The chip's own cell derate applies
+  to them, as sign-off's does in flat timing.
+
+The check prints this table at every corner. The comparison under the
+sign-off mode above would also fail by 30 ps on setup and 10 ps on hold
+if the arcs took the uncertainty in.
 
 Checked and not checked
 -----------------------
@@ -362,12 +471,11 @@ targets, the floorplan rules and the hand-off check above.
 
 Not checked:
 
-- how much of the mode's clock uncertainty the arcs carry, so the chip may
-  count it twice
 - crossings between ``clk`` and ``reg_clk`` in the views. The model writer
   leaves out exceptions that end on a clock, so the views time them as
   ordinary paths and can only be tighter for it.
 - both resets alone, and any release order other than ``reg_rst_n`` first,
   in the reset simulation of the netlist (the bench covers resets during
   traffic on the RTL)
-- two instances together, a mirrored instance, and the chip's own grid
+- two instances together beyond the trial top's signal routing, a mirrored
+  instance, and the chip's own grid

@@ -5,12 +5,12 @@ import hashlib
 import math
 import os
 import re
+import statistics
 import subprocess
 import sys
 import tempfile
 
 CORNERS = ("ss", "tt", "ff")
-CLOCK_CORNERS = ("ss", "ff")
 MODES = ("func", "shift")
 MACRO_MASTERS = ("fakeram7_128x64", "fakeregfile_128x64")
 
@@ -22,6 +22,11 @@ EDGE_NAMES = {"clk": "south", "rst_n": "south"}
 # where that is more.
 TOLERANCE_PS = 5.0
 TOLERANCE_SHARE = 0.02
+
+# The clock report may differ from the views' clock at a port register by
+# 5 ps, and on the mean of a clock's port registers by 2 ps.
+ARRIVAL_TOLERANCE_PS = 5.0
+ARRIVAL_MEAN_TOLERANCE_PS = 2.0
 
 failures = []
 
@@ -199,6 +204,15 @@ def clock_to_output(pins):
     return figures
 
 
+def clock_tree_paths(pins):
+    figures = {}
+    for name, pin in pins.items():
+        for arc in pin["arcs"]:
+            if arc["type"] in ("min_clock_tree_path", "max_clock_tree_path") and "cell_rise" in arc["first"]:
+                figures[(name, arc["type"][:3])] = arc["first"]["cell_rise"]
+    return figures
+
+
 def minimum_periods(pins):
     figures = {}
     for name, pin in pins.items():
@@ -265,6 +279,117 @@ def port_slack_script(libs, netlist, top, sdc, listing, spef=None):
     return "\n".join(lines) + "\n"
 
 
+# CLOCK OF THE VIEWS
+# Flat timing and the model under the views' own constraints, the mode file
+# without its driving cell. The flat session times every port with and
+# without sign-off's derates and clock uncertainty, and names the register
+# that sets each port's arcs. The model session times the bare arcs.
+VARIANTS = (("nominal", False, False), ("derate", True, False), ("uncertainty", False, True), ("both", True, True))
+
+
+def views_sdc(sdc_text, path):
+    lines = [line for line in sdc_text.splitlines() if not re.match(r"^\s*set_driving_cell\b", line)]
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+VIEWS_CLOCK_SETUP = r"""
+set ::clock_tree_built 0
+source {%(sdc)s}
+set_propagated_clock [all_clocks]
+set_operating_conditions -analysis_type on_chip_variation
+set sta_recovery_removal_checks_enabled 1
+set sta_gated_clock_checks_enabled 1
+set file [open {%(sdc)s}]
+set derates {}
+set uncertainties {}
+foreach line [split [read $file] \n] {
+  if {[regexp {^\s*set_timing_derate\M} $line]} { lappend derates $line }
+  if {[regexp {^\s*set_clock_uncertainty\M} $line]} { lappend uncertainties $line }
+}
+close $file
+
+proc clock_pin {pin} {
+  foreach other [get_pins -of_objects [$pin instance]] {
+    if {[get_property $other is_register_clock]} { return $other }
+  }
+  return {}
+}
+"""
+
+# The register on the worst path of each port: setup and hold for an input,
+# late and early for an output, with its nominal clock arrival. Paths are collected
+# before any arrival is asked for, because OpenSTA frees the path ends of
+# find_timing_paths when a later query updates timing, and then crashes.
+VIEWS_CLOCK_REGISTERS = r"""
+unset_timing_derate
+sta::worst_slack_cmd max
+set listing [open {%(stem)s_registers.tsv} w]
+foreach {delay check} {max setup min hold} {
+  set worst {}
+  foreach path [find_timing_paths -path_delay $delay -from [all_inputs] -group_path_count 1000000 -endpoint_path_count 1] {
+    set start [get_property $path startpoint]
+    set end [get_property $path endpoint]
+    if {![get_property $start is_port] || [get_property $end is_port]} continue
+    set name [get_full_name $start]
+    set slack [get_property $path slack]
+    if {![dict exists $worst $name] || $slack < [lindex [dict get $worst $name] 0]} { dict set worst $name [list $slack $end] }
+  }
+  dict for {name found} $worst {
+    set clock [clock_pin [lindex $found 1]]
+    if {$clock eq {}} continue
+    puts $listing [join [list $name $check [get_full_name $clock] [get_property $clock arrival_min_rise] [get_property $clock arrival_max_rise]] \t]
+  }
+}
+foreach {delay check} {max late min early} {
+  set starts {}
+  foreach path [find_timing_paths -path_delay $delay -to [all_outputs] -group_path_count 1000000 -endpoint_path_count 1] {
+    set start [get_property $path startpoint]
+    if {![get_property $start is_port]} { lappend starts [get_full_name [get_property $path endpoint]] $start }
+  }
+  foreach {name start} $starts {
+    set clock [clock_pin $start]
+    if {$clock eq {}} continue
+    puts $listing [join [list $name $check [get_full_name $clock] [get_property $clock arrival_min_rise] [get_property $clock arrival_max_rise]] \t]
+  }
+}
+close $listing
+"""
+
+VIEWS_CLOCK_VARIANT = r"""
+unset_timing_derate
+if {%(derate)d} { foreach line $derates { eval $line } }
+if {%(uncertainty)d} {
+  foreach line $uncertainties { eval $line }
+} else {
+  set_clock_uncertainty -setup 0 [all_clocks]
+  set_clock_uncertainty -hold 0 [all_clocks]
+}
+sta::worst_slack_cmd max
+set listing [open {%(stem)s_%(name)s.tsv} w]
+foreach port [concat [all_inputs] [all_outputs]] {
+  set pin [sta::get_port_pin $port]
+  set late [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+  set early [expr {min([get_property $pin arrival_min_rise], [get_property $pin arrival_min_fall])}]
+  puts $listing [join [list [get_full_name $port] [get_property $port slack_max] [get_property $port slack_min] $late $early] \t]
+}
+close $listing
+"""
+
+
+def views_clock_script(libs, netlist, top, sdc, stem, spef=None, variants=VARIANTS):
+    lines = ["suppress_msg 1212"]
+    lines += [f"read_liberty {{{lib}}}" for lib in libs]
+    lines += [f"read_verilog {{{netlist}}}", f"link_design {top}"]
+    lines += [f"read_spef {{{spef}}}"] if spef else []
+    text = "\n".join(lines) + VIEWS_CLOCK_SETUP % {"sdc": sdc}
+    if spef:
+        text += VIEWS_CLOCK_REGISTERS % {"stem": stem}
+    for name, derate, uncertainty in variants:
+        text += VIEWS_CLOCK_VARIANT % {"stem": stem, "name": name, "derate": derate, "uncertainty": uncertainty}
+    return text + 'puts "PORT SLACK WRITTEN"\n'
+
+
 def run_sta(script, log):
     try:
         result = subprocess.run(["sta", "-no_splash", "-exit", script], capture_output=True, text=True, timeout=1800)
@@ -287,6 +412,59 @@ def read_port_slack(path):
         except (IndexError, ValueError):
             fail(f"{os.path.basename(path)} has the line '{line}', which is no port slack")
     return slack
+
+
+def read_port_times(path):
+    times = {}
+    for line in read_text(path).splitlines():
+        fields = line.split("\t")
+        try:
+            times[plain(fields[0])] = tuple(float(value) for value in fields[1:5])
+        except (IndexError, ValueError):
+            fail(f"{os.path.basename(path)} has the line '{line}', which is no port timing")
+    return times
+
+
+def read_port_registers(path):
+    rows = []
+    for line in read_text(path).splitlines():
+        fields = line.split("\t")
+        try:
+            rows.append((plain(fields[0]), fields[1], plain(fields[2]), float(fields[3]), float(fields[4])))
+        except (IndexError, ValueError):
+            fail(f"{os.path.basename(path)} has the line '{line}', which is no port register")
+    return rows
+
+
+def read_clock_listing(path):
+    lines = read_text(path).splitlines()
+    if not lines or lines[0] != "clock\tkind\tside\tpin\tearly_ps\tlate_ps\tslew_ps":
+        fail(f"{os.path.basename(path)} has no header")
+        return None
+    rows = {}
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        try:
+            clock, kind, side, pin, early, late, _ = fields
+            rows[plain(pin)] = {"clock": clock, "kind": kind, "side": side, "early": float(early), "late": float(late)}
+        except ValueError:
+            fail(f"{os.path.basename(path)} line {number} is no clock pin row")
+    return rows
+
+
+def read_clock_summary(path):
+    groups, references = {}, {}
+    for line in read_text(path).splitlines():
+        match = re.match(r"^(SS|TT|FF)\s+(clk|reg_clk)\s+(flops|SRAMs|port registers)\s+(\d+)"
+                         r"\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s*$", line)
+        if match:
+            corner, clock, group, count, *figures = match.groups()
+            groups[(corner.lower(), clock, group)] = (int(count), *map(float, figures[:4]))
+            continue
+        match = re.match(r"^(SS|TT|FF)\s+(clk|reg_clk)\s+([-\d.]+)\s*$", line)
+        if match:
+            references[(match.group(1).lower(), match.group(2))] = float(match.group(3))
+    return {"groups": groups, "references": references}
 
 
 def arc_sizes(pin):
@@ -348,7 +526,7 @@ def main():
     names = [f"{top}.gds", f"{top}.lef", f"{top}.v", "clock_groups.rpt"]
     names += [f"{top}_{mode}.sdc" for mode in MODES]
     names += [f"{top}_{corner}.{kind}" for corner in CORNERS for kind in ("lib", "spef")]
-    names += [f"clock_final_{corner}{kind}" for corner in CLOCK_CORNERS for kind in (".rpt", ".tsv", "_ports.tsv")]
+    names += [f"clock_arrivals_{corner}.tsv" for corner in CORNERS]
     for name in names:
         if not os.path.isfile(view(name)) or os.path.getsize(view(name)) == 0:
             fail(f"{name} is missing or empty")
@@ -514,7 +692,23 @@ def main():
             with open(stem + ".tcl", "w") as handle:
                 handle.write(text)
             sessions[(session, corner)] = stem
-    with concurrent.futures.ThreadPoolExecutor(max_workers=3) as pool:
+    views_sdc(mode_text, os.path.join(work, "views.sdc"))
+    for corner in CORNERS:
+        libs = corner_libs(args.platform, corner.upper())
+        stem = os.path.join(work, f"flat_views_{corner}")
+        text = views_clock_script(libs, os.path.abspath(view(f"{top}.v")), top, os.path.join(os.path.abspath(work), "views.sdc"),
+                                  os.path.abspath(stem), os.path.abspath(view(f"{top}_{corner}.spef")))
+        with open(stem + ".tcl", "w") as handle:
+            handle.write(text)
+        sessions[("flat_views", corner)] = stem
+        stem = os.path.join(work, f"model_views_{corner}")
+        text = views_clock_script(libs + [os.path.abspath(view(f"{top}_{corner}.lib"))], wrapper, f"{top}_wrapper",
+                                  os.path.join(os.path.abspath(work), "views.sdc"), os.path.abspath(stem),
+                                  variants=VARIANTS[:1])
+        with open(stem + ".tcl", "w") as handle:
+            handle.write(text)
+        sessions[("model_views", corner)] = stem
+    with concurrent.futures.ThreadPoolExecutor(max_workers=4) as pool:
         errors = dict(zip(sessions, pool.map(lambda stem: run_sta(stem + ".tcl", stem + ".log"), sessions.values())))
     for (session, corner), error in errors.items():
         if error:
@@ -558,30 +752,149 @@ def main():
     print(f"model tolerance: {TOLERANCE_PS:.0f} ps or {TOLERANCE_SHARE:.0%} of the arc, whichever is larger; "
           f"not compared: {' '.join(sorted(clock_ports | unmodelled))}")
 
+    # WHAT THE VIEWS CARRY
+    # The bare arcs of each view against flat timing of the same ports, with
+    # and without sign-off's derates and clock uncertainty. The column near
+    # zero names what the arcs hold, so the chip must not count it again.
+    flat_views, model_views, registers = {}, {}, {}
+    for corner in CORNERS:
+        if errors[("flat_views", corner)] or errors[("model_views", corner)]:
+            continue
+        flat_views[corner] = {name: read_port_times(sessions[("flat_views", corner)] + f"_{name}.tsv")
+                              for name, _, _ in VARIANTS}
+        model_views[corner] = read_port_times(sessions[("model_views", corner)] + "_nominal.tsv")
+        registers[corner] = read_port_registers(sessions[("flat_views", corner)] + "_registers.tsv")
+    kinds = (("setup", "input", 0, 1), ("hold", "input", 1, 1), ("clock-to-output late", "output", 2, 1),
+             ("clock-to-output early", "output", 3, 1))
+    for corner in sorted(flat_views, key=CORNERS.index):
+        print(f"bare view arcs against flat timing at {corner.upper()} (median model - flat, ps; largest in brackets):")
+        print("  " + f"{'arcs':<24}{'ports':>6}" + "".join(f"{name:>18}" for name, _, _ in VARIANTS))
+        for label, direction, index, _ in kinds:
+            chosen = [port for port in compared if ports[port] == direction]
+            cells = []
+            count = 0
+            for name, _, _ in VARIANTS:
+                differences = []
+                for port in chosen:
+                    model, flat = model_views[corner].get(port), flat_views[corner][name].get(port)
+                    if model and flat and math.isfinite(model[index]) and math.isfinite(flat[index]):
+                        differences.append(model[index] - flat[index])
+                count = max(count, len(differences))
+                cells.append(f"{statistics.median(differences):+8.1f} ({max(differences, key=abs):+6.1f})"
+                             if differences else f"{'none':>17}")
+            print("  " + f"{label:<24}{count:>6}" + "".join(f"{cell:>18}" for cell in cells))
+
     # CLOCK ARRIVALS
+    # The views' clock at a port register is flat timing's nominal arrival
+    # there, moved by the difference between the bare arc and flat timing of
+    # the port it sets: clock-to-output arcs against nominal flat timing,
+    # setup and hold arcs against flat timing with derates, since that is
+    # what each carries.
     flops = sum(1 for master in masters if re.match(r"(DFF|SDF)", master))
     macros = sum(1 for master in masters if master in MACRO_MASTERS)
-    for corner in CLOCK_CORNERS:
-        rows = read_text(view(f"clock_final_{corner}.tsv")).splitlines()[1:]
-        kinds = [row.split("\t")[1] for row in rows if row.strip()]
-        if kinds.count("flop") != flops or kinds.count("macro") != macros:
-            fail(f"clock_final_{corner}.tsv lists {kinds.count('flop')} flops and {kinds.count('macro')} "
+    summary = read_clock_summary(view("clock_groups.rpt"))
+    tree_paths = {corner: clock_tree_paths(views[corner]) for corner in CORNERS}
+    for corner in CORNERS:
+        name = f"clock_arrivals_{corner}.tsv"
+        listing = read_clock_listing(view(name))
+        if listing is None:
+            continue
+        kinds_found = [row["kind"] for row in listing.values()]
+        if kinds_found.count("flop") != flops or kinds_found.count("macro") != macros:
+            fail(f"{name} lists {kinds_found.count('flop')} flops and {kinds_found.count('macro')} "
                  f"macros, the netlist holds {flops} and {macros}")
-        report = read_text(view(f"clock_final_{corner}.rpt"))
-        if "FAILED" in report or f"corner {corner.upper()}" not in report:
-            fail(f"clock_final_{corner}.rpt failed or is for another corner")
-        groups = {}
-        for line in read_text(view("clock_groups.rpt")).splitlines():
-            match = re.match(r"^%s\s+(clk|reg_clk)\s+(flops|SRAMs|port registers)\s+(\d+)\s" % corner.upper(), line)
-            if match:
-                groups[(match.group(1), match.group(2))] = int(match.group(3))
-        if sum(count for (_, group), count in groups.items() if group == "flops") != flops:
-            fail(f"clock_groups.rpt counts another number of flops than {flops} at {corner.upper()}")
-        if groups.get(("clk", "SRAMs")) != macros:
-            fail(f"clock_groups.rpt counts another number of SRAMs than {macros} at {corner.upper()}")
-        if not groups.get(("clk", "port registers")):
-            fail(f"clock_groups.rpt has no clk port registers at {corner.upper()}")
-    print(f"clock arrivals: {flops} flops and {macros} macros at {' and '.join(c.upper() for c in CLOCK_CORNERS)}")
+
+        # Summary against its listing
+        for clock in ("clk", "reg_clk"):
+            for group, label in (("flop", "flops"), ("macro", "SRAMs"), ("port", "port registers")):
+                pins = [row for row in listing.values() if row["clock"] == clock and
+                        (row["kind"] == "flop" and row["side"] != "-" if group == "port" else row["kind"] == group)]
+                if not pins:
+                    continue
+                expected = (len(pins), min(row["early"] for row in pins), max(row["late"] for row in pins),
+                            statistics.fmean(row["early"] for row in pins), statistics.fmean(row["late"] for row in pins))
+                given = summary["groups"].get((corner, clock, label))
+                if given is None:
+                    fail(f"clock_groups.rpt has no row for {clock} {label} at {corner.upper()}")
+                elif given[0] != expected[0] or any(abs(a - b) > 0.06 for a, b in zip(given[1:], expected[1:])):
+                    fail(f"clock_groups.rpt gives {clock} {label} at {corner.upper()} as "
+                         f"{' '.join(f'{value:.1f}' for value in given[1:])} ps, its listing as "
+                         f"{' '.join(f'{value:.1f}' for value in expected[1:])} ps")
+                if group == "port":
+                    reference = (expected[3] + expected[4]) / 2
+                    given = summary["references"].get((corner, clock))
+                    if given is None or abs(given - reference) > 0.06:
+                        fail(f"clock_groups.rpt gives the {clock} reference at {corner.upper()} as "
+                             f"{given if given is None else f'{given:.1f} ps'}, its listing as {reference:.1f} ps")
+
+        # Earliest and latest sink against the views' clock tree paths
+        for clock in ("clk", "reg_clk"):
+            pins = [row for row in listing.values() if row["clock"] == clock]
+            for side, measured in (("min", min(row["early"] for row in pins)), ("max", max(row["late"] for row in pins))):
+                arc = tree_paths[corner].get((clock, side))
+                if arc is None:
+                    fail(f"{top}_{corner}.lib has no {side}_clock_tree_path on {clock}")
+                elif abs(arc - measured) > ARRIVAL_TOLERANCE_PS:
+                    fail(f"{side}_clock_tree_path of {clock} at {corner.upper()} is {arc:.1f} ps in the view "
+                         f"and {measured:.1f} ps in {name}, against {ARRIVAL_TOLERANCE_PS:.0f} ps")
+        print(f"clock tree paths at {corner.upper()} (view / listing, ps): " + ", ".join(
+            f"{clock} {side} {tree_paths[corner].get((clock, side), float('nan')):.1f} / "
+            f"{(min(r['early'] for r in listing.values() if r['clock'] == clock) if side == 'min' else max(r['late'] for r in listing.values() if r['clock'] == clock)):.1f}"
+            for clock in ("clk", "reg_clk") for side in ("min", "max")))
+
+        # Port registers against the views
+        if corner not in flat_views:
+            continue
+        compared_ports = set(compared)
+        offsets = {}
+        largest = {}
+        outside = []
+        for port, check, pin, early, late in registers[corner]:
+            if port not in compared_ports:
+                continue
+            model, nominal, derated = model_views[corner].get(port), flat_views[corner]["nominal"].get(port), \
+                flat_views[corner]["derate"].get(port)
+            if not (model and nominal and derated):
+                fail(f"{port} is missing from the view clock timing at {corner.upper()}")
+                continue
+            if check == "late":
+                arrival, edge = late + model[2] - nominal[2], "late"
+            elif check == "early":
+                arrival, edge = early + model[3] - nominal[3], "early"
+            elif check == "setup":
+                arrival, edge = early + model[0] - derated[0], "early"
+            else:
+                arrival, edge = late + derated[1] - model[1], "late"
+            row = listing.get(pin)
+            if row is None:
+                fail(f"{name} has no row for {pin}, which sets the arcs of {port}")
+                continue
+            if row["side"] == "-":
+                fail(f"{name} does not count {pin}, which sets the arcs of {port}, as a port register")
+            difference = row[edge] - arrival
+            offsets.setdefault(row["clock"], []).append(difference)
+            if abs(difference) > abs(largest.get(row["clock"], (0.0,))[0]):
+                largest[row["clock"]] = (difference, f"{port} {check}")
+            if abs(difference) > ARRIVAL_TOLERANCE_PS:
+                outside.append(f"{pin} ({port} {check}) arrives {row[edge]:.1f} ps {edge} in {name} "
+                               f"and {arrival:.1f} ps in the views")
+        for message in outside[:10]:
+            fail(message)
+        if len(outside) > 10:
+            fail(f"{len(outside)} port register arrivals at {corner.upper()} differ from the views by more than "
+                 f"{ARRIVAL_TOLERANCE_PS:.0f} ps")
+        if not offsets:
+            fail(f"no port register arrival was compared with the views at {corner.upper()}")
+        for clock, differences in sorted(offsets.items()):
+            mean = statistics.fmean(differences)
+            print(f"port registers of {clock} at {corner.upper()}: {len(differences)} arrivals against the views, "
+                  f"mean {mean:+.2f} ps, largest {largest[clock][0]:+.2f} ps ({largest[clock][1]})")
+            if abs(mean) > ARRIVAL_MEAN_TOLERANCE_PS:
+                fail(f"{clock} port registers at {corner.upper()} arrive {abs(mean):.1f} ps "
+                     f"{'later' if mean > 0 else 'earlier'} in {name} than in the views, against "
+                     f"{ARRIVAL_MEAN_TOLERANCE_PS:.0f} ps")
+    print(f"clock arrivals: {flops} flops and {macros} macros at {' '.join(c.upper() for c in CORNERS)}; "
+          f"tolerance {ARRIVAL_TOLERANCE_PS:.0f} ps a register and {ARRIVAL_MEAN_TOLERANCE_PS:.0f} ps on the mean")
 
     if failures:
         print(f"HANDOFF CHECK FAILED: {len(failures)} problem(s)")
