@@ -138,9 +138,11 @@ estimate of 5,900 um^2, so the core is about 10% wider and taller than the
   rounded to rows. The height left over goes 55:45 to the south and north
   bands, because the south band carries both PHY register stages and the CRC
   logic.
-- The two tables stand upright at the west end of the middle band and face
+- The two tables stand upright in the west of the middle band and face
   each other across their own 8 um channel (read tags west, write table
-  east).
+  east). The pair is centred at x = 28.404 um, under the first VSS column
+  of the pad array, about 12 um in from the die edge where release 1.0 had
+  it.
 - Rows are cut 2 um around every macro. A soft blockage covers each pin
   channel and 2 um past its ends, so placement leaves the mouths to routing,
   while repair buffers may still go there.
@@ -188,8 +190,8 @@ Power grid
 
 ``flow/pdn.tcl`` builds the grid given in *Power grid of host_layer*
 (section *Grid*). It has rails on M1 and M2, straps on M5, M6 and M7, and a
-mesh on M8 and M9. A macro grid puts M5 straps over every SRAM and table to
-take their M4 supply pins.
+mesh of 1.9 um straps on M8 and M9. A macro grid puts M5 straps at 1.2 um
+over every SRAM and table to take their M4 supply pins.
 
 The core M5 straps stop ``macro_grid_halo`` (1.5 um) short of every macro.
 Where a core strap pair ran 0.26 um from a pin column, some pins lay inside
@@ -455,6 +457,14 @@ cells. Any other cell without a layout stops the merge.
 
 Clock report
 ------------
+The route stage first places decap in the free rows
+(``flow/decap.tcl``), before the detailed router runs, because decap added
+after routing may come too near the routed wires. Its amount and places are
+given in *Power grid of host_layer* (section *Decap*). ``decap.rpt`` lists
+each group and its capacitance, and ``make test-decap`` shows the stage
+refusing a target that the rows cannot hold and a design without its
+tables.
+
 
 ``make clock-report`` (``CLOCK_STAGE``, default ``eco``) times one corner
 a session, as sign-off does, and writes ``clock_STAGE_CORNER.tsv`` with the
@@ -572,6 +582,41 @@ edits to ``host_layer``, ``media_request``, ``media_response`` and
 synthesis, setup +79.6 ps after placement). Timing before routing is on
 estimated wires, and on extracted wires after it. In this run the route
 stage still made the repair on extracted wires, which the ECO stage makes
+Crosstalk
+---------
+
+The flow does not analyse crosstalk. Its extraction lumps every wire's
+coupling into capacitance to ground (the log reads ``0 ccs``), and sign-off
+extracts afresh and times the same way, so neither the flow nor sign-off
+adds a delta delay for a switching neighbour or checks a glitch against a
+receiver's noise margin. What the flow does instead:
+
+- The repairs are told not to buffer against crosstalk, since no limit of
+  this block asks for it and the buffers cost area and hold.
+- The clock tree's root nets carry a non-default rule with double spacing.
+  Leaf nets and data nets use the default rule.
+- Setup repair aims at +40 ps against sign-off's 30 ps of uncertainty at
+  SS, and hold repair at +15 ps at FF. That room is not allotted to
+  crosstalk, and no run measured how much crosstalk would take.
+- Signals route on M2 to M7 only, and the M8 and M9 supply mesh covers the
+  block, so no chip wire runs over the block's signals.
+
+Not analysed
+~~~~~~~~~~~~
+
+- crosstalk delay and glitch noise (above)
+- dynamic drop and supply droop, beyond the charge estimate of *Power grid
+  of host_layer* (section *Decap*)
+- current density and electromigration, for which ASAP7 gives no limits
+- metal fill and density, beyond the rules of the kit's deck that sign-off
+  runs
+- variation beyond the flat derates (no location or depth based derates)
+- timing into and out of the SRAMs and tables at SS and FF, whose views are
+  typical only, so those paths are estimates
+- two instances together for timing, IR and the chip's grid, and a mirrored
+  instance (the trial top routes two instances' signal pins only)
+- stuck-at fault coverage of the scan chains
+
 now.
 
 .. list-table::
