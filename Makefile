@@ -73,7 +73,7 @@ synth: $(BUILD_DIR)/synth.done
 # LAYOUT STAGES
 FLOORPLAN_INPUTS = flow/floorplan.tcl $(FLOW_COMMON) $(SDC_FILE) $(BUILD_DIR)/synth.done
 PDN_INPUTS       = flow/pdn.tcl $(FLOW_COMMON) $(BUILD_DIR)/floorplan.done
-PLACE_INPUTS     = flow/place.tcl flow/scan.tcl $(FLOW_COMMON) $(SDC_FILE) $(BUILD_DIR)/pdn.done
+PLACE_INPUTS     = flow/place.tcl flow/scan.tcl flow/spares.tcl $(FLOW_COMMON) $(SDC_FILE) $(BUILD_DIR)/pdn.done
 IR_INPUTS        = flow/ir_estimate.tcl flow/bumps.tcl $(FLOW_COMMON) $(BUILD_DIR)/pdn.done
 LATE_COMMON      = flow/corners.tcl flow/metrics.tcl $(FLOW_COMMON) $(SDC_FILE)
 CTS_INPUTS       = flow/cts.tcl $(LATE_COMMON) $(BUILD_DIR)/place.done
@@ -176,7 +176,8 @@ check-floorplan: $(BUILD_DIR)/place.done
 	$(call pnr_run,$(LOG_DIR)/check_floorplan,scripts/check_floorplan.tcl)
 
 # Each checker must refuse a known bad input: a PHY pin moved to the west
-# edge, signal routing allowed up to M9, and a constraint on a missing port.
+# edge, signal routing allowed up to M9, a spare flop linked into chain 0,
+# and a constraint on a missing port.
 test-check-floorplan: $(BUILD_DIR)/place.done
 	mkdir -p $(BUILD_DIR)/tests
 	scripts/move_pin.py $(BUILD_DIR)/place.def 'phy_rddata[5]' left $(BUILD_DIR)/tests/moved_pin.def
@@ -186,6 +187,10 @@ test-check-floorplan: $(BUILD_DIR)/place.done
 	if CHECK_SETTINGS=tests/cases/signal_layers_m9.tcl $(call pnr_run,$(LOG_DIR)/check_layers,scripts/check_floorplan.tcl); then \
 	  echo "check_floorplan passed signal routing on M9"; exit 1; fi
 	grep -q "FLOORPLAN CHECK FAILED: signal_layers reaches M9" $(LOG_DIR)/check_layers.log
+	scripts/spare_on_chain.py $(BUILD_DIR)/place.def 0 $(BUILD_DIR)/tests/spare_on_chain.def
+	if CHECK_DEF=$(BUILD_DIR)/tests/spare_on_chain.def $(call pnr_run,$(LOG_DIR)/check_spare_on_chain,scripts/check_floorplan.tcl); then \
+	  echo "check_floorplan passed a spare flop on chain 0"; exit 1; fi
+	grep -q "FLOORPLAN CHECK FAILED: chains hold [0-9]* of [0-9]* scan flops" $(LOG_DIR)/check_spare_on_chain.log
 
 test-ci-flow: $(BUILD_DIR)/place.done
 	if CI_MODE=tests/cases/unmatched_port.sdc $(call pnr_run,$(LOG_DIR)/ci_unmatched_port,flow/ci_check.tcl); then \

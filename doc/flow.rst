@@ -247,6 +247,93 @@ length, in shift order. A flush test can take the expected polarity of each
 cell from its position. Placement then runs again, timing driven, with
 repair building the buffer tree of ``scan_en``.
 
+Spare cells
+-----------
+
+We keep spare cells in the block so that a later fix can be made in the
+metal layers alone. ``flow/spares.tcl`` adds them after the timing-driven
+placement, when the chains are already stitched, and before repair and
+detailed placement, which then make them legal. Each cluster holds the
+cells below and one ``TIELOx1``, all RVT:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - per cluster
+     - typical use
+   * - ``INVx2``
+     - 4
+     - polarity, a short delay
+   * - ``BUFx2``
+     - 2
+     - a hold delay, a split load
+   * - ``NAND2x1``
+     - 3
+     - enable and decode terms
+   * - ``NOR2x1``
+     - 2
+     - enable and decode terms
+   * - ``AOI22x1``
+     - 2
+     - a 2:1 select (with an inverter), and-or terms
+   * - ``OAI22x1``
+     - 2
+     - or-and terms
+   * - ``XOR2x1``
+     - 1
+     - a parity, CRC or compare bit
+   * - ``SDFHx1``
+     - 2
+     - a state bit, a pipeline stage or a two-flop synchronizer
+
+The mix follows the netlist, which is mostly flops, inverters, and-or
+gates and the XOR trees of the CRC and SECDED logic. A typical fix needs a
+gate or two and an inverter, and two flops make one synchronizer. The
+sizes are x1 and x2 because the flow bars the ``xp`` cells from every
+repair, and a spare should be a cell that the repairs may also use.
+
+There are 37 clusters:
+
+- one at the centroid of each unit's cells (the top-level instances
+  ``u_*``), 13 in all. The three reset synchronizers have fewer than 50
+  cells and rely on the grid.
+- 24 on a grid of 8 columns by 3 rows over the core, about 32 um by 42 um
+  apart.
+
+A centre inside a macro or its keep-out moves to the nearer side of it,
+which moves six grid points of the top row off the write buffers. The
+clusters hold 703 cells (666 spares and 37 ties) of 86.9 um^2. In the
+first run with spares that was 0.95% of the cells and 0.79% of the cell
+area of the final layout, and each cluster spanned at most 4.5 um by
+5.4 um after detailed placement.
+
+Every instance is named ``spare_SITE_CELL_N``, where ``SITE`` is the unit
+without ``u_`` or ``grid_COLUMN_ROW``. The tie is ``spare_SITE_tie`` on the
+net ``spare_SITE_tie_lo``. The tie drives every spare input, the flops'
+``CLK``, ``D``, ``SE`` and ``SI`` included. The outputs are left open.
+Repair reports the 37 tie nets as too large to split and leaves them.
+
+The gates and ties are held with ``set_dont_touch``. The flops are not,
+because a held flop stops the tree builder. With the clock pin tied low
+they belong to no clock, so the tree builder and timing never see them and
+the repairs leave them. In the first run all 74 reached the final
+netlist, and sign-off's structure, equivalence and crossing checks on that
+netlist passed with no allowance for the spares.
+
+The spare flops are scan cells, but no chain takes them. The chains are
+stitched before the spares exist, and ``is_scan_flop`` in
+``flow/scan.tcl`` leaves out the ``spare_`` prefix, so that the chain
+order behind the tree does not count them. For the same reason
+check-floorplan, the chain table of the scan flush and the flop census of
+the final reset simulation skip that prefix. A spare flop that a chain
+reaches is still refused by check-floorplan and by the chain table.
+``make test-check-floorplan`` links one into chain 0 and requires the
+failure, and ``make test-scan-flush-refuses`` lists one in chain 0.
+
+To use a spare, its ``dont_touch`` is removed and its inputs leave the
+tie net. A spare flop then needs a clock leaf close by.
+
 Clock tree
 ----------
 
@@ -370,6 +457,14 @@ links.
 Routing
 -------
 
+The route stage first places decap in the free rows
+(``flow/decap.tcl``), before the detailed router runs, because decap added
+after routing may come too near the routed wires. Its amount and places are
+given in *Power grid of host_layer* (section *Decap*). ``decap.rpt`` lists
+each group and its capacitance, and ``make test-decap`` shows the stage
+refusing a target that the rows cannot hold and a design without its
+tables.
+
 ``flow/global_route.tcl`` routes on M2 to M7 for signals and M4 to M7 for
 clocks, with these cuts of capacity:
 
@@ -457,14 +552,6 @@ cells. Any other cell without a layout stops the merge.
 
 Clock report
 ------------
-The route stage first places decap in the free rows
-(``flow/decap.tcl``), before the detailed router runs, because decap added
-after routing may come too near the routed wires. Its amount and places are
-given in *Power grid of host_layer* (section *Decap*). ``decap.rpt`` lists
-each group and its capacitance, and ``make test-decap`` shows the stage
-refusing a target that the rows cannot hold and a design without its
-tables.
-
 
 ``make clock-report`` (``CLOCK_STAGE``, default ``eco``) times one corner
 a session, as sign-off does, and writes ``clock_STAGE_CORNER.tsv`` with the
@@ -495,6 +582,41 @@ Registers here are the flops alone, and the clock ports are not counted as
 inputs. A class without a path at a corner is listed as such, and
 ``path_classes_host_layer_paths.rpt`` holds the full path of every row.
 
+Crosstalk
+---------
+
+The flow does not analyse crosstalk. Its extraction lumps every wire's
+coupling into capacitance to ground (the log reads ``0 ccs``), and sign-off
+extracts afresh and times the same way, so neither the flow nor sign-off
+adds a delta delay for a switching neighbour or checks a glitch against a
+receiver's noise margin. What the flow does instead:
+
+- The repairs are told not to buffer against crosstalk, since no limit of
+  this block asks for it and the buffers cost area and hold.
+- The clock tree's root nets carry a non-default rule with double spacing.
+  Leaf nets and data nets use the default rule.
+- Setup repair aims at +40 ps against sign-off's 30 ps of uncertainty at
+  SS, and hold repair at +15 ps at FF. That room is not allotted to
+  crosstalk, and no run measured how much crosstalk would take.
+- Signals route on M2 to M7 only, and the M8 and M9 supply mesh covers the
+  block, so no chip wire runs over the block's signals.
+
+Not analysed
+~~~~~~~~~~~~
+
+- crosstalk delay and glitch noise (above)
+- dynamic drop and supply droop, beyond the charge estimate of *Power grid
+  of host_layer* (section *Decap*)
+- current density and electromigration, for which ASAP7 gives no limits
+- metal fill and density, beyond the rules of the kit's deck that sign-off
+  runs
+- variation beyond the flat derates (no location or depth based derates)
+- timing into and out of the SRAMs and tables at SS and FF, whose views are
+  typical only, so those paths are estimates
+- two instances together for timing, IR and the chip's grid, and a mirrored
+  instance (the trial top routes two instances' signal pins only)
+- stuck-at fault coverage of the scan chains
+
 Checks
 ------
 
@@ -516,9 +638,10 @@ of the list.
 the macro keep-outs, pin edges by prefix and lanes over their slices, the
 orientation and channel of every pair, signal and clock layers up to M7, and
 eight chains walked from ``scan_out`` back to ``scan_in`` that hold every
-scan flop. ``make test-check-floorplan test-ci-flow`` runs both checkers on
-known bad inputs (a PHY pin moved to the west edge, signal layers up to M9,
-a constraint on a missing port) and fails unless each is refused.
+scan flop but the spares. ``make test-check-floorplan test-ci-flow`` runs
+both checkers on known bad inputs (a PHY pin moved to the west edge, signal
+layers up to M9, a spare flop linked into chain 0, a constraint on a
+missing port) and fails unless each is refused.
 
 ``make signoff`` runs the flow to GDS and then three parts, each of which
 runs even when one before it has failed:
@@ -582,41 +705,6 @@ edits to ``host_layer``, ``media_request``, ``media_response`` and
 synthesis, setup +79.6 ps after placement). Timing before routing is on
 estimated wires, and on extracted wires after it. In this run the route
 stage still made the repair on extracted wires, which the ECO stage makes
-Crosstalk
----------
-
-The flow does not analyse crosstalk. Its extraction lumps every wire's
-coupling into capacitance to ground (the log reads ``0 ccs``), and sign-off
-extracts afresh and times the same way, so neither the flow nor sign-off
-adds a delta delay for a switching neighbour or checks a glitch against a
-receiver's noise margin. What the flow does instead:
-
-- The repairs are told not to buffer against crosstalk, since no limit of
-  this block asks for it and the buffers cost area and hold.
-- The clock tree's root nets carry a non-default rule with double spacing.
-  Leaf nets and data nets use the default rule.
-- Setup repair aims at +40 ps against sign-off's 30 ps of uncertainty at
-  SS, and hold repair at +15 ps at FF. That room is not allotted to
-  crosstalk, and no run measured how much crosstalk would take.
-- Signals route on M2 to M7 only, and the M8 and M9 supply mesh covers the
-  block, so no chip wire runs over the block's signals.
-
-Not analysed
-~~~~~~~~~~~~
-
-- crosstalk delay and glitch noise (above)
-- dynamic drop and supply droop, beyond the charge estimate of *Power grid
-  of host_layer* (section *Decap*)
-- current density and electromigration, for which ASAP7 gives no limits
-- metal fill and density, beyond the rules of the kit's deck that sign-off
-  runs
-- variation beyond the flat derates (no location or depth based derates)
-- timing into and out of the SRAMs and tables at SS and FF, whose views are
-  typical only, so those paths are estimates
-- two instances together for timing, IR and the chip's grid, and a mirrored
-  instance (the trial top routes two instances' signal pins only)
-- stuck-at fault coverage of the scan chains
-
 now.
 
 .. list-table::

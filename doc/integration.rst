@@ -311,6 +311,10 @@ parallel or join them, as its tester needs.
 - The chains invert, because ASAP7's scan flop has only an inverted output.
   The chain list (``final/scan_chains.txt`` in the build folder) gives the
   order and the polarity of each cell.
+- The 74 spare scan flops (``spare_*``) are on no chain and have every
+  input, the clock included, tied low. The chip's test patterns must not
+  count them as flops to be loaded, and a metal-only fix that uses one must
+  give it a clock and, if it is to be tested, a place in a chain.
 
 Hand-off views
 --------------

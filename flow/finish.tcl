@@ -50,8 +50,17 @@ foreach inst [[block] getInsts] {
 write_verilog -remove_cells [concat $tap_master $filler_masters $decap_masters] $build/final/$top.v
 
 # REPORTS
+# Spare cells are counted as placed in the final layout, flops apart.
+set spare_cells 0
+set spare_flops 0
+foreach inst [[block] getInsts] {
+  if {![string match $spare_prefix* [$inst getName]]} continue
+  incr spare_cells
+  if {[[$inst getMaster] isSequential]} { incr spare_flops }
+}
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
-stage_report final drc_violations [router_violations $build/eco_drc.rpt]
+stage_report final drc_violations [router_violations $build/eco_drc.rpt] \
+  spare_cells $spare_cells spare_flops $spare_flops
 report_checks -path_delay max -group_path_count 10 -format end > $build/final_setup_end.rpt
 report_checks -path_delay min -group_path_count 10 -format end -scenes ff > $build/final_hold_ff_end.rpt
 run_hook finish

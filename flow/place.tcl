@@ -12,6 +12,7 @@ stitch_scan_chains $scan_chains_clk
 
 # TIMING-DRIVEN PLACEMENT
 global_placement -skip_io -timing_driven -density $place_density
+source flow/spares.tcl
 estimate_parasitics -placement
 repair_design
 run_hook place_repair

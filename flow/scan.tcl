@@ -78,7 +78,10 @@ proc clock_sinks {port_name} {
   return $sinks
 }
 
-proc is_scan_flop {inst} { return [string match SDF* [[$inst getMaster] getName]] }
+# Spare flops are scan cells too, but stay off the chains.
+proc is_scan_flop {inst} {
+  return [expr {[string match SDF* [[$inst getMaster] getName]] && ![string match $::spare_prefix* [$inst getName]]}]
+}
 
 proc inst_center {inst} {
   set box [$inst getBBox]

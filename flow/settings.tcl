@@ -63,3 +63,10 @@ set place_density    0.60
 set setup_margin     40.0                ;# repairs aim past the sign-off uncertainty for the CTS and routing losses
 set hold_margin      15.0
 set scan_chains_clk  7                   ;# chains on clk; one more on reg_clk
+
+# SPARE CELLS
+set spare_prefix     spare_
+set spare_cells      {INVx2 4 BUFx2 2 NAND2x1 3 NOR2x1 2 AOI22x1 2 OAI22x1 2 XOR2x1 1 SDFHx1 2}   ;# one cluster, RVT
+set spare_tie        TIELOx1             ;# one a cluster, on every spare input
+set spare_grid       {8 3}               ;# columns and rows of clusters over the core
+set spare_unit_cells 50                  ;# smaller units (the reset synchronizers) have the grid only

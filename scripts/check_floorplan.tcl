@@ -165,8 +165,11 @@ proc source_of {net} {
   }
 }
 set chain_count [expr {$scan_chains_clk + 1}]
+# Spare flops stay off the chains and are not counted. One that a chain
+# reaches still counts as chained, so the totals then differ.
 set scan_flops 0
 foreach inst [$block getInsts] {
+  if {[string match $spare_prefix* [$inst getName]]} continue
   if {[string match SDF* [[$inst getMaster] getName]]} { incr scan_flops }
 }
 set chained 0

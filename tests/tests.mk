@@ -45,9 +45,16 @@ scan-flush:
 	grep -q '^SCAN FLUSH PASSED' $(SCAN_SIM_DIR)/flush.log
 
 # Each broken copy must fail on its own fault and on nothing else: chain 3 cut
-# from scan_in, chain 5 one flop short, and one SRAM enabled during shift.
+# from scan_in, chain 5 one flop short, and one SRAM enabled during shift. A
+# chain list that names a spare flop must be refused before any run.
 test-scan-flush-refuses:
 	$(scan_inputs_copy)
+	spare=$$(grep -m 1 -o 'spare_[a-z0-9_]*_sdfhx1_0' $(SCAN_SIM_DIR)/netlist.v) && \
+	  sed "2s/.*/$$spare/" $(SCAN_SIM_DIR)/chains.txt > $(SCAN_SIM_DIR)/spare_listed.txt
+	if tests/scan/chain_table.py $(SCAN_SIM_DIR)/netlist.v $(SCAN_SIM_DIR)/spare_listed.txt \
+	  $(SCAN_SIM_DIR)/spare_listed.chains > $(SCAN_SIM_DIR)/spare_listed.log 2>&1; then \
+	  echo "the chain table passed a spare flop in chain 0"; exit 1; fi
+	grep 'is a spare flop but is listed in a chain' $(SCAN_SIM_DIR)/spare_listed.log
 	tests/scan/break_scan.py $(SCAN_SIM_DIR)/netlist.v $(SCAN_SIM_DIR)/chains.txt $(SCAN_SIM_DIR)/disconnected_source.v --disconnect 3
 	$(call scan_flush_setup,$(SCAN_SIM_DIR)/disconnected_source.v,disconnected)
 	if $(call scan_flush_run,disconnected); then echo "scan flush passed chain 3 cut from scan_in"; exit 1; fi
@@ -64,7 +71,7 @@ test-scan-flush-refuses:
 	if $(call scan_flush_run,enabled); then echo "scan flush passed an SRAM enabled in shift"; exit 1; fi
 	grep 'SCAN FLUSH FAILED: a macro enable' $(SCAN_SIM_DIR)/enabled.log
 	! grep 'SCAN FLUSH FAILED: chain' $(SCAN_SIM_DIR)/enabled.log
-	@echo "scan flush refused all three broken netlists"
+	@echo "scan flush refused all three broken netlists and the spare in a chain"
 
 # BENCH TABLE FLIP
 # A copy of the RTL whose read tag table keeps its write enable on rewrites the

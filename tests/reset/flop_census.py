@@ -8,6 +8,7 @@ FLOP = re.compile(r'^\s*(SDF[HL]x\d+|DFFASRHQNx\d+|DFFH?QNx\d+)_ASAP7_75t_[A-Z]+
 SUFFIX = re.compile(r'\$_[A-Z0-9_]+_$')
 INDEX = re.compile(r'\[\d+\]')
 ENTRY = re.compile(r'^([01xzXZ]) (\S+)$')
+SPARE_PREFIX = 'spare_'
 
 
 def netlist_flops(netlist):
@@ -17,7 +18,9 @@ def netlist_flops(netlist):
             match = FLOP.match(line)
             if match:
                 names.append(match.group(2).lstrip('\\'))
-    return names
+    # Spare flops have no register in the RTL and their clock is tied off,
+    # so they are left out of both runs.
+    return [name for name in names if not name.startswith(SPARE_PREFIX)]
 
 
 def write(args):

@@ -9,6 +9,7 @@ from collections import defaultdict
 BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_\w+$")
 INVERTER = re.compile(r"^INV\w*_ASAP7_75t_\w+$")
 SCAN_FLOP = re.compile(r"^SDF\w*_ASAP7_75t_\w+$")
+SPARE_PREFIX = "spare_"
 OUTPUT_PINS = {"Y", "QN", "Q", "H", "L", "GCLK", "SN", "CON"}
 
 
@@ -86,9 +87,15 @@ def main():
                      % (chain["index"], len(chain["flops"]), chain["length"]))
         for flop in chain["flops"]:
             listed[flop] += 1
+    # Spare flops are left off the chains for later metal-only changes. One
+    # that a chain lists is still refused below.
     scan_flops = {name for name, (cell, _) in instances.items() if SCAN_FLOP.match(cell)}
+    spares = {name for name in scan_flops if name.startswith(SPARE_PREFIX)}
+    scan_flops -= spares
     problems = ["%s is listed %d times" % (name, count) for name, count in listed.items() if count > 1]
-    problems += ["%s is listed but is no scan flop of the netlist" % name for name in listed if name not in scan_flops]
+    problems += ["%s is a spare flop but is listed in a chain" % name for name in listed if name in spares]
+    problems += ["%s is listed but is no scan flop of the netlist" % name
+                 for name in listed if name not in scan_flops and name not in spares]
     problems += ["%s is in no chain" % name for name in sorted(scan_flops - set(listed))]
     if problems:
         sys.exit("chain_table: %d problems, first: %s" % (len(problems), "; ".join(problems[:5])))
@@ -111,7 +118,8 @@ def main():
 
     with open(args.table, "w") as table:
         table.write("\n".join(rows) + "\n")
-    print("chain_table: %d chains, %d scan flops" % (len(chains), len(scan_flops)))
+    print("chain_table: %d chains, %d scan flops, %d spare flops off the chains"
+          % (len(chains), len(scan_flops), len(spares)))
     for row in rows:
         print("  chain %s" % row)
 
