@@ -13,6 +13,7 @@ import tempfile
 CORNERS = ("ss", "tt", "ff")
 MODES = ("func", "shift")
 MACRO_MASTERS = ("fakeram7_128x64", "fakeregfile_128x64")
+SPARE_PREFIX = "spare_"
 
 # Edge of every top port, by prefix or by full name.
 EDGES = (("phy_", "south"), ("media_", "north"), ("reg_", "west"), ("scan_", "west"))
@@ -79,8 +80,12 @@ def read_netlist(path, top):
         if net and not re.match(r"^\d+'[bh]", net):
             pins[plain(net)] = pins.get(plain(net), 0) + 1
     nets = {net for net, count in pins.items() if count > 1}
-    masters = [master for master in re.findall(r"^\s*(\w+)\s+\\?\S+\s*\(", body, re.M) if master != "module"]
-    return ports, nets, masters, declarations
+    instances = [(master, name) for master, name in re.findall(r"^\s*(\w+)\s+\\?(\S+)\s*\(", body, re.M)
+                 if master != "module"]
+    masters = [master for master, _ in instances]
+    # Spare flops have their clock tied low, so no clock reaches them.
+    clocked = [master for master, name in instances if not name.startswith(SPARE_PREFIX)]
+    return ports, nets, masters, clocked, declarations
 
 
 # LAYOUT
@@ -540,7 +545,7 @@ def main():
         fail(f"{top}.gds differs from the final GDS")
 
     # NETLIST
-    ports, nets, masters, declarations = read_netlist(view(f"{top}.v"), top)
+    ports, nets, masters, clocked, declarations = read_netlist(view(f"{top}.v"), top)
     if file_hash(view(f"{top}.v")) != file_hash(os.path.join(args.final, f"{top}.v")):
         fail(f"{top}.v differs from the final netlist that the equivalence check proved")
     signal_ports = set(ports)
@@ -790,7 +795,7 @@ def main():
     # the port it sets: clock-to-output arcs against nominal flat timing,
     # setup and hold arcs against flat timing with derates, since that is
     # what each carries.
-    flops = sum(1 for master in masters if re.match(r"(DFF|SDF)", master))
+    flops = sum(1 for master in clocked if re.match(r"(DFF|SDF)", master))
     macros = sum(1 for master in masters if master in MACRO_MASTERS)
     summary = read_clock_summary(view("clock_groups.rpt"))
     tree_paths = {corner: clock_tree_paths(views[corner]) for corner in CORNERS}
