@@ -417,6 +417,14 @@ Ports and scan
   went straight to a register). The port buffers are then held with
   ``set_dont_touch``, because the later repairs had removed three of them
   (two reset inputs and ``media_req_ready``).
+- An input whose first cells stand more than 20 um from its pin
+  (``port_cell_reach``) also gets a port buffer, at the core point nearest
+  to the pin. The views give an input only its pin capacitance, so a long
+  wire at the pin makes the model's slack differ from flat timing. With
+  the spare cells, ``scan_in[6]`` ran 112 um to a repair buffer, and the
+  hand-off check read its model 5.3 ps off flat timing at TT, over its
+  5 ps. With the rule, seven inputs got such a buffer, and the largest
+  difference fell to 1.2 ps.
 - Behind the tree, each scan chain keeps its flops and its last flop and is
   ordered again by clock leaf (``flow/scan_order.tcl``). Neighbours then
   share a leaf buffer, and the changes of leaf along the eight chains fall

@@ -11,29 +11,47 @@ run_hook cts_start
 # Every port that switches needs a buffer or an inverter between it and the
 # logic. Registers count as logic here, and ports under case analysis get a
 # buffer too.
+# An input's first cells must also stand within port_cell_reach of its pin:
+# the views give an input only its pin capacitance, so a long wire there
+# makes the model's slack differ from flat timing (5.3 ps on a scan input
+# 220 um long). Such an input gets a buffer beside its pin.
 set port_buffer BUFx4_ASAP7_75t_R
 set buffered 0
+set near_pin 0
 set port_cells {}
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set core [[block] getCoreArea]
 foreach bterm [[block] getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getName] in {clk reg_clk}} continue
+  set pin_box [$bterm getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
   set bare 0
+  set far 0
   set standing {}
   foreach iterm [$net getITerms] {
-    if {[regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
-      lappend standing [plain_name [$iterm getInst]]
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      lappend standing [plain_name $inst]
     } else {
       set bare 1
     }
+    lassign [inst_center $inst] x y
+    if {[$bterm getIoType] eq "INPUT" && abs($x - $pin_x) + abs($y - $pin_y) > $port_cell_reach * $dbu} { set far 1 }
   }
-  if {$bare} {
-    insert_buffer -buffer_cell $port_buffer -net [$net getName] -buffer_name port_buffer -net_name port_net
+  if {!$bare} { lappend port_cells {*}$standing }
+  if {$bare || $far} {
+    # The buffer goes at the nearest core point to the pin.
+    set x [expr {min(max($pin_x, [$core xMin]), [$core xMax]) / double($dbu)}]
+    set y [expr {min(max($pin_y, [$core yMin]), [$core yMax]) / double($dbu)}]
+    insert_buffer -buffer_cell $port_buffer -net [$net getName] -buffer_name port_buffer -net_name port_net \
+      -location [list $x $y]
     incr buffered
-  } else {
-    lappend port_cells {*}$standing
+    if {!$bare} { incr near_pin }
   }
 }
-puts "PORTS: $buffered buffers between ports and logic"
+puts "PORTS: $buffered buffers between ports and logic, $near_pin of them for inputs whose cells stood far from the pin"
 detailed_placement
 
 # The repairs took out buffers between ports and logic on earlier layouts,

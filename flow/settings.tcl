@@ -63,6 +63,7 @@ set place_density    0.60
 set setup_margin     40.0                ;# repairs aim past the sign-off uncertainty for the CTS and routing losses
 set hold_margin      15.0
 set scan_chains_clk  7                   ;# chains on clk; one more on reg_clk
+set port_cell_reach  20.0                ;# um from an input pin to its first cells
 
 # SPARE CELLS
 set spare_prefix     spare_
