@@ -33,7 +33,7 @@ include tools/tools.mk
 -include model/model.mk
 include tests/tests.mk
 
-.PHONY: all synth floorplan pdn place ir-estimate equivalence check-floorplan signoff own-checks check-targets test-check-targets \
+.PHONY: all synth floorplan pdn place ir-estimate equivalence check-floorplan signoff own-checks check-targets test-check-targets release-figures test-release-figures \
         test-check-floorplan test-ci-flow ci-flow images clean-flow FORCE \
         cts global-route route eco finish clock-report test-clock-report pictures \
         equivalence-final path-classes
@@ -270,8 +270,30 @@ signoff: $(BUILD_DIR)/finish.done
 	status=0; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) check-handoff || { echo "OWN CHECK FAILED: check-handoff"; status=1; }; \
+	$(MAKE) trial-top || { echo "OWN CHECK FAILED: trial-top"; status=1; }; \
 	signoff run signoff/$(DESIGN).toml -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	exit $$status
+
+# RELEASE FIGURES
+# The figures of a release build that sign-off does not record (hold at SS,
+# shift setup, hold buffers, clock, decap, spare cells, IR estimate, trial
+# top) go with the verdict into one generated table under runs/.
+RELEASE_FIGURES ?= runs/release_figures.csv
+release_figures = scripts/release_figures.py --build $(BUILD_DIR) --signoff $(1) \
+                  --commit $$(git rev-parse --short HEAD) --out $(2)
+
+release-figures:
+	$(call release_figures,$(SIGNOFF_OUT),$(RELEASE_FIGURES))
+
+# It must refuse a final report with a line that is no key and value.
+test-release-figures:
+	mkdir -p $(BUILD_DIR)/tests/figures $(LOG_DIR)
+	if scripts/release_figures.py --build $(BUILD_DIR) --signoff $(SIGNOFF_OUT) --commit test \
+	    --final tests/cases/final_unparsed.rpt --out $(BUILD_DIR)/tests/figures/figures.csv \
+	    > $(LOG_DIR)/release_figures_unparsed.log 2>&1; then \
+	  echo "the release figures passed a final report with an unparsed line"; exit 1; fi
+	grep -q "RELEASE FIGURES FAILED: tests/cases/final_unparsed.rpt line 3 is not a key and a value" \
+	  $(LOG_DIR)/release_figures_unparsed.log
 
 # Worst path of each class (ports, SRAMs, registers) by clock at SS and FF.
 path-classes: $(BUILD_DIR)/finish.done
