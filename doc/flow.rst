@@ -651,7 +651,7 @@ both checkers on known bad inputs (a PHY pin moved to the west edge, signal
 layers up to M9, a spare flop linked into chain 0, a constraint on a
 missing port) and fails unless each is refused.
 
-``make signoff`` runs the flow to GDS and then three parts, each of which
+``make signoff`` runs the flow to GDS and then four parts, each of which
 runs even when one before it has failed:
 
 - the project's own checks, which are the targets in ``OWN_CHECKS`` in the
@@ -660,7 +660,11 @@ runs even when one before it has failed:
   final netlist, the IR estimate and the path classes) and the scan flush
   of the final netlist with its chains
 - the check of the hand-off views
+- the trial top, two instances of the new abstract routed together
 - the sign-off command, with ``--record``
+
+``make release-figures`` then gathers the figures of that build and its
+sign-off run into one generated table under ``runs/``.
 
 Every own check that fails prints ``OWN CHECK FAILED`` with its name, and the
 target fails if any part fails.
