@@ -100,9 +100,14 @@ def main():
     if "figures" not in report or "verdict" not in report:
         fail("report.json has no figures or no verdict")
     signoff = [("signoff", "verdict", report["verdict"])]
+    # A figure that the run did not measure is written as "none", never left out.
     for key, value in report["figures"].items():
-        if isinstance(value, (int, float)) and not (isinstance(value, float) and math.isnan(value)):
+        if value is None or (isinstance(value, float) and math.isnan(value)):
+            signoff.append(("signoff", key, "none"))
+        elif isinstance(value, (int, float)) and not isinstance(value, bool):
             signoff.append(("signoff", key, value))
+        else:
+            fail(f"report.json figure {key} is no number: {value!r}")
     rows = signoff + signoff_slack(args.signoff) + rows
 
     with open(args.out, "w", newline="") as handle:
