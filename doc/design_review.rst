@@ -250,3 +250,74 @@ the check or document.
        clock gates, and a refusal test breaks a reset synchronizer
      - ``make reset-x-final`` and ``make test-reset-x-final-refuses``,
        findings in Scan and reset checks of host_layer
+
+Review of release 1.0
+---------------------
+
+A reading of release 1.0's hand-off files and run records, as chip
+integration reads them, found four faults. No flow was run to find them.
+Release 1.1 is a new layout of the same RTL that carries each fix. The last
+column names the run or check that covers it; figures are those of the
+release 1.1 run (record *Release 1.1*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 10 30 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - static IR passed only with VDD and VSS pads each on a 30 um array,
+       offset by 15 um, so that pads of the two rails stood 21 um apart and
+       16 um pads overlapped at their corners, which no package builds. The
+       pitch had been tightened from 50 to 30 um until the check passed,
+       with the grid and floorplan unchanged. The read tag table lay west of
+       the first VDD pad column, and about half its drop was below M9.
+     - serious
+     - one pad array at a 40.176 um pitch on a triangular lattice, rows
+       34.80 um apart alternating VDD and VSS, so that any two pads stand at
+       least 40 um apart. The M8 and M9 straps were widened, the macros get
+       M5 straps at 1.2 um, and the two tables moved east into the array.
+       The power note keeps the block's share of the 3%.
+     - sign-off ir (pending: the run refuses the locked macro power of 0.0, so the IR estimate stands in, VDD 0.78% and VSS 1.09% at 86.2 mW), ``make ir-estimate``, ``make test-ir-estimate``
+       (an 80 um array is refused)
+   * - F2
+     - the block had no decap. It draws about 86 mW on 0.033 mm2, and the
+       22 macro clock pins and about 15,750 flops switch on one edge, while
+       the abstract blocks every layer, so the chip cannot add any.
+     - serious
+     - decap placed before detailed routing in the free row space, weighted
+       toward the tables, the macro clock buffers and the port-register
+       bands, with fillers still closing every gap; the power note gives
+       the capacitance per mW and a droop estimate
+     - decap stage of the release run (34,267 cells, 100.4 pF, 0 router markers), ``make test-decap``
+   * - F3
+     - the abstract was written with every layer in use blocked over the
+       whole die, so each signal pin lay inside its own layer's obstruction.
+       Nothing tested pin access, and two instances were never routed
+       together.
+     - serious
+     - each signal pin is cut out of the obstruction of its layer, 0.072 um
+       beside and 0.084 um beyond the pin. ``make trial-top`` routes two
+       instances with every pin joined to a top pin, and fails on a router
+       marker or an open net.
+     - trial top of the release run (0 markers and 0 open nets on 3,226 nets; 0 and 0 on the 1.0 abstract), ``make
+       test-abstract-check``, record *Trial top with two instances*
+   * - F4
+     - the clock arrival report was timed from the mode file, behind the
+       driving cell on every input and with the late derate, while the
+       views' clock paths start at the bare pin. A chip balanced to it
+       would clock its neighbours late against the port registers by about
+       the driver's delay, and the notes gave two references 11 ps apart.
+       check-handoff never compared the report with the views.
+     - serious
+     - the report is timed per corner from the views' constraints, without
+       the driving cell, nominal, with the derates stated apart, and the
+       integration notes give one reference per corner. check-handoff
+       compares the report's port-register arrivals with the views' clock
+       paths.
+     - ``make check-handoff`` in the release run (port-register arrivals within 0.51 ps of the views at every corner), ``make
+       test-check-handoff`` (a report 20 ps late is refused)

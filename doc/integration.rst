@@ -94,32 +94,32 @@ registers, timed as the views are written:
   chip applies its own derate on top of the reference.
 
 Port registers are the flops in the fanout of a functional input and in the
-fanin of an output. Without derate the early and late arrivals at a pin
-still differ by up to 18 ps at SS, so the reference is the mean of the
-midway point between them.
+fanin of an output. Without derate the early and late arrivals still differ,
+by 15.4 ps on the mean of the ``clk`` port registers at SS, so the
+reference is the mean of the midway point between them.
 
 .. list-table::
    :header-rows: 1
 
-   * - reference arrival after the clock port, 1.0 layout (ps)
+   * - reference arrival after the clock port, release 1.1 layout (ps)
      - SS
      - TT
      - FF
-   * - ``clk`` (1,509 port registers)
-     - 220.6
-     - 165.0
-     - 133.9
+   * - ``clk`` (1,510 port registers)
+     - 216.0
+     - 161.7
+     - 132.3
    * - ``reg_clk`` (56 port registers)
-     - 53.1
-     - 39.8
-     - 32.2
+     - 53.4
+     - 40.0
+     - 32.4
 
 The groups behind it, from the same run:
 
 .. list-table::
    :header-rows: 1
 
-   * - nominal arrival, 1.0 layout (ps)
+   * - nominal arrival, release 1.1 layout (ps)
      - corner
      - min
      - max
@@ -128,67 +128,75 @@ The groups behind it, from the same run:
      - skew
    * - ``clk`` at 15,754 flops
      - SS
-     - 195.4
-     - 251.2
-     - 216.8
-     - 230.2
-     - 46.1
+     - 192.0
+     - 249.7
+     - 213.1
+     - 228.7
+     - 43.9
    * - ``clk`` at 22 SRAM and table clock pins
      - SS
-     - 160.2
-     - 191.6
-     - 172.9
-     - 179.6
-     - 26.0
-   * - ``clk`` at 1,509 port registers
+     - 139.4
+     - 180.9
+     - 157.7
+     - 165.3
+     - 36.6
+   * - ``clk`` at 1,510 port registers
      - SS
-     - 195.4
-     - 248.1
-     - 214.1
-     - 227.2
-     - 43.0
+     - 192.0
+     - 243.3
+     - 208.3
+     - 223.7
+     - 37.5
    * - ``clk`` at 15,754 flops
      - TT
-     - 143.7
-     - 191.2
-     - 161.9
-     - 171.4
-     - 41.1
-   * - ``clk`` at 1,509 port registers
+     - 139.6
+     - 189.3
+     - 158.9
+     - 170.0
+     - 40.5
+   * - ``clk`` at 22 SRAM and table clock pins
      - TT
-     - 143.7
-     - 188.4
-     - 160.3
-     - 169.6
-     - 38.3
+     - 101.1
+     - 137.7
+     - 118.2
+     - 123.9
+     - 33.4
+   * - ``clk`` at 1,510 port registers
+     - TT
+     - 139.6
+     - 185.8
+     - 156.1
+     - 167.3
+     - 37.0
    * - ``clk`` at 15,754 flops
      - FF
-     - 114.7
-     - 158.1
-     - 131.3
-     - 138.6
-     - 38.5
+     - 110.5
+     - 155.7
+     - 129.3
+     - 138.0
+     - 38.4
    * - ``clk`` at 22 SRAM and table clock pins
      - FF
-     - 92.5
-     - 120.0
-     - 106.1
-     - 110.1
-     - 24.9
-   * - ``clk`` at 1,509 port registers
+     - 79.8
+     - 113.6
+     - 96.5
+     - 101.2
+     - 31.3
+   * - ``clk`` at 1,510 port registers
      - FF
-     - 114.7
-     - 155.3
-     - 130.3
-     - 137.4
-     - 35.7
+     - 110.5
+     - 154.7
+     - 127.8
+     - 136.9
+     - 37.3
 
 Min is the earliest early arrival, max the latest late arrival, early and
 late the mean early and late arrival, and skew the spread of late arrivals
 in the group. ``make handoff`` writes every pin's arrival to
 ``clock_arrivals_ss.tsv``, ``_tt.tsv`` and ``_ff.tsv`` and the groups, the
 references and the derates to ``clock_groups.rpt``. These figures come from
-the release 1.0 layout and will be refreshed by the release 1.1 run.
+the release 1.1 build (record *Release 1.1*). ``reg_clk`` reaches its 82
+flops within 0.9 ps at every corner, so only its reference is given.
 
 The port budgets in the hand-off SDC count from one register named as the
 reference pin of each budget, the register nearest sign-off's mean arrival
@@ -407,17 +415,20 @@ Some ports have no arcs in the views:
 The comparison leaves out ``clk``, ``reg_clk``, ``rst_n`` and
 ``reg_rst_n``, whose maximum delays count from the register clock pin while
 the model's arcs count from the clock port. The largest difference in the
-release run was 3.2 ps at TT on the setup of ``scan_in[6]`` (4.9 ps on the
-layout of the run "reset bypass and chain end"), whose long input net the
-model takes as a lumped pin load.
+release 1.1 run was 1.2 ps at SS, on the setup of ``phy_resp[3]``. On the
+first layout with spare cells it had been 5.3 ps at TT on the setup of
+``scan_in[6]``, whose 112 um input net the model takes as a lumped pin
+load; the flow now puts a buffer beside every input pin whose first cells
+stand more than 20 um away (*Flow of host_layer*, section "Ports and
+scan").
 
 Whether the views carry the mode's clock uncertainty and derates is
 settled by the check. It times the bare arcs of each view, with neither
 uncertainty nor derate, against flat timing of the same ports four times:
 nominal, with the derates, with the uncertainty (30 ps setup, 10 ps hold),
 and with both. The column near zero names what the arcs hold. The median
-differences on the 1.0 layout (model less flat, ps, 775 inputs and 795
-outputs) were:
+differences on the release 1.1 layout (model less flat, ps, 775 inputs and
+795 outputs) were:
 
 .. list-table::
    :header-rows: 1
@@ -428,25 +439,25 @@ outputs) were:
      - uncertainty
      - both
    * - setup, SS / FF
-     - -18.4 / -10.0
-     - -0.0 / +0.0
-     - +11.6 / +20.0
-     - +30.0 / +30.0
+     - -20.1 / -10.7
+     - +0.0 / +0.1
+     - +9.9 / +19.3
+     - +30.0 / +30.1
    * - hold, SS / FF
-     - -18.8 / -10.6
-     - +0.0 / -0.0
-     - -8.8 / -0.6
-     - +10.0 / +10.0
+     - -20.3 / -11.4
+     - -0.0 / -0.1
+     - -10.3 / -1.4
+     - +10.0 / +9.9
    * - clock-to-output late, SS / FF
-     - -0.0 / +0.1
-     - -20.1 / -10.5
-     - -0.0 / +0.1
-     - -20.1 / -10.5
+     - +0.1 / +0.1
+     - -19.5 / -10.6
+     - +0.1 / +0.1
+     - -19.5 / -10.6
    * - clock-to-output early, SS / FF
-     - -0.2 / -0.1
-     - +18.3 / +10.1
-     - -0.2 / -0.1
-     - +18.3 / +10.1
+     - -0.2 / -0.0
+     - +17.8 / +10.0
+     - -0.2 / -0.0
+     - +17.8 / +10.0
 
 TT lies between them, and no single port was more than 0.6 ps off in the
 matching column. So:
@@ -465,13 +476,14 @@ if the arcs took the uncertainty in.
 Checked and not checked
 -----------------------
 
-The release build (record *Release 1.0*) passed every check of the
-sign-off command, in both modes at SS, TT and FF, in a recorded run and in
-the release run, and passed
-the project's own checks on the final layout: equivalence of the final
+The release 1.1 build (record *Release 1.1*) passed every check of the
+sign-off command that ran, in both modes at SS, TT and FF, in a recorded run
+and in the release run. Power and IR did not run: the command stops them on
+the locked macro power of 0.0, and the IR estimate stands in (*Power grid
+of host_layer*). It passed the project's own checks on the final layout: equivalence of the final
 netlist to the RTL, the scan flush of all eight chains, the four-state
 reset simulation on the RTL and on the final netlist, the clock report, the
-targets, the floorplan rules and the hand-off check above.
+targets, the floorplan rules, the hand-off check above and the trial top.
 
 Not checked:
 

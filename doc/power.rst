@@ -87,6 +87,17 @@ The tables draw about twice as much as an SRAM because they have two clock
 pins, and they sit side by side in the west of the middle band. The read tag
 table has the worst drop on both rails.
 
+Sign-off's power and IR checks do not run on this load. With the locked
+``macro_mw`` of 0.0, which the limits' validation accepts, the run stops
+both with "power.macro_mw: fakeram7_128x64 must be a macro of the layout,
+with a power above zero". Both stand as ``tool:`` rows in
+``signoff/pending``, and the IR estimate with its load stands in for them.
+A scratch copy of the limits at 0.001 mW a macro, kept out of the project,
+let the two checks run on the release 1.1 build (``signoff run --only
+power,ir``): power read 86.46 mW, of which 61.15 mW in the macros, against
+the estimate's 86.2 mW. That run shows what sign-off would read; it is not
+a sign-off.
+
 Feeds
 -----
 
@@ -234,6 +245,34 @@ the placement or the power. The factor 0.90 brings all four rows within 5%.
 On the release layout, whose core M5 straps stop 1.5 um short of every
 macro, the estimate came within 4.5% and 5.4% of sign-off with the same
 factor.
+
+On release 1.1 (pad array at 40.176 um, the grid and floorplan above) the
+sign-off run could not solve the drop (see Load). The scratch run at
+0.001 mW a macro on the release build read, against ``make ir-estimate``
+of the same build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - scratch run's worst drop
+     - estimate (x 0.90)
+     - estimate against the scratch run
+   * - VDD
+     - 6.45 mV (0.92%), read tag table
+     - 5.47 mV (0.78%), read tag table
+     - -15%
+   * - VSS
+     - 6.04 mV (0.86%), read tag table
+     - 7.63 mV (1.09%), read tag table
+     - +26%
+
+Both rails fall outside the estimate's tolerance of 10%, in opposite
+directions, so the factor of 0.90 no longer fits the new grid and feed. The
+cause was not looked into. On the new array the estimate reads VSS above
+VDD, and the scratch run the reverse. Either way the drop stays under a
+third of the block's 2.5% share. The estimate is not refitted, since no
+sign-off IR run exists to fit it to; this stands as an open point.
 
 **Tolerance.** The estimate must come within 10% of sign-off's worst drop on
 each rail. At the budget of 2.5% this means sign-off reads at most 2.78%.
@@ -393,25 +432,25 @@ strap, so the bump arrangement does not shape it.
      - placed
    * - tables
      - 6 pF each, within 10 um of the outline
-     - 4.7 pF
+     - 6.0 pF
    * - buffers that drive macro clock pins (22)
      - 1 pF each, within 10 um
-     - 17.4 pF
-   * - registers on a PHY or media port (1,498)
+     - 17.1 pF
+   * - registers on a PHY or media port (1,499)
      - 10 fF each, within 10 um
-     - 18.6 pF
+     - 18.7 pF
    * - the rest
      - over 10 um tiles by the summed VDD drop of their cells
-     - 59.7 pF
+     - 58.7 pF
 
 The tables sit between SRAM rows with 2 um halos, so the rows near them
-hold only 4.7 pF of the 12 pF asked. The drop share adds more there.
+hold only 6.0 pF of the 12 pF asked. The drop share adds more there. The
+placed figures are those of the release 1.1 build (``decap.rpt``).
 
 We aim at 100 pF, which takes about 60% of the free row area and leaves 17%
-of the rows to fillers and ECO buffers. On the release 1.0 layout (global
-route of the release build, then route, ECO and finish with decap) the final
-layout holds 34,188 decap cells on 5,716 um2 with 100.3 pF. The rows went
-from 54.2% to 82.8% used. Against the load above this is 1.16 pF per mW, or
+of the rows to fillers and ECO buffers. The release 1.1 layout holds 34,267
+decap cells on 5,721.5 um2 with 100.4 pF (31,312 RVT, 2,185 LVT and 770
+SLVT). The rows went from 54.8% to 83.4% used. Against the load above this is 1.16 pF per mW, or
 4.0 pF per mW of standard-cell load. The rows hold at most about 147 pF.
 
 The supply droop on the clk edge is estimated from the charge drawn per
@@ -432,7 +471,7 @@ capacitance of the cells that do not switch:
        82 pF of wire (471,835 um at 0.173 fF/um), three quarters of it
      - 148 pF
    * - decap
-     - 100.3 pF
+     - 100.4 pF
    * - droop without decap, 31.7 pC / 148 pF
      - 214 mV (31%)
    * - droop with decap, 31.7 pC / 248 pF
@@ -466,8 +505,12 @@ Open points
 - The workload figures in the estimate (20.02 and 5.11 mW) are those of one
   sign-off power run. They must be taken again when the workload or the
   netlist changes much.
-- The factor 0.90 rests on four comparisons on one grid. Sign-off has not
-  yet measured a layout with the core M5 straps cut back around the macros.
+- The factor 0.90 rests on comparisons on the 1.0 grid and bumps. On the
+  release 1.1 grid and pad array the estimate read 15% under and 26% over
+  the scratch run's drop (see Calibration), outside its tolerance.
+- Sign-off's power and IR checks refuse the locked ``macro_mw`` of 0.0, so
+  the release 1.1 drop has no sign-off figure; they stand in
+  ``signoff/pending``.
 - The estimate counts a large V4 or V5 cut as a single cut.
 - Current density is not checked. ASAP7 gives no limits.
 - ``signoff validate`` checks only the keys of the sources file. Whether

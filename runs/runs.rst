@@ -152,6 +152,36 @@ lines.
      - 0
      - 10,825
      - *Release 1.0*
+   * - pad array, grid, decap and spare cells
+     - 426201e (scripts 1a5a218)
+     - finish
+     - +58.3
+     - 0
+     - +15.1
+     - 0
+     - 0
+     - 11,031
+     - *Release 1.1*
+   * - inputs buffered beside far pins
+     - 426201e (scripts 270b8d3)
+     - finish
+     - +58.9
+     - 0
+     - +15.1
+     - 0
+     - 0
+     - 10,948
+     - *Release 1.1*
+   * - release 1.1 (clean build)
+     - 426201e (scripts a4b6d63)
+     - finish
+     - +58.9
+     - 0
+     - +15.1
+     - 0
+     - 0
+     - 10,948
+     - *Release 1.1*
 
 Pictures of the release layout, without the supply grid and fillers:
 ``host_layer_placed.png`` (placement) and ``host_layer_routed.png`` (routed
@@ -196,3 +226,17 @@ are in each record.
      - PASS
      - none
      - *Release 1.0*
+   * - fifth, without recording
+     - pad array, grid, decap and spare cells
+     - 1a5a218
+     - FAIL
+     - power and IR (stopped on the locked macro power of 0.0), record
+       (``power_mw`` not measured)
+     - *Release 1.1*
+   * - sixth, release build
+     - release 1.1 (clean build)
+     - a4b6d63
+     - OPEN; release run FAIL
+     - power and IR (stopped on the locked macro power of 0.0, ``tool:``
+       rows in ``signoff/pending``)
+     - *Release 1.1*

@@ -145,6 +145,14 @@ routed clean there::
      - 0
      - 38,976.6
 
+The abstract of the release 1.1 layout, in its ``make signoff`` (record
+*Release 1.1*), routed clean at 281.232 um as well::
+
+  nets            3226
+  router_markers  0
+  open_nets       0
+  wire_length_um  39113.4
+
 Cut-outs
 --------
 
