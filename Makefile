@@ -196,6 +196,12 @@ test-ci-flow: $(BUILD_DIR)/place.done
 	if CI_MODE=tests/cases/unmatched_port.sdc $(call pnr_run,$(LOG_DIR)/ci_unmatched_port,flow/ci_check.tcl); then \
 	  echo "the flow check passed a constraint on a missing port"; exit 1; fi
 	grep -q "CI FLOW FAILED: get_ports phy_cmd_vald matches nothing" $(LOG_DIR)/ci_unmatched_port.log
+	mkdir -p $(BUILD_DIR)/tests
+	UNTIE_IN=$(BUILD_DIR)/place.odb UNTIE_OUT=$(BUILD_DIR)/tests/untied_spare.odb \
+	  $(call pnr_run,$(LOG_DIR)/untie_spare_clock,tests/cases/untie_spare_clock.tcl)
+	if CI_MODE=flow CI_DB=$(BUILD_DIR)/tests/untied_spare.odb $(call pnr_run,$(LOG_DIR)/ci_untied_spare,flow/ci_check.tcl); then \
+	  echo "the flow check passed a spare flop whose clock is not tied low"; exit 1; fi
+	grep -q "^Warning: There are 1 unclocked register/latch pins" $(LOG_DIR)/ci_untied_spare.log
 
 ci-flow: $(BUILD_DIR)/place.done
 	for mode in flow $(SDC_FILE) $(SHIFT_SDC); do \

@@ -319,7 +319,11 @@ because a held flop stops the tree builder. With the clock pin tied low
 they belong to no clock, so the tree builder and timing never see them and
 the repairs leave them. In the first run all 74 reached the final
 netlist, and sign-off's structure, equivalence and crossing checks on that
-netlist passed with no allowance for the spares.
+netlist passed with no allowance for the spares. The flow check of CI
+(``make ci-flow``) makes the one allowance: its ``check_setup`` lists the 74
+spare clock pins as unclocked, and it passes over a pin of the ``spare_``
+prefix only where a tie-low cell drives its net. ``make test-ci-flow``
+moves one spare clock pin to a net of its own and requires the failure.
 
 The spare flops are scan cells, but no chain takes them. The chains are
 stitched before the spares exist, and ``is_scan_flop`` in

@@ -20,7 +20,7 @@ foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
 }
 # The flow view (scan_en live) or one sign-off mode per run.
 set mode $::env(CI_MODE)
-read_db $build/place.odb
+read_db [expr {[info exists ::env(CI_DB)] ? $::env(CI_DB) : "$build/place.odb"}]
 if {$mode eq "flow"} { read_flow_constraints } else { read_sdc $mode }
 foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
   rename $query {}
@@ -36,6 +36,45 @@ check_setup -verbose -unconstrained_endpoints -no_clock -no_output_delay -loops 
 set report [open $setup_report]
 set findings [string trim [read $report]]
 close $report
+
+# Spare flops have their clock pin on their cluster's tie-low net, so they
+# are the one allowance among the unclocked register pins. Every other
+# unclocked pin, or a spare whose clock is not tied low, still fails.
+proc tied_low {pin} {
+  lassign [split $pin /] name term
+  set inst [[block] findInst $name]
+  if {$inst eq "NULL"} { return 0 }
+  set net [[$inst findITerm $term] getNet]
+  if {$net eq "NULL"} { return 0 }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIELO* [[[$iterm getInst] getMaster] getName]]} { return 1 }
+  }
+  return 0
+}
+set kept {}
+set spares 0
+set section ""
+foreach line [split $findings "\n"] {
+  if {[regexp {^Warning: There are \d+ unclocked register/latch pins\.$} $line]} {
+    set section unclocked
+    set unclocked {}
+    continue
+  }
+  if {$section eq "unclocked" && [regexp {^\s+(\S+)$} $line -> pin]} {
+    if {[string match $spare_prefix* $pin] && [tied_low $pin]} { incr spares } else { lappend unclocked $pin }
+    continue
+  }
+  if {$section eq "unclocked"} {
+    if {[llength $unclocked]} { lappend kept "Warning: There are [llength $unclocked] unclocked register/latch pins." {*}[lmap p $unclocked {string cat "  " $p}] }
+    set section ""
+  }
+  lappend kept $line
+}
+if {$section eq "unclocked" && [llength $unclocked]} {
+  lappend kept "Warning: There are [llength $unclocked] unclocked register/latch pins." {*}[lmap p $unclocked {string cat "  " $p}]
+}
+set findings [string trim [join $kept "\n"]]
+puts "CI FLOW: $spares spare flop clock pins tied low and left unclocked"
 if {$findings ne ""} { fail "check_setup under $mode:\n$findings" }
 
 # MACROS
