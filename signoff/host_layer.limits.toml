@@ -9,11 +9,11 @@ ir_drop_pct = 3                    # static drop per rail
 top_layer = "M7"                   # signals and clocks on M1 to M7; M8 and M9 carry power
 
 [power]
-# Each macro is priced at its kit view's own power on the workload (2.56 mW a
-# buffer SRAM, 4.98 mW a table), which is at least the 2 mW per SRAM macro that
-# static IR assumes, so nothing is added on top.
-macro_mw.fakeram7_128x64 = 0.0
-macro_mw.fakeregfile_128x64 = 0.0
+# Static IR assumes 2 mW per SRAM macro. The sign-off run adds macro_mw to each
+# instance's own view power and takes no zero, so each macro carries its kit
+# view's workload power plus 2 mW: at least the assumption, never below it.
+macro_mw.fakeram7_128x64 = 2.0
+macro_mw.fakeregfile_128x64 = 2.0
 
 [[timing.clock]]
 name = ["clk"]
