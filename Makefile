@@ -256,8 +256,9 @@ test-check-targets: $(BUILD_DIR)/finish.done
 
 # SIGN-OFF
 # From an empty build folder this runs the whole flow to GDS, the project's
-# own checks, the hand-off views and then the sign-off command. All parts
-# always run, and the target fails if any of them fails.
+# own checks, the hand-off views, the sign-off command and then the
+# comparison of the IR estimate with sign-off's drop. All parts always run,
+# and the target fails if any of them fails.
 SIGNOFF_OUT   ?= build/signoff/$(DESIGN)
 SIGNOFF_FLAGS ?= --record
 FINAL_NETLIST = $(BUILD_DIR)/final/$(DESIGN).v
@@ -278,6 +279,7 @@ signoff: $(BUILD_DIR)/finish.done
 	$(MAKE) check-handoff || { echo "OWN CHECK FAILED: check-handoff"; status=1; }; \
 	$(MAKE) trial-top || { echo "OWN CHECK FAILED: trial-top"; status=1; }; \
 	signoff run signoff/$(DESIGN).toml -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) ir-compare || { echo "OWN CHECK FAILED: ir-compare"; status=1; }; \
 	exit $$status
 
 # RELEASE FIGURES

@@ -210,9 +210,13 @@ foreach inst $macros {
 }
 if {$read_tags eq ""} { fail "no macro matches [lindex $table_patterns 0]" }
 
-# The router's solve reads about 10% above sign-off's on the same layout and
-# power, so the worst drop is scaled by solver_factor before the budget.
-set solver_factor 0.90
+# The worst drop of each rail is scaled by its solver factor before the
+# budget. The factors were fitted once to sign-off's drop on the release 1.1
+# build at the same load: this solve read VDD 8.74 mV against 9.23 mV and VSS
+# 12.13 mV against 8.60 mV, both worst at the read tag table. At sign-off's
+# own instance powers the two solves agree within 5% at the median instance
+# and part only at the tables on VSS (make ir-compare).
+array set solver_factor {VDD 1.06 VSS 0.71}
 set over {}
 foreach net_name {VDD VSS} {
   set level [expr {$net_name eq "VDD" ? $supply_voltage : 0.0}]
@@ -231,12 +235,13 @@ foreach net_name {VDD VSS} {
   set local [solve_drop $net_name $level $strap_points straps]
 
   lassign [worst_of $bumped] solved where
-  set drop [expr {$solver_factor * $solved}]
+  set drop [expr {$solver_factor($net_name) * $solved}]
   set pct [expr {100.0 * $drop / $supply_voltage}]
   if {![dict exists $bumped $read_tags]} { fail "$read_tags has no $net_name pin in the solution" }
   set table_solved [dict get $bumped $read_tags]
   set table_local [dict get $local $read_tags]
   puts $report [format "%-36s %.2f" ${net_name}_solved_mv [expr {1000 * $solved}]]
+  puts $report [format "%-36s %.2f" ${net_name}_solver_factor $solver_factor($net_name)]
   puts $report [format "%-36s %.2f" ${net_name}_drop_mv [expr {1000 * $drop}]]
   puts $report [format "%-36s %.2f" ${net_name}_drop_pct $pct]
   puts $report [format "%-36s %s" ${net_name}_worst_instance $where]
