@@ -282,8 +282,10 @@ release 1.1 run (record *Release 1.1*).
        least 40 um apart. The M8 and M9 straps were widened, the macros get
        M5 straps at 1.2 um, and the two tables moved east into the array.
        The power note keeps the block's share of the 3%.
-     - sign-off ir (pending: the run refuses the locked macro power of 0.0, so the IR estimate stands in, VDD 0.78% and VSS 1.09% at 86.2 mW), ``make ir-estimate``, ``make test-ir-estimate``
-       (an 80 um array is refused)
+     - sign-off ir of the release 1.1 build under the corrected limits
+       (VDD 1.32%, VSS 1.23% at 130.4 mW), ``make ir-estimate``, ``make
+       test-ir-estimate`` (an 80 um array is refused), ``make ir-compare``
+       (the estimate within 10% of sign-off)
    * - F2
      - the block had no decap. It draws about 86 mW on 0.033 mm2, and the
        22 macro clock pins and about 15,750 flops switch on one edge, while

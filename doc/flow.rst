@@ -217,6 +217,14 @@ The estimate takes the macro power from the locked sign-off limits, so a
 change there runs it again. ``make test-ir-estimate`` runs it with bumps
 too far apart and fails unless the estimate refuses them.
 
+``make ir-compare`` needs a sign-off run (``SIGNOFF_OUT``). It holds the
+estimate to 10% of sign-off's worst drop on each rail, and solves the final
+layout with the estimate's solver at sign-off's instance powers, so that a
+difference of the solvers shows apart from one of load and placement
+(``flow/ir_compare.tcl``, ``scripts/ir_compare.py``). ``make
+test-ir-compare`` fails unless it refuses an estimate 14.7% under
+sign-off.
+
 Scan
 ----
 
@@ -655,7 +663,7 @@ both checkers on known bad inputs (a PHY pin moved to the west edge, signal
 layers up to M9, a spare flop linked into chain 0, a constraint on a
 missing port) and fails unless each is refused.
 
-``make signoff`` runs the flow to GDS and then four parts, each of which
+``make signoff`` runs the flow to GDS and then five parts, each of which
 runs even when one before it has failed:
 
 - the project's own checks, which are the targets in ``OWN_CHECKS`` in the
@@ -666,6 +674,8 @@ runs even when one before it has failed:
 - the check of the hand-off views
 - the trial top, two instances of the new abstract routed together
 - the sign-off command, with ``--record``
+- the comparison of the IR estimate with sign-off's drop (``make
+  ir-compare``), which fails when they stand more than 10% apart on a rail
 
 ``make release-figures`` then gathers the figures of that build and its
 sign-off run into one generated table under ``runs/``.

@@ -476,14 +476,16 @@ if the arcs took the uncertainty in.
 Checked and not checked
 -----------------------
 
-The release 1.1 build (record *Release 1.1*) passed every check of the
-sign-off command that ran, in both modes at SS, TT and FF, in a recorded run
-and in the release run. Power and IR did not run: the command stops them on
-the locked macro power of 0.0, and the IR estimate stands in (*Power grid
-of host_layer*). It passed the project's own checks on the final layout: equivalence of the final
-netlist to the RTL, the scan flush of all eight chains, the four-state
-reset simulation on the RTL and on the final netlist, the clock report, the
-targets, the floorplan rules, the hand-off check above and the trial top.
+The release 1.1 build of commit ed287c0 (record *Release 1.1*) passed
+every check of the sign-off command, in both modes at SS, TT and FF, power
+and static IR at 130.4 mW among them (VDD 1.32%, VSS 1.23%, with 2 mW on top
+of each macro's view; *Power grid of host_layer*), in a recorded run and in
+the release run. It passed the project's own checks on the final layout:
+equivalence of the final netlist to the RTL, the scan flush of all eight
+chains, the four-state reset simulation on the RTL and on the final
+netlist, the clock report, the targets, the floorplan rules, the IR
+estimate and its comparison with sign-off, the hand-off check above and the
+trial top.
 
 Not checked:
 

@@ -59,10 +59,13 @@ Sign-off prices power at TT (0.7 V, 25 C) on the final netlist, with the
 activity of the workload run and without glitches. Every standard cell draws
 what its Liberty view gives at that activity. Every macro draws what its kit
 Liberty view gives (the clock pin energy at 900 MHz and the leakage), and
-``macro_mw`` in the locked limits adds nothing to it. The kit views draw at
-least the 2 mW per SRAM macro that the static IR target assumes. The IR
-check then solves each rail at that power. The floorplan estimate gives this
-load:
+the locked ``macro_mw`` of 2.0 mW for each master comes on top. The static
+IR target assumes 2 mW per SRAM macro, so each macro carries at least that.
+The IR check then solves each rail at that power.
+
+The recorded sign-off run of the release 1.1 build (``make signoff`` at
+commit ed287c0, record *Release 1.1*, section "Run under the corrected
+limits") priced this load:
 
 .. list-table::
    :header-rows: 1
@@ -70,33 +73,50 @@ load:
    * - part
      - each
      - total
-   * - standard cells (sequential and clock tree 20.0, combinational 5.1)
+   * - standard cells (sequential 14.4, clock tree 5.7, combinational 5.2)
      -
-     - 25.1 mW
-   * - ``fakeram7_128x64``, kit view
-     - 2.56 mW
-     - 51.1 mW
+     - 25.3 mW
+   * - ``fakeram7_128x64``, kit view 2.56 mW and 2 mW
+     - 4.56 mW
+     - 91.2 mW
    * - ``fakeregfile_128x64`` (read tag table, write table), kit view
-     - 4.98 mW
-     - 10.0 mW
+       4.98 mW and 2 mW
+     - 6.98 mW
+     - 14.0 mW
    * - total
      -
-     - 86.2 mW
+     - 130.4 mW
 
-The tables draw about twice as much as an SRAM because they have two clock
-pins, and they sit side by side in the west of the middle band. The read tag
-table has the worst drop on both rails.
+The estimate (``make ir-estimate`` of the same build) priced 130.2 mW: 25.1 mW
+of cells and 105.1 mW of macros. A table's view draws about twice an
+SRAM's, because it has two clock pins. The two tables sit side by side in
+the west of the middle band. The read tag table has the worst drop
+on both rails.
 
-Sign-off's power and IR checks do not run on this load. With the locked
-``macro_mw`` of 0.0, which the limits' validation accepts, the run stops
-both with "power.macro_mw: fakeram7_128x64 must be a macro of the layout,
-with a power above zero". Both stand as ``tool:`` rows in
-``signoff/pending``, and the IR estimate with its load stands in for them.
-A scratch copy of the limits at 0.001 mW a macro, kept out of the project,
-let the two checks run on the release 1.1 build (``signoff run --only
-power,ir``): power read 86.46 mW, of which 61.15 mW in the macros, against
-the estimate's 86.2 mW. That run shows what sign-off would read; it is not
-a sign-off.
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - sign-off drop, same run
+     - the block's 2.5%
+     - left to the chip
+   * - VDD
+     - 9.23 mV (1.32%) at the read tag table
+     - 17.5 mV, 8.3 mV unused
+     - 3.5 mV (0.5%)
+   * - VSS
+     - 8.60 mV (1.23%) at the read tag table
+     - 17.5 mV, 8.9 mV unused
+     - 3.5 mV (0.5%)
+
+The first runs of release 1.1 had ``macro_mw`` at 0.0 in the locked limits,
+on the reading that each macro's view alone met the 2 mW. Sign-off adds
+``macro_mw`` to each view and takes no zero, so both checks stopped with
+"power.macro_mw: fakeram7_128x64 must be a macro of the layout, with a power
+above zero", as they should. The fault lay in the limits, not in the
+command. A scratch copy of the limits at 0.001 mW a macro, kept out of the
+project, then read 86.46 mW on the same build. The limits now hold 2.0 mW,
+and the same layout passed both checks.
 
 Feeds
 -----
@@ -157,7 +177,7 @@ as sign-off takes for both.
 The power follows sign-off's load.
 
 - Each macro gets its kit Liberty power at TT with the clocks at their own
-  rate, plus the ``macro_mw`` of its master (now 0), read from the locked
+  rate, plus the ``macro_mw`` of its master (2.0 mW), read from the locked
   limits.
 - The standard cells are first given a planned power that only sets where
   the current is drawn. Every data net toggles 0.25 times a cycle, with no
@@ -166,31 +186,38 @@ The power follows sign-off's load.
   together to 20.02 mW (sequential and clock tree on the workload), and the
   other cells to 5.11 mW (combinational).
 
-The solve reads about 10% above sign-off's on the same layout and power
-(see Calibration), so the worst drop of each rail is multiplied by 0.90
-before it is held to the budget. The run fails with ``IR ESTIMATE FAILED``
-when either rail is over 2.5%. The report
-(``build/host_layer/ir_estimate.rpt``) gives the solved and the scaled drop
-of each rail, the instance with the worst drop, and the read tag table's
-drop with and without the bump feed.
+The estimate's solve and sign-off's part on the tables' VSS (see
+Calibration), so the worst drop of each rail is multiplied by its solver
+factor before it is held to the budget: 1.06 on VDD and 0.71 on VSS, fitted
+once to sign-off's drop on the release 1.1 build. The run fails with ``IR
+ESTIMATE FAILED`` when either rail is over 2.5%. The report
+(``build/host_layer/ir_estimate.rpt``) gives the solved drop, the factor and
+the scaled drop of each rail, the instance with the worst drop, and the read
+tag table's drop with and without the bump feed.
 
 ``make test-ir-estimate`` runs the estimate with the pads 80 um apart (four
 VDD and three VSS, ``tests/cases/wide_bump_pitch.tcl``, read through
 ``IR_SETTINGS``) in a folder of its own, and fails unless the estimate
-refuses it. It did::
+refuses it. On the release 1.1 build, with the factors above and the
+limits at 2.0 mW a macro, it did::
 
-   IR ESTIMATE FAILED: VDD drop 2.84% at u_read_tags.u_table.u_ram is over
-   the budget of 2.5%; VSS drop 2.87% at u_read_buffer.u_bank0_lane0.u_ram
-   is over the budget of 2.5%
+   IR ESTIMATE FAILED: VDD drop 4.99% at u_write_buffer.u_bank0_lane0.u_ram
+   is over the budget of 2.5%; VSS drop 3.46% at
+   u_read_buffer.u_bank0_lane0.u_ram is over the budget of 2.5%
 
-With pads 60 um apart the estimate read 1.63% and 1.48%, so the grid, not
-the array, now sets most of the drop.
+With pads 60 um apart the estimate read 1.63% and 1.48% at the views-only
+load of 86.2 mW with the former factor of 0.90, so the grid, not the array,
+sets most of the drop.
 
 Calibration
 -----------
 
-We compared the estimate with sign-off's IR check on two layouts of the
-frozen floorplan and grid. The 30 um rows come from the run "reset bypass
+Release 1.0 grid and bumps
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We first compared the estimate with sign-off's IR check on two layouts of
+the frozen floorplan and the release 1.0 grid, with one factor of 0.90 for
+both rails. The 30 um rows come from the run "reset bypass
 and chain end" (power and IR in a run of those checks alone), and the IR
 check of the whole sign-off run on that layout read the same two drops. The
 40 um rows come from the second whole run on the layout of the run "frozen
@@ -246,38 +273,86 @@ On the release layout, whose core M5 straps stop 1.5 um short of every
 macro, the estimate came within 4.5% and 5.4% of sign-off with the same
 factor.
 
-On release 1.1 (pad array at 40.176 um, the grid and floorplan above) the
-sign-off run could not solve the drop (see Load). The scratch run at
-0.001 mW a macro on the release build read, against ``make ir-estimate``
-of the same build:
+Release 1.1 grid and pad array
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the release 1.1 grid and pad array the factor of 0.90 no longer fits.
+The recorded sign-off run of the release 1.1 build at commit ed287c0 (see
+Load) read the drops below, and ``make ir-compare`` in the same ``make
+signoff`` set the estimate of that build beside them:
 
 .. list-table::
    :header-rows: 1
 
    * - rail
-     - scratch run's worst drop
-     - estimate (x 0.90)
-     - estimate against the scratch run
+     - sign-off worst drop
+     - solved
+     - with 0.90
+     - with the refitted factor
    * - VDD
-     - 6.45 mV (0.92%), read tag table
-     - 5.47 mV (0.78%), read tag table
-     - -15%
+     - 9.23 mV (1.32%), read tag table
+     - 8.74 mV
+     - 7.87 mV, -14.7%
+     - x 1.06: 9.27 mV (1.32%), +0.4%
    * - VSS
-     - 6.04 mV (0.86%), read tag table
-     - 7.63 mV (1.09%), read tag table
-     - +26%
+     - 8.60 mV (1.23%), read tag table
+     - 12.13 mV
+     - 10.91 mV, +26.9%
+     - x 0.71: 8.61 mV (1.23%), +0.1%
 
-Both rails fall outside the estimate's tolerance of 10%, in opposite
-directions, so the factor of 0.90 no longer fits the new grid and feed. The
-cause was not looked into. On the new array the estimate reads VSS above
-VDD, and the scratch run the reverse. Either way the drop stays under a
-third of the block's 2.5% share. The estimate is not refitted, since no
-sign-off IR run exists to fit it to; this stands as an open point.
+With 0.90 both rails fell outside the tolerance of 10%, in opposite
+directions, and ``make ir-compare`` failed. The same happened against the
+scratch run at 0.001 mW a macro (see Load), which read 6.45 mV on VDD and
+6.04 mV on VSS against the estimate's 5.47 mV and 7.63 mV at 86.2 mW.
+
+The estimate's load matched sign-off's (130.2 against 130.4 mW). ``make
+ir-compare`` then solves the final layout with the estimate's solver at
+sign-off's own instance powers, and sets the voltage of every instance
+beside sign-off's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - worst, this solve / sign-off
+     - median instance, this solve / sign-off
+     - read tag table
+     - write table
+   * - VDD
+     - 8.75 / 9.23 mV
+     - 0.971
+     - 8.75 / 9.23 mV
+     - 7.74 / 7.32 mV
+   * - VSS
+     - 12.17 / 8.60 mV
+     - 1.052
+     - 12.17 / 8.60 mV
+     - 10.24 / 6.15 mV
+
+At sign-off's powers the estimate's solver reads what the estimate reads, so
+the difference lies in the solve and not in the placement or the load.
+Over the die the two solves agree within 3% on VDD and 5% on VSS at the
+median instance. They part at the two tables on VSS, where the estimate's
+solver reads 41% and 67% above sign-off. Why the two solvers treat the
+tables' VSS pins differently was not looked into.
+
+We refitted the factors once, one a rail, to this run: 1.06 for VDD
+(9.23 / 8.74) and 0.71 for VSS (8.60 / 12.13). This brings both rails within
+0.5% of sign-off on the release 1.1 build, by construction, so that build
+is no test of the factors. The next sign-off IR run on a changed layout is
+their first test. The factors fit the release 1.1 grid, pad array and
+table placement. On the 1.0 grid above they would put the rows 12 to 22%
+off.
 
 **Tolerance.** The estimate must come within 10% of sign-off's worst drop on
 each rail. At the budget of 2.5% this means sign-off reads at most 2.78%.
-When a sign-off IR run falls outside the tolerance, the factor and this
-table are made again from its ``ir/`` outputs.
+``make ir-compare`` checks this after every sign-off run in ``make
+signoff`` and fails with ``IR COMPARE FAILED`` outside it. On the release
+1.1 build it failed with the former factor and passed with the refitted
+ones. ``make test-ir-compare`` (in CI) shows it refusing an estimate 14.7%
+under sign-off on VDD (``tests/cases/ir_compare_far``). When a sign-off IR
+run falls outside the tolerance, the factors and this table are made again
+from that run.
 
 Read tag table
 --------------
@@ -285,9 +360,9 @@ Read tag table
 The read tag table has the worst drop on both rails. Its drop has two
 parts, which the estimate gives apart by solving each rail a second time fed
 along every M9 strap: the grid below M9, and the spread from the pads
-through M9 and M8. The table's 5 mW enters through its M4 pins and the macro
-grid's M5 straps, and the cells around it draw through the stacks from their
-rails to the core M5 straps at 1.35 um.
+through M9 and M8. The table's 7 mW (5 mW of view and 2 mW) enters through
+its M4 pins and the macro grid's M5 straps, and the cells around it draw
+through the stacks from their rails to the core M5 straps at 1.35 um.
 
 In release 1.0 the bumps stood on two 30 um grids, one a rail, offset by
 15 um, and the nearest pads of the two rails were 21 um apart, so that
@@ -298,10 +373,12 @@ first VDD pad column, with about half its drop below M9.
 
 For release 1.1 the feed became the single array above, and we closed the
 drop on it by the grid and the floorplan. Each row below is ``make
-ir-estimate`` on the ``pdn.odb`` of that trial, at the load above (86.2 mW),
-with the worst point at the read tag table in every row. All but the last
-row had pads exactly 40 um apart, before the pitch was put on the track
-grid.
+ir-estimate`` on the ``pdn.odb`` of that trial, at the views-only load of
+86.2 mW with the former factor of 0.90 (see Calibration), with the worst
+point at the read tag table in every row. All but the last row had pads
+exactly 40 um apart, before the pitch was put on the track grid. At
+sign-off's load of 130.4 mW, with the refitted factors, the last row reads
+1.32% and 1.23%.
 
 .. list-table::
    :header-rows: 1
@@ -349,8 +426,8 @@ The macro straps at 1.2 um double the vias from the M4 supply pins to M5
 and from M5 to M6. Centring the table pair under a VSS pad column, with VDD
 pads near both of its ends, takes it off the die edge. Moving the pair a
 further 20 um east gained under 0.1 point, so we kept it under the first
-VSS column, which disturbs the placement least. The array alone (pads 60 um apart) would
-still pass at 1.63% and 1.48%. The block keeps its 2.5% share of the 3%
+VSS column, which disturbs the placement least. The array alone (pads
+60 um apart) would still pass at 1.63% and 1.48%. The block keeps its 2.5% share of the 3%
 limit, and the chip keeps 0.5%.
 
 Grid choices
@@ -450,31 +527,33 @@ placed figures are those of the release 1.1 build (``decap.rpt``).
 We aim at 100 pF, which takes about 60% of the free row area and leaves 17%
 of the rows to fillers and ECO buffers. The release 1.1 layout holds 34,267
 decap cells on 5,721.5 um2 with 100.4 pF (31,312 RVT, 2,185 LVT and 770
-SLVT). The rows went from 54.8% to 83.4% used. Against the load above this is 1.16 pF per mW, or
-4.0 pF per mW of standard-cell load. The rows hold at most about 147 pF.
+SLVT). The rows went from 54.8% to 83.4% used. Against sign-off's load of
+130.4 mW (see Load) this is 0.77 pF per mW, or 4.0 pF per mW of the 25.3 mW
+of standard cells. The rows hold at most about 147 pF.
 
 The supply droop on the clk edge is estimated from the charge drawn per
 cycle, P / (V f) at 0.7 V and 900 MHz, against the decap and the
-capacitance of the cells that do not switch:
+capacitance of the cells that do not switch. The power figures are those of
+the recorded sign-off run in Load:
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - value
-   * - charge per cycle, whole block (86.2 mW)
-     - 136.8 pC
-   * - charge per cycle, sequential and clock tree (20.0 mW), taken on the
+   * - charge per cycle, whole block (130.4 mW)
+     - 207.0 pC
+   * - charge per cycle, sequential and clock tree (20.1 mW), taken on the
        edge
-     - 31.7 pC
+     - 31.9 pC
    * - non-switching capacitance: 115 pF of data input pins (TT Liberty) and
        82 pF of wire (471,835 um at 0.173 fF/um), three quarters of it
      - 148 pF
    * - decap
      - 100.4 pF
-   * - droop without decap, 31.7 pC / 148 pF
-     - 214 mV (31%)
-   * - droop with decap, 31.7 pC / 248 pF
+   * - droop without decap, 31.9 pC / 148 pF
+     - 216 mV (31%)
+   * - droop with decap, 31.9 pC / 248 pF
      - 128 mV (18%)
 
 The estimate rests on these assumptions:
@@ -490,27 +569,25 @@ The estimate rests on these assumptions:
   out.
 - Nothing comes from the grid, the bumps or the package during the edge.
   These carry much of the charge within the tree's spread.
-- The macros' 97 pC a cycle is left out and must be met by each macro's own
+- The macros' 166.9 pC a cycle (97.0 pC from their views and 69.8 pC from
+  the 2 mW a macro) is left out and must be met by each macro's own
   decoupling. Drawn from the block's capacitance, it alone would give
-  390 mV. The fakeram views say nothing about it, so this must be checked
+  672 mV. The fakeram views say nothing about it, so this must be checked
   with the real macros.
 
-The load figures are the floorplan estimate above and must be taken again
-from sign-off. Sign-off's power does not see the decap, since the cells
+Sign-off's power does not see the decap, since the cells
 have no Liberty view, so their gate leakage is not counted.
 
 Open points
 -----------
 
 - The workload figures in the estimate (20.02 and 5.11 mW) are those of one
-  sign-off power run. They must be taken again when the workload or the
-  netlist changes much.
-- The factor 0.90 rests on comparisons on the 1.0 grid and bumps. On the
-  release 1.1 grid and pad array the estimate read 15% under and 26% over
-  the scratch run's drop (see Calibration), outside its tolerance.
-- Sign-off's power and IR checks refuse the locked ``macro_mw`` of 0.0, so
-  the release 1.1 drop has no sign-off figure; they stand in
-  ``signoff/pending``.
+  sign-off power run; the release 1.1 run read 20.10 and 5.21 mW. They must
+  be taken again when the workload or the netlist changes much.
+- The solver factors (1.06 on VDD, 0.71 on VSS) were fitted to the one
+  sign-off IR run on the release 1.1 build, so nothing has yet tested them.
+  The two solvers part at the tables' VSS, for a cause not looked into
+  (see Calibration).
 - The estimate counts a large V4 or V5 cut as a single cut.
 - Current density is not checked. ASAP7 gives no limits.
 - ``signoff validate`` checks only the keys of the sources file. Whether
