@@ -182,6 +182,16 @@ lines.
      - 0
      - 10,948
      - *Release 1.1*
+   * - release 1.1 under the corrected limits (clean build)
+     - 426201e (scripts ed287c0)
+     - finish
+     - +58.9
+     - 0
+     - +15.1
+     - 0
+     - 0
+     - 10,948
+     - *Release 1.1*
 
 Pictures of the release layout, without the supply grid and fillers:
 ``host_layer_placed.png`` (placement) and ``host_layer_routed.png`` (routed
@@ -237,6 +247,12 @@ are in each record.
      - release 1.1 (clean build)
      - a4b6d63
      - OPEN; release run FAIL
-     - power and IR (stopped on the locked macro power of 0.0, ``tool:``
-       rows in ``signoff/pending``)
+     - power and IR (stopped on the locked macro power of 0.0, which the
+       limits should not have held)
+     - *Release 1.1*
+   * - seventh, release build
+     - release 1.1 under the corrected limits (clean build)
+     - ed287c0
+     - PASS; release run PASS
+     - none
      - *Release 1.1*

@@ -15,6 +15,7 @@ host_layer,exceptions,20
 host_layer,hold_slack_ns,0.014383
 host_layer,max_delays_ns,11.111
 host_layer,period_ns,1.111
+host_layer,power_mw,130.438
 host_layer,setup_slack_ns,0.066566
 host_layer,synth_cells,58369
 host_layer,timed_endpoints,68128
