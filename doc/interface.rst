@@ -559,8 +559,8 @@ The tests rely on these bounds. Other delays are not fixed.
      - 8 cycles
    * - ``reg_ack`` after ``reg_req`` rises
      - 60 ``reg_clk`` cycles
-   * - ``reg_irq`` after the log, the overflow flag or the interrupt enable
-       changes
+   * - ``reg_irq`` after the log, the overflow flag, UNCORRECTED or either
+       interrupt enable changes
      - 12 ``reg_clk`` cycles
 
 Errors
@@ -662,11 +662,12 @@ completes with ``reg_error`` and zero data and changes nothing.
    * - 0x000
      - ID
      - read
-     - [15:0] 0x4854, [23:16] ``READ_TAGS``, [31:24] version 1
+     - [15:0] 0x4854, [23:16] ``READ_TAGS``, [31:24] version 2
    * - 0x004
      - CONTROL
      - read, write
-     - [0] interrupt enable, reset 0
+     - [0] log interrupt enable, [1] uncorrectable-error interrupt enable,
+       both reset 0
    * - 0x008
      - STATUS
      - read, write
@@ -715,8 +716,13 @@ count events that were lost to a full log. The log and the counters hold an
 event no later than the cycle of its ``error`` bit. A write to ID, ERROR_LOG
 or OCCUPANCY completes without error and changes nothing.
 
-``reg_irq`` is high while the interrupt is enabled and the log is not empty
-or the overflow flag is set.
+``reg_irq`` is high while CONTROL[0] is set and the log is not empty or the
+overflow flag is set, or while CONTROL[1] is set and UNCORRECTED is not
+zero. Either source alone raises it. With only CONTROL[1] set, an
+uncorrectable table error raises ``reg_irq``, which then stays high until
+UNCORRECTED is written (cleared), whatever the log holds. Version 1 (release
+1.1 and before) had only CONTROL[0], read CONTROL[1] as 0 and reported
+version 1 in ID.
 
 Resets
 ------

@@ -235,15 +235,19 @@ module register_file #(
 
   // CONTROL AND INJECTION
   reg       irq_enable;
+  reg       uncorrected_irq_enable;
   reg [2:0] inject;
 
   always @(posedge clk) begin
     if (!reset_n) begin
       irq_enable <= 1'b0;
+      uncorrected_irq_enable <= 1'b0;
       inject <= 3'd0;
     end else begin
-      if (write_access && hit_control)
+      if (write_access && hit_control) begin
         irq_enable <= access_wdata[0];
+        uncorrected_irq_enable <= access_wdata[1];
+      end
 
       if (write_access && hit_inject)
         inject <= access_wdata[2:0];
@@ -262,9 +266,9 @@ module register_file #(
   always @* begin
     read_word = 32'd0;
     if (hit_id)
-      read_word = {8'd1, TAG_COUNT, 16'h4854};
+      read_word = {8'd2, TAG_COUNT, 16'h4854};
     if (hit_control)
-      read_word = {31'd0, irq_enable};
+      read_word = {30'd0, uncorrected_irq_enable, irq_enable};
     if (hit_status)
       read_word = {23'd0, overflow, 3'd0, log_count};
     if (hit_log && log_count != 5'd0)
@@ -298,7 +302,8 @@ module register_file #(
       rdata <= (access_valid & hit & ~access_write) ? read_word : 32'd0;
       error <= access_valid & ~hit;
       error_flag <= any_event;
-      irq <= irq_enable & ((log_count != 5'd0) | overflow);
+      irq <= (irq_enable & ((log_count != 5'd0) | overflow))
+             | (uncorrected_irq_enable & (uncorrected_count != 16'd0));
     end
   end
 
