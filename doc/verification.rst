@@ -115,7 +115,8 @@ and predicts:
 - write credits, read credits and flush credits returned,
 - fence completion in order, done or failed,
 - every logged event, the error log, the overflow flag and the counters,
-- register read data and ``reg_irq``.
+- register read data and ``reg_irq``, from the log term and the
+  uncorrectable term (see "Interrupt and register map, version 2").
 
 Checks made in every cycle:
 
@@ -168,7 +169,7 @@ Runs
        data bus that reads and writes share. Gives the throughput figures
        and the activity for power
      - 5,515
-     - 0.38
+     - 0.21
    * - reads
      - full rate at latency 200 with host reaction times of 5 and of 6
        cycles, latency 320 against the predicted 128 reads per 321 cycles,
@@ -178,7 +179,7 @@ Runs
        the directed cases of "Model counterexamples" on tags and on the
        send pipeline, and 32 READs that share one read ID
      - 15,473
-     - 0.56
+     - 0.40
    * - replay
      - 500 reads with confirms up to 6 cycles late, random replays with later
        SENDs in flight, replay with SEND in one command, two consecutive
@@ -186,7 +187,7 @@ Runs
        and early clean confirms, then clean confirms carried by a reserved
        opcode and by a refused SEND
      - 7,201
-     - 0.26
+     - 0.17
    * - writes
      - CRC errors on random lanes, data 2 to 9 cycles after its WRITE with 0
        to 3 idle cycles between bursts, back-pressure, out-of-order
@@ -194,29 +195,30 @@ Runs
        CRC_ERRORS, FLUSHes that come before their poisoned write data, and
        write completions between the two beats of read responses
      - 8,061
-     - 0.40
+     - 0.17
    * - table_errors
      - single-bit and double-bit INJECT on each table, both armed at once,
        a bit flipped through the macro backdoor in the last written word of
        each table, a double-bit error on a READ that waited for a tag, a
-       dropped write with its fence failing and its credit back, and the same
-       with the log full
-     - 10,171
-     - 0.34
+       dropped write with its fence failing and its credit back, the same
+       with the log full, then 128 double-bit INJECTs on both tables with
+       only CONTROL[1] set, which take UNCORRECTED to 256
+     - 28,542
+     - 0.60
    * - fences
      - FLUSH with no writes, FLUSHes while READs are held at media, fences
        among poisoned and clean writes, nine FLUSHes against eight credits,
        and SENDs held with two FLUSHes pending while the read buffer fills,
        then released, with the drain as the progress watchdog
      - 2,076
-     - 0.08
+     - 0.05
    * - ordering
      - 500 reads and writes over four addresses, a READ that waits for a tag
        followed by a WRITE to its address (old data), two WRITEs to one
        address, two READs around a WRITE, then every credit spent with
        ``media_req_ready`` held low (see below)
      - 6,724
-     - 0.25
+     - 0.12
    * - protocol
      - SENDs in consecutive cycles, SEND with nothing announced, confirm with
        nothing delivered, reserved confirm and opcodes, two events in one
@@ -228,7 +230,7 @@ Runs
        the tag of a READ that has not yet gone to media), the full log and
        PROTOCOL_ERRORS
      - 5,383
-     - 0.26
+     - 0.11
    * - reset_clk
      - ``rst_n`` asserted with a read response beat 1 and with a write
        request beat 1 offered and ready, a WRITE in the cycle before
@@ -236,29 +238,32 @@ Runs
        data ignored during reset, register accesses inside and across the
        reset, CONTROL writes raised with ``phy_ready`` and 2 ``reg_clk``
        cycles after it, stray media responses after the reset, a read back
-       of the addresses written around the resets, and a release with
-       ``scan_mode`` high
-     - 3,500
-     - 0.19
+       of the addresses written around the resets, a release with
+       ``scan_mode`` high, and CONTROL written 3 before a reset and read
+       as 0 after it
+     - 3,847
+     - 0.10
    * - reset_reg
      - ``reg_rst_n`` asserted in the middle of a CONTROL write, an ID read
        and four ERROR_LOG reads with traffic running, a request in the first
-       ``reg_clk`` cycle after the reset, ``reg_irq`` and the counters before,
-       during and after
-     - 4,438
-     - 0.18
+       ``reg_clk`` cycle after the reset, ``reg_irq``, CONTROL and the
+       counters before, during and after
+     - 4,510
+     - 0.08
    * - registers
      - every register, write masks, unmapped and misaligned addresses, writes
        to read-only registers, OCCUPANCY with held traffic, counters cleared
-       by writes, ``reg_irq`` with enable, log, overflow and its clearing
-     - 11,234
-     - 0.33
+       by writes, ``reg_irq`` with enable, log, overflow and its clearing,
+       then the uncorrectable-error interrupt alone, with the log interrupt
+       and with each enable alone
+     - 21,459
+     - 0.30
    * - random
      - 900 reads, 800 writes and 50 fences with random latencies, order,
        gaps, poison, back-pressure, CRC errors, replays and host timing,
        with register reads under traffic
      - 7,165
-     - 0.27
+     - 0.19
 
 Model counterexamples
 ~~~~~~~~~~~~~~~~~~~~~
@@ -434,12 +439,14 @@ back.
 Run time
 ~~~~~~~~
 
-The twelve runs took 3.5 seconds together in Verilator 5.046 at
-``+period_ns=1.111`` in the sign-off bench step (the build not counted). The
-runs changed for the meeting points (reads, replay, writes, table_errors,
-fences, protocol, reset_clk, reset_reg) also pass in the four-state
-simulator with its seeds 1 to 3, and all twelve pass in Verilator with seeds
-2 to 6 from random starts.
+The twelve runs took 2.5 seconds together in Verilator 5.046 at
+``+period_ns=1.111`` in the sign-off bench step (the build not counted), with
+the version 2 cases. The count to 256 in table_errors takes 15,000 cycles of
+its 28,542, which is still within the watchdog of 40,000. The runs changed
+for the meeting points (reads, replay, writes, table_errors, fences,
+protocol, reset_clk, reset_reg) also pass in the four-state simulator with
+its seeds 1 to 3. With version 2 all twelve pass there with seeds 1 to 5,
+and all twelve pass in Verilator with seeds 2 to 6 from random starts.
 
 Figures
 -------
@@ -794,6 +801,141 @@ The other new cases were not faulted in the RTL. They rest on the reference
 model's data, order, count and error bit checks, which were seen to fail on
 the faults of "Results on the current RTL".
 
+Interrupt and register map, version 2
+-------------------------------------
+
+Version 2 of the register file adds CONTROL[1], the uncorrectable-error
+interrupt enable, and reads version 2 in ID[31:24]. ``reg_irq`` is the OR of
+two terms, CONTROL[0] with a log that is not empty or the overflow flag set,
+and CONTROL[1] with UNCORRECTED not zero.
+
+The reference model keeps both enables and predicts the OR. It judges ID as
+three fields, so a wrong version is reported on bits [31:24]. A write to
+UNCORRECTED now joins the accesses during which the level of ``reg_irq`` is
+not judged, because the block acts on it before the acknowledge. Every
+report on ``reg_irq`` gives CONTROL, the log count, the overflow flag and
+UNCORRECTED as the model holds them, for example::
+
+   reg_irq 0, expected 1 with CONTROL 10, 1 log entries, overflow 0, UNCORRECTED 1
+
+Every uncorrectable table word is also logged (code 7 or 8), so CONTROL[0]
+is kept low wherever the uncorrectable term is judged alone. In the
+registers run the errors come from a double-bit INJECT followed by a READ
+that takes a free tag, which is dropped at issue. The held checks sample ``reg_irq`` in every ``reg_clk``
+cycle, starting 12 cycles after the change (the bound of "Response times").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 46
+
+   * - check
+     - run
+     - case
+   * - ID reads 0x4854, ``READ_TAGS`` and version 2
+     - registers, reset_reg
+     - every ID read
+   * - CONTROL[1] reads back what was written, alone and beside CONTROL[0],
+       and reads 0 after the first reset. CONTROL[31:2] reads 0
+     - registers
+     - writes of 0xFFFFFFFF, 0xFFFFFFFE, 0x2, 0x1 and 0x0, each read back
+   * - CONTROL[1] returns to 0 with ``rst_n``
+     - reset_clk
+     - CONTROL written 3 and read back, then read as 0 after the first
+       reset
+   * - CONTROL[1] keeps its value across ``reg_rst_n``
+     - reset_reg
+     - CONTROL 3 across the cut ID read, read back after it
+   * - an uncorrectable word with CONTROL at 00 leaves ``reg_irq`` low
+     - registers
+     - low in each of 40 cycles with UNCORRECTED at 1. Setting CONTROL[1]
+       over a count of 1 then raises it, and clearing it drops it
+   * - with CONTROL at 10, ``reg_irq`` rises with the error, stays high
+       until UNCORRECTED is written and then falls
+     - registers
+     - high in each of 80 cycles after the log was read empty, low after
+       the write
+   * - with CONTROL at 11, each term keeps ``reg_irq`` high while the other
+       is cleared
+     - registers
+     - the log emptied first, then UNCORRECTED written first, each held for
+       40 cycles, then CONTROL 01 and 10 with both sources up
+   * - UNCORRECTED beyond its low byte keeps ``reg_irq`` high
+     - table_errors
+     - 128 double-bit INJECTs on both tables with a READ and a WRITE each,
+       UNCORRECTED read as 256 and ``reg_irq`` high for 40 cycles
+
+The version 1 bench fails on the version 2 RTL at its first ID read, in the
+registers and reset_reg runs::
+
+   register 000 bits [31:0] read 41961556, expected 25184340
+
+The new checks were seen to fail. ``make test-irq-mutants-refuse`` first
+runs registers, table_errors and reset_clk on the RTL, which must pass. It
+then patches a copy of the RTL in ``$(BUILD_DIR)/irq_mutants`` with each file
+of ``tests/cases/irq_*.patch``, runs the run of the table below in the
+project's four-state simulator, and requires that run to fail with the
+report below as its first error.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 14 54
+
+   * - fault
+     - run
+     - first report
+   * - CONTROL[1] stuck at 0 (``enable_stuck_low``)
+     - registers
+     - ``register 004 bits [1:1] read 0, expected 1``
+   * - CONTROL[1] stuck at 1 (``enable_stuck_high``)
+     - registers
+     - ``register 004 bits [1:1] read 1, expected 0``, at the first read
+   * - CONTROL[1] without reset (``enable_not_reset``)
+     - reset_clk
+     - ``register 004 bits [1:1] read 1, expected 0``, after the first
+       reset
+   * - the two terms ANDed (``terms_anded``)
+     - table_errors
+     - ``reg_irq 0, expected 1 with CONTROL 10, 2 log entries, overflow 0,
+       UNCORRECTED 2``
+   * - UNCORRECTED compared with 0xFFFF (``count_all_ones``)
+     - registers
+     - ``reg_irq 1, expected 0 with CONTROL 11, 0 log entries, overflow 0,
+       UNCORRECTED 0``
+   * - only UNCORRECTED[7:0] compared (``count_low_byte``)
+     - table_errors
+     - ``reg_irq 0, expected 1 with CONTROL 10, 16 log entries, overflow 1,
+       UNCORRECTED 256``
+   * - ID version left at 1 (``version_one``)
+     - registers
+     - ``register 000 bits [31:24] read 1, expected 2``
+   * - CONTROL[1] read back as 0 (``enable_read_zero``)
+     - registers
+     - ``register 004 bits [1:1] read 0, expected 1``
+   * - the uncorrectable term left out (``term_missing``)
+     - registers
+     - ``reg_irq 0, expected 1 with CONTROL 10, 1 log entries, overflow 0,
+       UNCORRECTED 1``
+   * - the uncorrectable term enabled by CONTROL[0]
+       (``term_on_log_enable``)
+     - registers
+     - the same as for the term left out
+   * - CONTROL[2] read as 1 (``upper_bits_read``)
+     - registers
+     - ``register 004 bits [31:2] read 1, expected 0``
+
+The ANDed terms also fail the registers run, first in its version 1 case of
+the log interrupt (CONTROL at 01). On that copy, with the error print limit
+of the package raised in a scratch copy of the bench, each held check of the
+new cases reported the fault. The check that the table_errors run counts 256
+uncorrectable words was seen to fail on a scratch copy that made one INJECT
+fewer (254 counted).
+
+Sign-off's own draw on the version 2 RTL caught 30 of 30 mutants over all
+modules and 20 of 20 in control logic. None of them lies in the changed
+lines, which is why the refusal target carries its own faults. Coverage is
+830 of 832 lines and 400 of 406 branches, with the same six misses as
+before.
+
 Readings of the specification
 -----------------------------
 
@@ -821,8 +963,14 @@ each of them.
   tag counts 1 or 2. On a READ that took a free tag it counts exactly 2, and
   a write table word exactly 1.
 - INJECT bit 2 may read back as written or as zero after an armed bit
-  clears. Bits outside the defined fields of every register are not
-  checked.
+  clears. Bits outside the defined fields are not checked, except
+  CONTROL[31:2], which the specification fixes at 0.
+- UNCORRECTED may count a table event before its error bit, since the
+  counters need only hold an event by the cycle of that bit. With CONTROL[1]
+  set and the count at zero, the uncorrectable term is left open from the
+  command that meets an armed INJECT until the error bit, and ``reg_irq`` is
+  not judged in that time. The log term is judged from the error bit, as in
+  version 1.
 - A write to ID or OCCUPANCY may complete with or without ``reg_error``,
   and must change nothing. ERROR_LOG is never written.
 - ``media_req_poison`` is judged as the OR over the two transfers of a
@@ -872,7 +1020,9 @@ Limitations
 - A counter clear in the cycle of a count, and an ERROR_LOG read in the
   cycle a new event meets a full log, cannot be placed from the pins, since
   a register access reaches the ``clk`` domain at a time the pins do not
-  show. These two rules of the specification are not checked.
+  show. These two rules of the specification are not checked, nor is the
+  consequence that a write to UNCORRECTED in the cycle of an uncorrectable
+  error leaves ``reg_irq`` low with only CONTROL[1] set.
 - The register map and interrupt are checked after settling. A register
   read under traffic is only held to the range the model passed through
   during the access.

@@ -220,8 +220,10 @@ package host_layer_ref_pkg;
     int       protocol_errors;
 
     // REGISTERS
-    bit irq_enable;
+    bit irq_enable;                         // CONTROL[0], log interrupt
     bit irq_enable_uncertain;
+    bit uncorrectable_irq_enable;           // CONTROL[1]
+    bit uncorrectable_irq_enable_uncertain;
     bit inject_read;
     bit inject_write;
     bit inject_double;
@@ -332,6 +334,8 @@ package host_layer_ref_pkg;
       protocol_errors = 0;
       irq_enable = 0;
       irq_enable_uncertain = 0;
+      uncorrectable_irq_enable = 0;
+      uncorrectable_irq_enable_uncertain = 0;
       inject_read = 0;
       inject_write = 0;
       inject_double = 0;
@@ -1288,12 +1292,19 @@ package host_layer_ref_pkg;
       end
       case (address)
         REG_ID: begin
-          lsb[0] = 0; width[0] = 32; low[0] = ID_VALUE; high[0] = ID_VALUE; count = 1;
+          lsb[0] = 0; width[0] = 16; low[0] = ID_SIGNATURE; high[0] = ID_SIGNATURE;
+          lsb[1] = 16; width[1] = 8; low[1] = READ_TAGS; high[1] = READ_TAGS;
+          lsb[2] = 24; width[2] = 8; low[2] = ID_VERSION; high[2] = ID_VERSION;
+          count = 3;
         end
         REG_CONTROL: begin
           lsb[0] = 0; width[0] = 1; low[0] = irq_enable; high[0] = irq_enable_uncertain ? 1 : irq_enable;
           if (irq_enable_uncertain) low[0] = 0;
-          count = 1;
+          lsb[1] = 1; width[1] = 1; low[1] = uncorrectable_irq_enable;
+          high[1] = uncorrectable_irq_enable_uncertain ? 1 : uncorrectable_irq_enable;
+          if (uncorrectable_irq_enable_uncertain) low[1] = 0;
+          lsb[2] = 2; width[2] = 30; low[2] = 0; high[2] = 0;
+          count = 3;
         end
         REG_STATUS: begin
           lsb[0] = 0; width[0] = 5; low[0] = log_q.size() - log_pop_uncertain; high[0] = log_q.size() + groups.size();
@@ -1401,6 +1412,8 @@ package host_layer_ref_pkg;
           REG_CONTROL: begin
             irq_enable = wdata[0];
             irq_enable_uncertain = 0;
+            uncorrectable_irq_enable = wdata[1];
+            uncorrectable_irq_enable_uncertain = 0;
           end
           REG_STATUS: if (wdata[8]) overflow = 0;
           REG_INJECT: begin
@@ -1430,9 +1443,15 @@ package host_layer_ref_pkg;
             corrected_low = rdata[15:0];
             corrected_high = rdata[15:0];
           end
-          REG_CONTROL: if (irq_enable_uncertain) begin
-            irq_enable = rdata[0];
-            irq_enable_uncertain = 0;
+          REG_CONTROL: begin
+            if (irq_enable_uncertain) begin
+              irq_enable = rdata[0];
+              irq_enable_uncertain = 0;
+            end
+            if (uncorrectable_irq_enable_uncertain) begin
+              uncorrectable_irq_enable = rdata[1];
+              uncorrectable_irq_enable_uncertain = 0;
+            end
           end
           default: ;
         endcase
@@ -1447,11 +1466,27 @@ package host_layer_ref_pkg;
         irq_enable = 0;
         irq_enable_uncertain = 1;
       end
+      if (write && address == REG_CONTROL && wdata[1] != uncorrectable_irq_enable) begin
+        uncorrectable_irq_enable = 0;
+        uncorrectable_irq_enable_uncertain = 1;
+      end
     endfunction
 
+    // The log term follows the error bits, as it did in version 1. UNCORRECTED may count a table
+    // event before its error bit, so the uncorrectable term is open while one is pending.
     function bit irq_expected(output bit certain);
-      certain = !irq_enable_uncertain;
-      return irq_enable && (log_q.size() > 0 || overflow);
+      bit log_low = irq_enable && (log_q.size() > 0 || overflow);
+      bit log_high = (irq_enable || irq_enable_uncertain) && (log_q.size() > 0 || overflow);
+      bit enabled_high = uncorrectable_irq_enable || uncorrectable_irq_enable_uncertain;
+      bit uncorrectable_low = uncorrectable_irq_enable && uncorrected != 0;
+      bit uncorrectable_high = enabled_high && uncorrected + pending_events(1) != 0;
+      certain = (log_low || uncorrectable_low) == (log_high || uncorrectable_high);
+      return log_high || uncorrectable_high;
+    endfunction
+
+    function string irq_sources();
+      return $sformatf("CONTROL %b%b, %0d log entries, overflow %0d, UNCORRECTED %0d",
+                       uncorrectable_irq_enable, irq_enable, log_q.size(), overflow, uncorrected);
     endfunction
 
   endclass

@@ -298,7 +298,7 @@ module host_layer_scoreboard
       // The interrupt is judged once the expected level has held long enough to cross domains.
       // An access that can move it is excluded until its acknowledge, since the block acts on it earlier.
       irq_now = model.irq_expected(irq_certain);
-      if (reg_state == REG_WAIT_ACK && (access_address == REG_ERROR_LOG || (access_write && access_address inside {REG_CONTROL, REG_STATUS})))
+      if (reg_state == REG_WAIT_ACK && (access_address == REG_ERROR_LOG || (access_write && access_address inside {REG_CONTROL, REG_STATUS, REG_UNCORRECTED})))
         irq_certain = 0;
       if (!irq_certain || irq_now != irq_last)
         irq_stable = 0;
@@ -306,7 +306,7 @@ module host_layer_scoreboard
         irq_stable++;
       irq_last = irq_now;
       if (irq_stable >= IRQ_BOUND)
-        tb_check(reg_irq === irq_now, $sformatf("reg_irq %0d, expected %0d", reg_irq, irq_now));
+        tb_check(reg_irq === irq_now, $sformatf("reg_irq %0d, expected %0d with %s", reg_irq, irq_now, model.irq_sources()));
     end
   end
 

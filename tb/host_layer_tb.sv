@@ -376,7 +376,27 @@ module host_layer_tb;
 
   task automatic expect_irq(bit level);
     reg_cycles(20);
-    tb_check(reg_irq === level, $sformatf("reg_irq %0d, expected %0d", reg_irq, level));
+    tb_check(reg_irq === level, $sformatf("reg_irq %0d, expected %0d with %s", reg_irq, level, u_sb.model.irq_sources()));
+  endtask
+
+  // Samples reg_irq in every reg_clk cycle, from the bound on, while nothing moves it.
+  task automatic expect_irq_held(bit level, int count, string why);
+    int wrong = 0;
+    reg_cycles(12);
+    repeat (count) begin
+      @(posedge reg_sample);
+      if (reg_irq !== level)
+        wrong++;
+    end
+    tb_check(wrong == 0, $sformatf("reg_irq left %0d in %0d of %0d reg_clk cycles %s", level, wrong, count, why));
+  endtask
+
+  // An uncorrectable word in the read tag table. The READ takes a free tag, so the word is
+  // found at issue and the READ completes poisoned without going to media.
+  task automatic uncorrectable_read(addr_t address);
+    register_write(REG_INJECT, 32'h5);
+    u_host.read(address);
+    wait_quiet(800, "uncorrectable read tag word");
   endtask
 
   function automatic real interval(int cycles_seen[$], int first, int last);
@@ -934,6 +954,32 @@ module host_layer_tb;
     clear_counters();
     read_counters();
     tb_check(u_sb.model.fences_failed >= 2, "fewer than two fences failed after dropped writes");
+    uncorrected_past_low_byte();
+  endtask
+
+  // Two uncorrectable words for each INJECT, 256 in all, with the READ and the WRITE far enough
+  // apart that their errors never share a cycle. UNCORRECTED then reads 0x100.
+  task automatic uncorrected_past_low_byte();
+    register_write(REG_CONTROL, 32'h2);
+    for (int i = 0; i < 128; i++) begin
+      register_write(REG_INJECT, 32'h7);
+      u_host.read(40'hE000 + i);
+      wait_items(50);
+      cycles(30);
+      u_host.write(40'hE100 + i);
+      wait_items(50);
+      cycles(8);
+    end
+    wait_quiet(1000, "256 uncorrectable table words");
+    reg_peek(REG_UNCORRECTED);
+    tb_check(u_sb.model.uncorrected == 256, $sformatf("the model counted %0d uncorrectable words, expected 256", u_sb.model.uncorrected));
+    expect_irq_held(1, 40, "with UNCORRECTED at 256 and CONTROL at 10");
+    register_write(REG_UNCORRECTED, 32'h0);
+    expect_irq(0);
+    register_write(REG_CONTROL, 32'h0);
+    read_log(LOG_DEPTH + 1);
+    register_write(REG_STATUS, 32'h100);
+    read_counters();
   endtask
 
   // Flips one bit of the word that a table wrote last, through the backdoor of the macro model.
@@ -1356,6 +1402,8 @@ module host_layer_tb;
     u_host.auto_writes = 1000000;
     u_host.auto_flushes = 1000000;
     cycles(300);
+    register_write(REG_CONTROL, 32'h3);
+    reg_peek(REG_CONTROL);
 
     // rst_n mid-burst with a read beat 1 offered and taken
     found = 0;
@@ -1373,6 +1421,7 @@ module host_layer_tb;
     u_host.write(40'hD000);
     wait_clean_release();
     cycles(300);
+    reg_peek(REG_CONTROL);
 
     // WRITE in the cycle before rst_n
     u_host.write(40'hD001);
@@ -1537,9 +1586,10 @@ module host_layer_tb;
 
     reg_reset_during(1, REG_CONTROL, 32'h0);
     expect_irq(u_sb.model.irq_enable);
-    register_write(REG_CONTROL, 32'h1);
+    register_write(REG_CONTROL, 32'h3);
     reg_reset_during(0, REG_ID, 0);
     expect_irq(1);
+    reg_peek(REG_CONTROL);
     reg_reset_during(1, REG_CONTROL, 32'h0);
     reg_peek(REG_STATUS);
     reg_peek(REG_OCCUPANCY);
@@ -1573,6 +1623,12 @@ module host_layer_tb;
     register_write(REG_CONTROL, 32'hFFFF_FFFF);
     reg_peek(REG_CONTROL);
     register_write(REG_CONTROL, 32'hFFFF_FFFE);
+    reg_peek(REG_CONTROL);
+    register_write(REG_CONTROL, 32'h2);
+    reg_peek(REG_CONTROL);
+    register_write(REG_CONTROL, 32'h1);
+    reg_peek(REG_CONTROL);
+    register_write(REG_CONTROL, 32'h0);
     reg_peek(REG_CONTROL);
     reg_peek(REG_STATUS);
     reg_peek(REG_ERROR_LOG);
@@ -1641,6 +1697,71 @@ module host_layer_tb;
     expect_irq(1);
     read_log(2);
     expect_irq(0);
+    read_counters();
+    uncorrectable_interrupt();
+  endtask
+
+  // The log term and the uncorrectable term of reg_irq, alone and together. Every
+  // uncorrectable word is also logged, so CONTROL[0] stays low where only CONTROL[1] is judged.
+  task automatic uncorrectable_interrupt();
+    register_write(REG_CONTROL, 32'h0);
+    uncorrectable_read(40'h700);
+    reg_peek(REG_UNCORRECTED);
+    expect_irq_held(0, 40, "with UNCORRECTED at 1 and CONTROL at 00");
+    read_log(2);
+    register_write(REG_UNCORRECTED, 32'h0);
+
+    // CONTROL[1] alone: high from the error until UNCORRECTED is written
+    register_write(REG_CONTROL, 32'h2);
+    expect_irq(0);
+    uncorrectable_read(40'h701);
+    expect_irq(1);
+    read_log(2);
+    reg_peek(REG_STATUS);
+    expect_irq_held(1, 80, "with the log empty, UNCORRECTED at 1 and CONTROL at 10");
+    reg_peek(REG_UNCORRECTED);
+    register_write(REG_UNCORRECTED, 32'h0);
+    expect_irq(0);
+    register_write(REG_CONTROL, 32'h0);
+    uncorrectable_read(40'h702);
+    expect_irq(0);
+    register_write(REG_CONTROL, 32'h2);
+    expect_irq(1);
+    register_write(REG_CONTROL, 32'h0);
+    expect_irq(0);
+    read_log(2);
+    register_write(REG_UNCORRECTED, 32'h0);
+
+    // both terms, the log cleared first and then UNCORRECTED first
+    register_write(REG_CONTROL, 32'h3);
+    protocol_errors(1);
+    uncorrectable_read(40'h703);
+    expect_irq(1);
+    read_log(3);
+    reg_peek(REG_STATUS);
+    expect_irq_held(1, 40, "with the log empty, UNCORRECTED at 1 and CONTROL at 11");
+    register_write(REG_UNCORRECTED, 32'h0);
+    expect_irq(0);
+    protocol_errors(1);
+    uncorrectable_read(40'h704);
+    expect_irq(1);
+    register_write(REG_UNCORRECTED, 32'h0);
+    reg_peek(REG_UNCORRECTED);
+    expect_irq_held(1, 40, "with 2 log entries, UNCORRECTED at 0 and CONTROL at 11");
+    read_log(3);
+    expect_irq(0);
+
+    // each enable alone with both sources up
+    protocol_errors(1);
+    uncorrectable_read(40'h705);
+    register_write(REG_CONTROL, 32'h1);
+    expect_irq_held(1, 40, "with 2 log entries, UNCORRECTED at 1 and CONTROL at 01");
+    register_write(REG_CONTROL, 32'h2);
+    expect_irq_held(1, 40, "with 2 log entries, UNCORRECTED at 1 and CONTROL at 10");
+    register_write(REG_CONTROL, 32'h0);
+    expect_irq(0);
+    read_log(3);
+    register_write(REG_UNCORRECTED, 32'h0);
     read_counters();
   endtask
 

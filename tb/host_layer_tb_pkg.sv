@@ -13,7 +13,6 @@ package host_layer_tb_pkg;
   localparam int FLUSH_CREDITS = 8;
   localparam int SEND_LATENCY  = 6;
   localparam int LOG_DEPTH     = 16;
-  localparam logic [31:0] ID_VALUE = {8'd1, 8'(READ_TAGS), 16'h4854};
 
   // COMMAND FIELDS
   localparam logic [2:0] OP_NOP   = 3'd0;
@@ -48,6 +47,8 @@ package host_layer_tb_pkg;
   localparam logic [11:0] REG_UNCORRECTED     = 12'h024;
   localparam logic [11:0] REG_CRC_ERRORS      = 12'h028;
   localparam logic [11:0] REG_PROTOCOL_ERRORS = 12'h02C;
+  localparam int          ID_SIGNATURE        = 16'h4854;
+  localparam int          ID_VERSION          = 2;
 
   // BENCH HOST ITEMS
   localparam int ITEM_READ  = 0;

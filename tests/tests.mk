@@ -128,6 +128,46 @@ test-bench-cases-refuse:
 	$(call bench_case_refused,read_id_without_ready,writes,read_poison or read_id set without read_ready)
 	@echo "the runs refused all four bad copies"
 
+# INTERRUPT MUTANTS
+# Copies of the RTL with one fault each in CONTROL, in the uncorrectable term of
+# reg_irq or in the ID version. Each copy must fail its run with the named check
+# as the first error, and the three runs must pass on the RTL itself.
+.PHONY: test-irq-mutants-refuse
+
+IRQ_SIM_DIR := $(BUILD_DIR)/irq_mutants
+
+define irq_mutant_refused
+	rm -rf $(IRQ_SIM_DIR)/$(1)
+	mkdir -p $(IRQ_SIM_DIR)/$(1)
+	cp $(RTL_FILES) $(IRQ_SIM_DIR)/$(1)/
+	patch -s -d $(IRQ_SIM_DIR)/$(1) -p1 < tests/cases/irq_$(1).patch
+	printf '%s\n' $(MACRO_MODELS) $(addprefix $(IRQ_SIM_DIR)/$(1)/,$(notdir $(RTL_FILES))) $(BENCH_FILES) \
+	  "-v $(BENCH_CELLS)" > $(IRQ_SIM_DIR)/$(1).f
+	if $(call sim_run,$(IRQ_SIM_DIR)/$(1).f,host_layer_tb,+test=$(2),$(IRQ_SIM_DIR)/$(1).log); then \
+	  echo "the $(2) run passed the RTL of tests/cases/irq_$(1).patch"; exit 1; fi
+	grep -m 1 '^ERROR' $(IRQ_SIM_DIR)/$(1).log | grep '$(3)'
+endef
+
+test-irq-mutants-refuse:
+	@test -f $(BENCH_CELLS) || { echo "interrupt mutants: $(BENCH_CELLS) is missing"; exit 1; }
+	mkdir -p $(IRQ_SIM_DIR)
+	printf '%s\n' $(MACRO_MODELS) $(RTL_FILES) $(BENCH_FILES) "-v $(BENCH_CELLS)" > $(IRQ_SIM_DIR)/rtl.f
+	for run in registers table_errors reset_clk; do \
+	  $(call sim_run,$(IRQ_SIM_DIR)/rtl.f,host_layer_tb,+test=$$run,$(IRQ_SIM_DIR)/rtl_$$run.log) && \
+	    grep -q '^BENCH PASS' $(IRQ_SIM_DIR)/rtl_$$run.log || { echo "the $$run run failed on the RTL"; exit 1; }; done
+	$(call irq_mutant_refused,enable_stuck_low,registers,register 004 bits \[1:1\] read 0$(comma) expected 1$$)
+	$(call irq_mutant_refused,enable_stuck_high,registers,register 004 bits \[1:1\] read 1$(comma) expected 0$$)
+	$(call irq_mutant_refused,enable_not_reset,reset_clk,register 004 bits \[1:1\] read 1$(comma) expected 0$$)
+	$(call irq_mutant_refused,terms_anded,table_errors,reg_irq 0$(comma) expected 1 with CONTROL 10$(comma) )
+	$(call irq_mutant_refused,count_all_ones,registers,reg_irq 1$(comma) expected 0 with CONTROL 11$(comma) .* UNCORRECTED 0$$)
+	$(call irq_mutant_refused,count_low_byte,table_errors,reg_irq 0$(comma) expected 1 with CONTROL 10$(comma) .* UNCORRECTED 256$$)
+	$(call irq_mutant_refused,version_one,registers,register 000 bits \[31:24\] read 1$(comma) expected 2$$)
+	$(call irq_mutant_refused,enable_read_zero,registers,register 004 bits \[1:1\] read 0$(comma) expected 1$$)
+	$(call irq_mutant_refused,term_missing,registers,reg_irq 0$(comma) expected 1 with CONTROL 10$(comma) )
+	$(call irq_mutant_refused,term_on_log_enable,registers,reg_irq 0$(comma) expected 1 with CONTROL 10$(comma) )
+	$(call irq_mutant_refused,upper_bits_read,registers,register 004 bits \[31:2\] read 1$(comma) expected 0$$)
+	@echo "the runs refused all eleven interrupt and register map mutants"
+
 # RESET X
 RESET_SIM_DIR := build/reset_sim
 RESET_MODELS   = $(MACRO_MODELS) $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_*.v)
