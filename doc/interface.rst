@@ -667,7 +667,7 @@ completes with ``reg_error`` and zero data and changes nothing.
      - CONTROL
      - read, write
      - [0] log interrupt enable, [1] uncorrectable-error interrupt enable,
-       both reset 0
+       both reset 0. Bits 31 to 2 are ignored on write and read as 0
    * - 0x008
      - STATUS
      - read, write
@@ -720,7 +720,10 @@ or OCCUPANCY completes without error and changes nothing.
 overflow flag is set, or while CONTROL[1] is set and UNCORRECTED is not
 zero. Either source alone raises it. With only CONTROL[1] set, an
 uncorrectable table error raises ``reg_irq``, which then stays high until
-UNCORRECTED is written (cleared), whatever the log holds. Version 1 (release
+UNCORRECTED is written (cleared), whatever the log holds. A write to
+UNCORRECTED in the same cycle as an uncorrectable error clears the counter
+and the error is not counted, so with only CONTROL[1] set it raises no
+interrupt, though the log holds it. Version 1 (release
 1.1 and before) had only CONTROL[0], read CONTROL[1] as 0 and reported
 version 1 in ID.
 
