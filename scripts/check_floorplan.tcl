@@ -165,12 +165,22 @@ proc source_of {net} {
   }
 }
 set chain_count [expr {$scan_chains_clk + 1}]
-# Spare flops stay off the chains and are not counted. One that a chain
-# reaches still counts as chained, so the totals then differ.
+# An unused spare flop, with its clock on the tie cell, stays off the chains
+# and is not counted. One that a chain reaches still counts as chained, so
+# the totals then differ. A spare flop that a revision put to use is clocked
+# and counts as any other.
+proc unused_spare {inst} {
+  if {![string match $::spare_prefix* [$inst getName]]} { return 0 }
+  set clock [[$inst findITerm CLK] getNet]
+  if {$clock eq "NULL"} { return 1 }
+  set driver [$clock getFirstOutput]
+  return [expr {$driver eq "NULL" || [string match TIELO* [[[$driver getInst] getMaster] getName]]}]
+}
 set scan_flops 0
 foreach inst [$block getInsts] {
-  if {[string match $spare_prefix* [$inst getName]]} continue
-  if {[string match SDF* [[$inst getMaster] getName]]} { incr scan_flops }
+  if {![string match SDF* [[$inst getMaster] getName]]} continue
+  if {[unused_spare $inst]} continue
+  incr scan_flops
 }
 set chained 0
 set seen {}

@@ -83,8 +83,13 @@ def read_netlist(path, top):
     instances = [(master, name) for master, name in re.findall(r"^\s*(\w+)\s+\\?(\S+)\s*\(", body, re.M)
                  if master != "module"]
     masters = [master for master, _ in instances]
-    # Spare flops have their clock tied low, so no clock reaches them.
-    clocked = [master for master, name in instances if not name.startswith(SPARE_PREFIX)]
+    # An unused spare flop has its clock on its cluster's tie cell, so no
+    # clock reaches it. A spare that a revision put to use is clocked.
+    tied = {plain(net) for net in re.findall(r"^\s*TIELO\w*\s+\S+\s*\(\s*\.L\(\s*([^()]*?)\s*\)", body, re.M)}
+    spare_clocks = {plain(name): plain(net) for name, net in
+                    re.findall(r"^\s*\w+\s+\\?(%s\S*)\s*\((?:[^;]*?)\.CLK\(\s*([^()]*?)\s*\)" % SPARE_PREFIX, body, re.M)}
+    clocked = [master for master, name in instances
+               if not name.startswith(SPARE_PREFIX) or spare_clocks.get(plain(name), "") not in tied | {""}]
     return ports, nets, masters, clocked, declarations
 
 

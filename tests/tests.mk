@@ -49,7 +49,7 @@ scan-flush:
 # chain list that names a spare flop must be refused before any run.
 test-scan-flush-refuses:
 	$(scan_inputs_copy)
-	spare=$$(grep -m 1 -o 'spare_[a-z0-9_]*_sdfhx1_0' $(SCAN_SIM_DIR)/netlist.v) && \
+	spare=$$(grep -m 1 -o 'spare_[a-z0-9_]*_sdfhx1_1' $(SCAN_SIM_DIR)/netlist.v) && \
 	  sed "2s/.*/$$spare/" $(SCAN_SIM_DIR)/chains.txt > $(SCAN_SIM_DIR)/spare_listed.txt
 	if tests/scan/chain_table.py $(SCAN_SIM_DIR)/netlist.v $(SCAN_SIM_DIR)/spare_listed.txt \
 	  $(SCAN_SIM_DIR)/spare_listed.chains > $(SCAN_SIM_DIR)/spare_listed.log 2>&1; then \
@@ -226,7 +226,7 @@ endef
 
 define reset_final_setup
 	sed -E 's/^( *[A-Za-z0-9]+_ASAP7_75t_)(L|SL) /\1R /' $(1) > $(RESET_FINAL_DIR)/$(2).v
-	tests/reset/flop_census.py write $(RESET_FINAL_DIR)/$(2).v $(RESET_FINAL_DIR)/$(2)_census.sv
+	tests/reset/flop_census.py write $(CENSUS_REGISTERS) $(RESET_FINAL_DIR)/$(2).v $(RESET_FINAL_DIR)/$(2)_census.sv
 	printf '%s\n' tests/reset/reset_x_tb.sv $(RESET_FINAL_DIR)/$(2)_census.sv $(RESET_FINAL_DIR)/$(2).v \
 	  $(RESET_FINAL_MODELS) > $(RESET_FINAL_DIR)/$(2).f
 endef
@@ -241,7 +241,7 @@ reset_census_run = $(call sim_run,$(RESET_FINAL_DIR)/rtl.f,reset_x_tb,+census=$(
 reset-x-final:
 	$(reset_final_copy)
 	$(call reset_final_setup,$(RESET_FINAL_DIR)/netlist.v,final)
-	tests/reset/flop_census.py write --rtl $(RESET_FINAL_DIR)/final.v $(RESET_FINAL_DIR)/rtl_census.sv
+	tests/reset/flop_census.py write --rtl $(CENSUS_REGISTERS) $(RESET_FINAL_DIR)/final.v $(RESET_FINAL_DIR)/rtl_census.sv
 	printf '%s\n' tests/reset/reset_x_tb.sv $(RESET_FINAL_DIR)/rtl_census.sv $(RTL_FILES) $(RESET_MODELS) > $(RESET_FINAL_DIR)/rtl.f
 	rm -f $(RESET_FINAL_DIR)/*.census
 	status=0; \

@@ -11,7 +11,7 @@ ENTRY = re.compile(r'^([01xzXZ]) (\S+)$')
 SPARE_PREFIX = 'spare_'
 
 
-def netlist_flops(netlist):
+def netlist_flops(netlist, registers):
     names = []
     with open(netlist) as text:
         for line in text:
@@ -19,12 +19,17 @@ def netlist_flops(netlist):
             if match:
                 names.append(match.group(2).lstrip('\\'))
     # Spare flops have no register in the RTL and their clock is tied off,
-    # so they are left out of both runs.
-    return [name for name in names if not name.startswith(SPARE_PREFIX)]
+    # so they are left out of both runs. A spare that a revision put to use
+    # is named with its RTL register.
+    return [name for name in names if not name.startswith(SPARE_PREFIX) or name in registers]
 
 
 def write(args):
-    names = netlist_flops(args.netlist)
+    registers = dict(pair.split('=', 1) for pair in args.register)
+    names = netlist_flops(args.netlist, registers)
+    missing = set(registers) - set(names)
+    if missing:
+        sys.exit(f'flop census: {", ".join(sorted(missing))} not in {args.netlist}')
     if not names:
         sys.exit(f'flop census: no flops in {args.netlist}')
 
@@ -34,7 +39,7 @@ def write(args):
              '    file = $fopen(path, "w");']
     for name in names:
         if args.rtl:
-            reference = 'reset_x_tb.dut.' + SUFFIX.sub('', name)
+            reference = 'reset_x_tb.dut.' + registers.get(name, SUFFIX.sub('', name))
         else:
             reference = f'reset_x_tb.dut.\\{name} .QN'
         lines.append(f'    $fdisplay(file, "%b {name}", {reference});')
@@ -83,6 +88,8 @@ def main():
     writer.add_argument('netlist')
     writer.add_argument('output')
     writer.add_argument('--rtl', action='store_true', help='read the RTL registers the flops came from')
+    writer.add_argument('--register', action='append', default=[], metavar='SPARE=REGISTER',
+                        help='a spare flop in use and the RTL register it holds')
     comparer = commands.add_parser('compare', help='list flops unknown in one run and known in the other')
     comparer.add_argument('netlist_census')
     comparer.add_argument('rtl_census')

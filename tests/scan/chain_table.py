@@ -87,10 +87,17 @@ def main():
                      % (chain["index"], len(chain["flops"]), chain["length"]))
         for flop in chain["flops"]:
             listed[flop] += 1
-    # Spare flops are left off the chains for later metal-only changes. One
-    # that a chain lists is still refused below.
+    # Spare flops are left off the chains for later metal-only changes, with
+    # their clock on the tie cell. One that a chain lists is still refused
+    # below. A spare that a revision clocks is a scan flop like any other.
     scan_flops = {name for name, (cell, _) in instances.items() if SCAN_FLOP.match(cell)}
-    spares = {name for name in scan_flops if name.startswith(SPARE_PREFIX)}
+
+    def unused_spare(name):
+        clock = instances[name][1].get("CLK", "")
+        source = driver.get(clock)
+        return source is None or instances[source][0].startswith("TIELO")
+
+    spares = {name for name in scan_flops if name.startswith(SPARE_PREFIX) and unused_spare(name)}
     scan_flops -= spares
     problems = ["%s is listed %d times" % (name, count) for name, count in listed.items() if count > 1]
     problems += ["%s is a spare flop but is listed in a chain" % name for name in listed if name in spares]
