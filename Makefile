@@ -26,6 +26,26 @@ empty :=
 space := $(empty) $(empty)
 comma := ,
 
+# LAYOUT
+# Release 1.2 is a metal revision of the release 1.1 layout (flow/revision.mk).
+# LAYOUT=full runs every stage on the current RTL instead, as CI does up to
+# placement.
+LAYOUT ?= revision
+ifeq ($(LAYOUT),revision)
+FINAL_DONE      := $(BUILD_DIR)/patch.done
+PDN_DONE        := $(BUILD_DIR)/patch.done
+FINAL_STAGE     := patch
+FLOORPLAN_CHECK := check-floorplan-final
+REVISION_CHECKS := release-1.1 test-release-1.1 check-abstract test-check-abstract
+# The spare flop that release 1.2 put to use, and the RTL register it holds
+CENSUS_REGISTERS := --register spare_register_file_sdfhx1_0=u_register_file.uncorrected_irq_enable
+else
+FINAL_DONE      := $(BUILD_DIR)/finish.done
+PDN_DONE        := $(BUILD_DIR)/pdn.done
+FINAL_STAGE     := eco
+FLOORPLAN_CHECK := check-floorplan
+endif
+
 export DESIGN BUILD_DIR THREADS PLATFORM_DIR SDC_FILE SHIFT_SDC MACROS
 export TOP := $(DESIGN)
 
@@ -74,7 +94,7 @@ synth: $(BUILD_DIR)/synth.done
 FLOORPLAN_INPUTS = flow/floorplan.tcl $(FLOW_COMMON) $(SDC_FILE) $(BUILD_DIR)/synth.done
 PDN_INPUTS       = flow/pdn.tcl $(FLOW_COMMON) $(BUILD_DIR)/floorplan.done
 PLACE_INPUTS     = flow/place.tcl flow/scan.tcl flow/spares.tcl $(FLOW_COMMON) $(SDC_FILE) $(BUILD_DIR)/pdn.done
-IR_INPUTS        = flow/ir_estimate.tcl flow/bumps.tcl $(FLOW_COMMON) $(BUILD_DIR)/pdn.done
+IR_INPUTS        = flow/ir_estimate.tcl flow/bumps.tcl $(FLOW_COMMON) $(PDN_DONE)
 LATE_COMMON      = flow/corners.tcl flow/metrics.tcl $(FLOW_COMMON) $(SDC_FILE)
 CTS_INPUTS       = flow/cts.tcl $(LATE_COMMON) $(BUILD_DIR)/place.done
 GROUTE_INPUTS    = flow/global_route.tcl $(LATE_COMMON) $(BUILD_DIR)/cts.done
@@ -88,7 +108,7 @@ $(BUILD_DIR)/pdn.inputs: $(BUILD_DIR)/floorplan.done FORCE
 	$(call hash_inputs,$(PDN_INPUTS))
 $(BUILD_DIR)/place.inputs: $(BUILD_DIR)/pdn.done FORCE
 	$(call hash_inputs,$(PLACE_INPUTS))
-$(BUILD_DIR)/ir_estimate.inputs: $(BUILD_DIR)/pdn.done FORCE
+$(BUILD_DIR)/ir_estimate.inputs: $(PDN_DONE) FORCE
 	$(call hash_inputs,$(IR_INPUTS))
 $(BUILD_DIR)/cts.inputs: $(BUILD_DIR)/place.done FORCE
 	$(call hash_inputs,$(CTS_INPUTS))
@@ -115,13 +135,17 @@ GDS_LEFS    := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 GDS_CELLS   := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 GDS_EMPTY   := fake.*
 
-$(BUILD_DIR)/finish.done: $(BUILD_DIR)/finish.inputs
-	$(call pnr_run,$(LOG_DIR)/finish,flow/finish.tcl)
+define merge_gds
 	klayout -zz -r flow/merge_gds.py -rd def_file=$(FINAL_DIR)/$(DESIGN).def \
 	  -rd lyt_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd "lef_files=$(GDS_LEFS)" \
 	  -rd "gds_files=$(GDS_CELLS)" -rd "allow_empty=$(GDS_EMPTY)" \
 	  -rd out_file=$(FINAL_DIR)/$(DESIGN).gds > $(LOG_DIR)/merge_gds.log 2>&1 \
 	  || { tail -5 $(LOG_DIR)/merge_gds.log; exit 1; }
+endef
+
+$(BUILD_DIR)/finish.done: $(BUILD_DIR)/finish.inputs
+	$(call pnr_run,$(LOG_DIR)/finish,flow/finish.tcl)
+	$(merge_gds)
 	cp $< $@
 
 floorplan: $(BUILD_DIR)/floorplan.done
@@ -169,7 +193,7 @@ equivalence: $(BUILD_DIR)/place.v $(BUILD_DIR)/synth.done
 # The final netlist against the RTL, as for the placed one.
 equivalence-final: EQUIV_NETLIST = $(BUILD_DIR)/final/$(DESIGN).v
 equivalence-final: EQUIV_DIR = $(realpath $(BUILD_DIR))/equivalence_final
-equivalence-final: $(BUILD_DIR)/finish.done $(BUILD_DIR)/synth.done
+equivalence-final: $(FINAL_DONE) $(BUILD_DIR)/synth.done
 	$(equiv_recipe)
 
 check-floorplan: $(BUILD_DIR)/place.done
@@ -213,7 +237,7 @@ ci-flow: $(BUILD_DIR)/place.done
 # Arrival at every flop and macro clock pin, one corner a run. It fails on
 # insertion over 350 ps, flop skew over 80 ps, or clock pin slew over 60 ps
 # at TT.
-CLOCK_STAGE ?= eco
+CLOCK_STAGE ?= $(FINAL_STAGE)
 clock_report = CLOCK_STAGE=$(1) CLOCK_CORNER=$(2) $(call pnr_run,$(LOG_DIR)/clock_report_$(1)_$(2),flow/clock_report.tcl)
 
 clock-report: $(BUILD_DIR)/$(CLOCK_STAGE).done
@@ -237,7 +261,7 @@ images: $(BUILD_DIR)/place.done
 
 # Pictures of the placed and the routed block for the run records, without
 # the supply grid. A palette of 32 colours keeps each under a few hundred kB.
-pictures: $(BUILD_DIR)/finish.done
+pictures: $(FINAL_DONE)
 	for view in place:placed final/$(DESIGN):routed; do \
 	  png=runs/$(DESIGN)_$${view##*:}.png; \
 	  IMAGE_DEF=$(BUILD_DIR)/$${view%%:*}.def IMAGE_PNG=$$png IMAGE_RESOLUTION=0.2 IMAGE_SIGNALS_ONLY=1 \
@@ -247,25 +271,26 @@ pictures: $(BUILD_DIR)/finish.done
 
 # TARGETS THAT SIGN-OFF DOES NOT MEASURE
 # Hold-buffer area, SLVT share and the outline of the routed block.
-check-targets: $(BUILD_DIR)/finish.done
+check-targets: $(FINAL_DONE)
 	scripts/check_targets.py $(BUILD_DIR)/final.rpt $(BUILD_DIR)/floorplan.rpt
 
-test-check-targets: $(BUILD_DIR)/finish.done
+test-check-targets: $(FINAL_DONE)
 	if scripts/check_targets.py tests/cases/final_hold_over.rpt $(BUILD_DIR)/floorplan.rpt; then \
 	  echo "the target check passed 11.4% of hold buffers"; exit 1; fi
 
 # SIGN-OFF
 # From an empty build folder this runs the whole flow to GDS, the project's
-# own checks, the hand-off views, the sign-off command and then the
-# comparison of the IR estimate with sign-off's drop. All parts always run,
-# and the target fails if any of them fails.
+# own checks, the hand-off views, the checks of a revision against its base,
+# the sign-off command and then the comparison of the IR estimate with
+# sign-off's drop. All parts always run, and the target fails if any of them
+# fails.
 SIGNOFF_OUT   ?= build/signoff/$(DESIGN)
 SIGNOFF_FLAGS ?= --record
 FINAL_NETLIST = $(BUILD_DIR)/final/$(DESIGN).v
 FINAL_CHAINS = $(BUILD_DIR)/final/scan_chains.txt
-OWN_CHECKS   := equivalence-final clock-report check-floorplan check-targets reset-x reset-x-final ir-estimate path-classes
+OWN_CHECKS   := equivalence-final clock-report $(FLOORPLAN_CHECK) check-targets reset-x reset-x-final ir-estimate path-classes
 
-own-checks: $(BUILD_DIR)/finish.done
+own-checks: $(FINAL_DONE)
 	status=0; \
 	for target in $(OWN_CHECKS); do \
 	  $(MAKE) $$target || { echo "OWN CHECK FAILED: $$target"; status=1; }; \
@@ -273,10 +298,13 @@ own-checks: $(BUILD_DIR)/finish.done
 	$(MAKE) scan-flush SCAN_NETLIST=$(FINAL_NETLIST) SCAN_CHAINS=$(FINAL_CHAINS) || { echo "OWN CHECK FAILED: scan-flush"; status=1; }; \
 	exit $$status
 
-signoff: $(BUILD_DIR)/finish.done
+signoff: $(FINAL_DONE)
 	status=0; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) check-handoff || { echo "OWN CHECK FAILED: check-handoff"; status=1; }; \
+	for target in $(REVISION_CHECKS); do \
+	  $(MAKE) $$target || { echo "OWN CHECK FAILED: $$target"; status=1; }; \
+	done; \
 	$(MAKE) trial-top || { echo "OWN CHECK FAILED: trial-top"; status=1; }; \
 	signoff run signoff/$(DESIGN).toml -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) ir-compare || { echo "OWN CHECK FAILED: ir-compare"; status=1; }; \
@@ -288,7 +316,7 @@ signoff: $(BUILD_DIR)/finish.done
 # top) go with the verdict into one generated table under runs/.
 RELEASE_FIGURES ?= runs/release_figures.csv
 release_figures = scripts/release_figures.py --build $(BUILD_DIR) --signoff $(1) \
-                  --commit $$(git rev-parse --short HEAD) --out $(2)
+                  --clock-stage $(CLOCK_STAGE) --commit $$(git rev-parse --short HEAD) --out $(2)
 
 release-figures:
 	$(call release_figures,$(SIGNOFF_OUT),$(RELEASE_FIGURES))
@@ -296,7 +324,7 @@ release-figures:
 # It must refuse a final report with a line that is no key and value.
 test-release-figures:
 	mkdir -p $(BUILD_DIR)/tests/figures $(LOG_DIR)
-	if scripts/release_figures.py --build $(BUILD_DIR) --signoff $(SIGNOFF_OUT) --commit test \
+	if scripts/release_figures.py --build $(BUILD_DIR) --signoff $(SIGNOFF_OUT) --clock-stage $(CLOCK_STAGE) --commit test \
 	    --final tests/cases/final_unparsed.rpt --out $(BUILD_DIR)/tests/figures/figures.csv \
 	    > $(LOG_DIR)/release_figures_unparsed.log 2>&1; then \
 	  echo "the release figures passed a final report with an unparsed line"; exit 1; fi
@@ -304,13 +332,14 @@ test-release-figures:
 	  $(LOG_DIR)/release_figures_unparsed.log
 
 # Worst path of each class (ports, SRAMs, registers) by clock at SS and FF.
-path-classes: $(BUILD_DIR)/finish.done
+path-classes: $(FINAL_DONE)
 	CLASS_STAGE=final/$(DESIGN) $(call pnr_run,$(LOG_DIR)/path_classes,flow/path_classes.tcl)
 	cat $(BUILD_DIR)/path_classes_$(DESIGN).rpt
 
 clean-flow:
 	rm -rf $(BUILD_DIR)
 
+include flow/revision.mk
 include flow/handoff.mk
 include flow/ir.mk
 include flow/trial_top.mk

@@ -6,11 +6,11 @@
 HANDOFF_DIR     := $(BUILD_DIR)/handoff
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_INPUTS   = flow/handoff.tcl flow/handoff_mode.tcl flow/handoff_corner.tcl flow/handoff_clocks.tcl \
-                   scripts/clock_groups.py scripts/abstract_cutouts.py $(SHIFT_SDC) $(LATE_COMMON) $(BUILD_DIR)/finish.done
+                   scripts/clock_groups.py scripts/abstract_cutouts.py $(SHIFT_SDC) $(LATE_COMMON) $(FINAL_DONE)
 check_handoff    = scripts/check_handoff.py --top $(DESIGN) --handoff $(HANDOFF_DIR) --final $(FINAL_DIR) \
                    --sdc $(SDC_FILE) --platform $(PLATFORM_DIR) --work $(BUILD_DIR)/handoff_check
 
-$(BUILD_DIR)/handoff.inputs: $(BUILD_DIR)/finish.done FORCE
+$(BUILD_DIR)/handoff.inputs: $(FINAL_DONE) FORCE
 	$(call hash_inputs,$(HANDOFF_INPUTS))
 
 $(BUILD_DIR)/handoff.done: $(BUILD_DIR)/handoff.inputs

@@ -26,7 +26,7 @@ test-ir-estimate: $(BUILD_DIR)/pdn.done
 # of the solvers from one of load and placement.
 IR_COMPARE_DIR := $(BUILD_DIR)/ir_compare
 
-ir-compare: $(BUILD_DIR)/ir_estimate.done $(BUILD_DIR)/finish.done
+ir-compare: $(BUILD_DIR)/ir_estimate.done $(FINAL_DONE)
 	rm -rf $(IR_COMPARE_DIR)
 	SIGNOFF_OUT=$(SIGNOFF_OUT) $(call pnr_run,$(LOG_DIR)/ir_compare,flow/ir_compare.tcl)
 	scripts/ir_compare.py --estimate $(BUILD_DIR)/ir_estimate.rpt --signoff $(SIGNOFF_OUT) \

@@ -37,6 +37,8 @@ set pin_min_distance     2               ;# tracks
 # ROUTING
 set signal_layers    M2-M7
 set clock_layers     M4-M7
+set patch_layers     M2-M4               ;# the metal revision routes its changed nets here alone
+set anchor_clearance 0.0                 ;# um around the pin that a branch starts from, kept clear of the held wiring
 
 # DECAP
 set decap_target_pf        100.0         ;# whole block, about 1.2 pF per mW of load

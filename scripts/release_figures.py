@@ -105,6 +105,7 @@ def main():
     parser.add_argument("--signoff", required=True, help="folder of the sign-off run")
     parser.add_argument("--commit", required=True)
     parser.add_argument("--final", help="final stage report, if not the build's")
+    parser.add_argument("--clock-stage", default="eco", help="stage of the clock reports")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -112,7 +113,8 @@ def main():
     rows = key_values(args.final or os.path.join(build, "final.rpt"), "final.rpt")
     rows += key_values(os.path.join(build, "ir_estimate.rpt"), "ir_estimate.rpt")
     for corner in ("ss", "ff", "tt"):
-        rows += clock_report(os.path.join(build, f"clock_eco_{corner}.rpt"), f"clock_eco_{corner}.rpt")
+        name = f"clock_{args.clock_stage}_{corner}.rpt"
+        rows += clock_report(os.path.join(build, name), name)
     rows += key_values(os.path.join(build, "decap.rpt"), "decap.rpt")
     rows += key_values(os.path.join(build, "trial_top", "trial_top.rpt"), "trial_top.rpt")
     rows += key_values(os.path.join(build, "ir_compare.rpt"), "ir_compare.rpt")

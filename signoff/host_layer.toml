@@ -3,11 +3,19 @@ design = "design.json"
 
 [vars]
 build = "build/host_layer"                 # another layout: -D build=FOLDER
+base = "build/base_ed287c0/src/build/host_layer"   # release 1.1, built again from its commit
 
 [files]
 synth = "$build/synth/host_layer.v"
 def = "$build/final/host_layer.def"
 gds = "$build/final/host_layer.gds"
+
+# FROZEN
+[frozen]
+start = "$base/final/host_layer.def"
+keep = ["base_layers", "placement", "pins", "pin_order", "outline", "ports"]
+layers = ["M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8", "V9"]
+reason = "release 1.2 changes the release 1.1 layout in metal alone, on its spare cells, routing the changed nets on M2 to M4"
 
 # MODES
 [[mode]]

@@ -1,0 +1,88 @@
+# RELEASE 1.1 BASE
+# Release 1.2 is a metal revision of the release 1.1 layout, which is built
+# again here from its own commit, in a folder of its own.
+BASE_COMMIT ?= ed287c0
+BASE_DIR    := build/base_$(BASE_COMMIT)
+BASE_BUILD  ?= $(BASE_DIR)/src/build/$(DESIGN)
+
+$(BASE_DIR)/base.done:
+	rm -rf $(BASE_DIR) && mkdir -p $(BASE_DIR)/src
+	git archive $(BASE_COMMIT) | tar -x -C $(BASE_DIR)/src
+	$(MAKE) -C $(BASE_DIR)/src finish BUILD_DIR=build/$(DESIGN)
+	echo $(BASE_COMMIT) > $@
+
+base: $(BASE_DIR)/base.done
+
+# The rebuilt base must give the layout figures that release 1.1 recorded.
+release-1.1: $(BASE_DIR)/base.done
+	git show $(BASE_COMMIT):runs/release_figures.csv > $(BASE_DIR)/recorded_figures.csv
+	scripts/compare_figures.py $(BASE_DIR)/recorded_figures.csv $(BASE_BUILD)
+
+# It must refuse a build whose hold WNS at FF differs from the record.
+test-release-1.1: $(BASE_DIR)/base.done
+	mkdir -p $(BASE_DIR)/tests $(LOG_DIR)
+	sed 's/^final.rpt,hold_wns_ff_ps,.*/final.rpt,hold_wns_ff_ps,16.1/' $(BASE_DIR)/recorded_figures.csv \
+	  > $(BASE_DIR)/tests/hold_moved.csv
+	if scripts/compare_figures.py $(BASE_DIR)/tests/hold_moved.csv $(BASE_BUILD) \
+	    > $(LOG_DIR)/release_1_1_hold_moved.log 2>&1; then \
+	  echo "the figure comparison passed a hold WNS moved by 1 ps"; exit 1; fi
+	grep -q "FIGURES DIFFER: final.rpt hold_wns_ff_ps" $(LOG_DIR)/release_1_1_hold_moved.log
+
+# METAL REVISION
+# The edits reconnect spare cells on the base's routed database. Only the
+# changed nets are routed again, with every other net held, and their
+# wiring is spliced into the patched DEF.
+PATCH_INPUTS = flow/patch.tcl flow/patch_route.tcl flow/patch_merge.tcl flow/patch_finish.tcl \
+               scripts/splice_nets.py flow/merge_gds.py $(LATE_COMMON)
+PATCH_BASE_FILES := floorplan.odb floorplan.def floorplan.rpt pdn.odb pdn.def place.odb place.def \
+                    place.rpt decap.rpt eco_changes.rpt
+
+$(BUILD_DIR)/patch.inputs: $(BASE_DIR)/base.done FORCE
+	$(call hash_inputs,$(PATCH_INPUTS) $(BASE_DIR)/base.done)
+
+$(BUILD_DIR)/patch.done: $(BUILD_DIR)/patch.inputs
+	rm -rf $(BUILD_DIR)/patch $(BUILD_DIR)/final
+	for file in $(PATCH_BASE_FILES); do cp $(BASE_BUILD)/$$file $(BUILD_DIR)/$$file || exit 1; done
+	BASE_BUILD=$(BASE_BUILD) $(call pnr_run,$(LOG_DIR)/patch,flow/patch.tcl)
+	$(call pnr_run,$(LOG_DIR)/patch_route,flow/patch_route.tcl)
+	scripts/splice_nets.py $(BUILD_DIR)/patch/edited.def $(BUILD_DIR)/patch/routed.def \
+	  $(BUILD_DIR)/patch/changed_nets.txt $(BUILD_DIR)/patch/branch_nets.txt $(BUILD_DIR)/patch/spliced.def
+	$(call pnr_run,$(LOG_DIR)/patch_merge,flow/patch_merge.tcl)
+	$(call pnr_run,$(LOG_DIR)/patch_finish,flow/patch_finish.tcl)
+	$(merge_gds)
+	cat $(BUILD_DIR)/final.rpt
+	cp $< $@
+
+patch: $(BUILD_DIR)/patch.done
+
+# The floorplan rules and chains of the revised layout, read from its DEF.
+check-floorplan-final: $(FINAL_DONE)
+	CHECK_DEF=$(BUILD_DIR)/final/$(DESIGN).def $(call pnr_run,$(LOG_DIR)/check_floorplan_final,scripts/check_floorplan.tcl)
+
+.PHONY: base release-1.1 test-release-1.1 patch check-floorplan-final
+
+# ABSTRACT
+# The revised block must present the abstract of release 1.1: the same size,
+# pins and obstructions. Both are written by this project's hand-off script,
+# the base's from its own final database.
+BASE_ABSTRACT_DIR := $(BASE_DIR)/abstract
+
+$(BASE_ABSTRACT_DIR)/handoff/$(DESIGN).lef: $(BASE_DIR)/base.done flow/handoff.tcl scripts/abstract_cutouts.py
+	rm -rf $(BASE_ABSTRACT_DIR) && mkdir -p $(BASE_ABSTRACT_DIR)/logs
+	ln -s $(abspath $(BASE_BUILD))/final $(BASE_ABSTRACT_DIR)/final
+	BUILD_DIR=$(BASE_ABSTRACT_DIR) $(call pnr_run,$(BASE_ABSTRACT_DIR)/logs/handoff,flow/handoff.tcl)
+
+check-abstract: $(BASE_ABSTRACT_DIR)/handoff/$(DESIGN).lef $(BUILD_DIR)/handoff.done
+	scripts/compare_abstract.py --top $(DESIGN) $< $(HANDOFF_DIR)/$(DESIGN).lef
+
+# It must refuse an abstract with one pin moved by one track.
+test-check-abstract: $(BASE_ABSTRACT_DIR)/handoff/$(DESIGN).lef
+	mkdir -p $(BUILD_DIR)/tests $(LOG_DIR)
+	awk '/^  PIN phy_rddata\[5\]$$/ { inside = 1 } inside && /RECT/ && !done { $$2 = sprintf("%.3f", $$2 + 0.048); $$4 = sprintf("%.3f", $$4 + 0.048); done = 1 } { print }' \
+	  $< > $(BUILD_DIR)/tests/moved_pin.lef
+	if scripts/compare_abstract.py --top $(DESIGN) $< $(BUILD_DIR)/tests/moved_pin.lef \
+	    > $(LOG_DIR)/check_abstract_moved_pin.log 2>&1; then \
+	  echo "the abstract check passed a pin moved by one track"; exit 1; fi
+	grep -q "ABSTRACT CHECK FAILED: pin phy_rddata.5. differs" $(LOG_DIR)/check_abstract_moved_pin.log
+
+.PHONY: check-abstract test-check-abstract

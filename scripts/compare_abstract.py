@@ -1,0 +1,88 @@
+#!/usr/bin/env python3
+"""Compare two LEF abstracts of one block: size, pins and obstructions.
+
+Each pin is compared by direction, use and the rectangles of its ports,
+layer by layer, and the obstructions by their rectangles, layer by layer.
+Any difference, a macro missing from either file or a file with no pin
+stops it.
+"""
+import argparse
+import re
+import sys
+
+
+def fail(message):
+    sys.exit(f"ABSTRACT CHECK FAILED: {message}")
+
+
+def read_abstract(path, top):
+    try:
+        text = open(path).read()
+    except OSError as error:
+        fail(f"{path}: {error.strerror}")
+    match = re.search(rf"^MACRO {re.escape(top)}\s*$(.*?)^END {re.escape(top)}\s*$", text, re.M | re.S)
+    if not match:
+        fail(f"{path} has no macro {top}")
+    body = match.group(1)
+    size = re.search(r"^\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;", body, re.M)
+    if not size:
+        fail(f"{path}: macro {top} has no SIZE")
+
+    pins = {}
+    for pin in re.finditer(r"^\s*PIN\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", body, re.M | re.S):
+        name, pin_body = pin.group(1), pin.group(2)
+        direction = re.search(r"DIRECTION\s+(\S+)\s*;", pin_body)
+        use = re.search(r"USE\s+(\S+)\s*;", pin_body)
+        pins[name] = (direction.group(1) if direction else None, use.group(1) if use else None,
+                      shapes(pin_body))
+    if not pins:
+        fail(f"{path}: macro {top} has no pin")
+    obstruction = re.search(r"^\s*OBS\s*$(.*?)^\s*END\s*$", body, re.M | re.S)
+    return (size.group(1), size.group(2)), pins, shapes(obstruction.group(1)) if obstruction else []
+
+
+def shapes(text):
+    found = []
+    layer = None
+    for line in text.splitlines():
+        words = line.replace(";", " ").split()
+        if not words:
+            continue
+        if words[0] == "LAYER":
+            layer = words[1]
+        elif words[0] == "RECT":
+            found.append((layer, tuple(float(value) for value in words[-4:])))
+        elif words[0] == "POLYGON":
+            found.append((layer, ("POLYGON",) + tuple(float(value) for value in words[1:])))
+    return sorted(found)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--top", required=True)
+    parser.add_argument("base")
+    parser.add_argument("revised")
+    args = parser.parse_args()
+
+    base_size, base_pins, base_obstruction = read_abstract(args.base, args.top)
+    size, pins, obstruction = read_abstract(args.revised, args.top)
+    differences = []
+    if size != base_size:
+        differences.append(f"size {' x '.join(size)} against {' x '.join(base_size)}")
+    for name in sorted(set(base_pins) | set(pins)):
+        if name not in pins:
+            differences.append(f"pin {name} is missing")
+        elif name not in base_pins:
+            differences.append(f"pin {name} is new")
+        elif pins[name] != base_pins[name]:
+            differences.append(f"pin {name} differs in direction, use or shapes")
+    if obstruction != base_obstruction:
+        differences.append(f"obstructions differ ({len(obstruction)} rectangles against {len(base_obstruction)})")
+    if differences:
+        fail("; ".join(differences[:10]))
+    print(f"ABSTRACT CHECK PASSED: size {' x '.join(size)}, {len(pins)} pins, "
+          f"{len(obstruction)} obstruction rectangles as in {args.base}")
+
+
+if __name__ == "__main__":
+    main()
