@@ -36,7 +36,7 @@ FINAL_DONE      := $(BUILD_DIR)/patch.done
 PDN_DONE        := $(BUILD_DIR)/patch.done
 FINAL_STAGE     := patch
 FLOORPLAN_CHECK := check-floorplan-final
-REVISION_CHECKS := release-1.1 test-release-1.1 check-abstract test-check-abstract
+REVISION_CHECKS := release-1.1 test-release-1.1 check-abstract test-check-abstract compare-views
 # The spare flop that release 1.2 put to use, and the RTL register it holds
 CENSUS_REGISTERS := --register spare_register_file_sdfhx1_0=u_register_file.uncorrected_irq_enable
 else

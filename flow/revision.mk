@@ -86,3 +86,22 @@ test-check-abstract: $(BASE_ABSTRACT_DIR)/handoff/$(DESIGN).lef
 	grep -q "ABSTRACT CHECK FAILED: pin phy_rddata.5. differs" $(LOG_DIR)/check_abstract_moved_pin.log
 
 .PHONY: check-abstract test-check-abstract
+
+# TIMING VIEWS
+# The arcs and clock arrivals of the revised views that moved against the
+# base's, per corner, for the integration notes. The base's views come from
+# its own commit.
+$(BASE_DIR)/handoff.done: $(BASE_DIR)/base.done
+	$(MAKE) -C $(BASE_DIR)/src handoff BUILD_DIR=build/$(DESIGN)
+	touch $@
+
+compare-views: $(BASE_DIR)/handoff.done $(BUILD_DIR)/handoff.done
+	for corner in ss tt ff; do \
+	  scripts/compare_views.py $(BASE_BUILD)/handoff/$(DESIGN)_$$corner.lib $(HANDOFF_DIR)/$(DESIGN)_$$corner.lib \
+	    > $(BUILD_DIR)/view_changes_$$corner.rpt || exit 1; \
+	  scripts/compare_arrivals.py $(BASE_BUILD)/handoff/clock_arrivals_$$corner.tsv \
+	    $(HANDOFF_DIR)/clock_arrivals_$$corner.tsv >> $(BUILD_DIR)/view_changes_$$corner.rpt || exit 1; \
+	  echo "$$corner:"; head -24 $(BUILD_DIR)/view_changes_$$corner.rpt; \
+	done
+
+.PHONY: compare-views

@@ -1,0 +1,84 @@
+#!/usr/bin/env python3
+"""List the timing arcs that differ between two Liberty views of one block.
+
+Each arc is a pin, its related pin and its timing type, and its tables are
+compared value by value. The largest difference of each arc over the
+threshold is listed. An arc that only one view has is listed too. A view
+with no arc stops it.
+"""
+import argparse
+import re
+import sys
+
+
+def fail(message):
+    sys.exit(f"VIEW COMPARE FAILED: {message}")
+
+
+def blocks(text, keyword):
+    """(argument, body) of each group keyword (arg) { ... } at any depth."""
+    for match in re.finditer(rf"\b{keyword}\s*\(\s*\"?([^)\"]*)\"?\s*\)\s*{{", text):
+        depth = 1
+        index = match.end()
+        while depth and index < len(text):
+            if text[index] == "{":
+                depth += 1
+            elif text[index] == "}":
+                depth -= 1
+            index += 1
+        yield match.group(1), text[match.end():index - 1]
+
+
+def arcs(path):
+    try:
+        text = open(path).read()
+    except OSError as error:
+        fail(f"{path}: {error.strerror}")
+    text = re.sub(r"\\\n", " ", text)
+    found = {}
+    for pin, pin_body in blocks(text, "pin"):
+        for _, timing in blocks(pin_body, "timing"):
+            related = re.search(r"related_pin\s*:\s*\"?([^\";]+)\"?\s*;", timing)
+            kind = re.search(r"timing_type\s*:\s*\"?([^\";]+)\"?\s*;", timing)
+            key = (pin, related.group(1).strip() if related else "", kind.group(1).strip() if kind else "combinational")
+            values = []
+            for table in re.finditer(r"\b(cell_rise|cell_fall|rise_constraint|fall_constraint|rise_transition|fall_transition)\s*\([^)]*\)\s*{(.*?)}",
+                                     timing, re.S):
+                numbers = re.search(r"values\s*\((.*?)\)\s*;", table.group(2), re.S)
+                if numbers:
+                    values.append((table.group(1), [float(value) for value in re.findall(r"-?\d+\.?\d*(?:[eE][-+]?\d+)?", numbers.group(1))]))
+            found[key] = values
+    if not found:
+        fail(f"{path} has no timing arc")
+    return found
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("base")
+    parser.add_argument("revised")
+    parser.add_argument("--threshold", type=float, default=0.1, help="in the views' time unit")
+    args = parser.parse_args()
+
+    base = arcs(args.base)
+    revised = arcs(args.revised)
+    moved = []
+    for key in sorted(set(base) | set(revised)):
+        if key not in revised or key not in base:
+            moved.append((float("inf"), key, "only in " + ("the base" if key in base else "the revision")))
+            continue
+        largest = 0.0
+        for (name, old), (_, new) in zip(base[key], revised[key]):
+            if len(old) != len(new):
+                largest = float("inf")
+                break
+            largest = max([largest] + [abs(a - b) for a, b in zip(old, new)])
+        if largest > args.threshold:
+            moved.append((largest, key, f"{largest:.2f}"))
+    print(f"arcs: {len(revised)} in the revision, {len(base)} in the base, {len(moved)} differ by more than {args.threshold}")
+    for largest, (pin, related, kind), text in sorted(moved, reverse=True):
+        print(f"  {pin} from {related} ({kind}): {text}")
+
+
+if __name__ == "__main__":
+    main()
