@@ -323,3 +323,102 @@ release 1.1 run (record *Release 1.1*).
        paths.
      - ``make check-handoff`` in the release run (port-register arrivals within 0.51 ps of the views at every corner), ``make
        test-check-handoff`` (a report 20 ps late is refused)
+
+Review of the version 2 change
+------------------------------
+
+The specification, the RTL change and the plan of the metal revision
+(*Metal revision of host_layer*) were read before the patch, with a hunt for
+faults at reset, in scan and at the crossing of ``reg_irq`` into
+``reg_clk``. The reading traced every net that the plan taps in the release
+1.1 netlist with an evaluator of the cells' Liberty functions: the decode,
+reset and read data nets exhaustively or on random vectors, the zero detect
+over all 65,536 counts, and the new next states against the RTL. All held,
+and the crossing keeps its structure (the synchronizer's only input is the
+interrupt flop). No flow, equivalence or simulation was run by the reading.
+The last column names the check that covers each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 10 30 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - the hand-off check counted every ``spare_`` flop out of the netlist,
+       while the clock arrival listing holds every clocked flop, so with the
+       enable flop clocked it would fail with 15,837 flops listed against
+       15,836
+     - serious
+     - a spare counts as unused only while its clock is on a tie-low cell,
+       in the hand-off check, the floorplan check, the chain table and the
+       reset census
+     - ``make check-handoff``, ``check-floorplan-final``, ``scan-flush`` and
+       ``reset-x-final`` on the revised layout
+   * - V2
+     - the plan rerouted every changed net in full, the 64-sink clock leaf
+       and the scan enable and reset nets among them, which would move the
+       clock arrival at every sink of the leaf
+     - minor
+     - a net that only gains pins keeps its wiring and gets a branch (25
+       nets); only new nets and nets that lose a pin are routed again (35)
+     - the clock report and check-handoff on the revised layout
+   * - V3
+     - both chain neighbours of the enable flop are on another clock leaf,
+       so the two new shift links cross leaves, with about 7 ps less hold
+       margin than a link within one leaf
+     - minor
+     - kept on ``clknet_leaf_50_clk``, whose wiring runs on M4 and below;
+       the flow times the shift links with scan enable live, and every path
+       through a patched cell must keep the 15 ps hold margin
+     - ``make patch`` (hold at FF through the patched cells, +21.1 ps), and
+       sign-off's shift mode
+   * - V4
+     - the plan gave wrong reasons for the clusters, and tapped nets grow
+       long branches (write data bit 1 from 2 to about 53 um)
+     - minor
+     - reasons corrected in the plan; every path through a patched cell
+       must keep the flow's 40 ps setup margin
+     - ``make patch`` (+259.0 ps setup at SS through the patched cells)
+   * - V5
+     - the plan counted 22 spares where its equations need 27, and did not
+       describe the two gates of the CONTROL write select
+     - minor
+     - plan corrected
+     - ``spare_cells_used`` 27 and ``spare_flops_used`` 1 in the final report
+   * - V6
+     - chain 0 grows to 2,251 flops and now inverts, so tester patterns made
+       for release 1.1 do not fit it
+     - note
+     - stated in the integration notes
+     - ``make scan-flush`` on the revised layout
+   * - V7
+     - the reset census dropped every spare flop, so the new enable was in
+       neither census
+     - note
+     - the census maps the spare in use to ``uncorrected_irq_enable``
+     - ``make reset-x-final``
+   * - V8
+     - version 1 software that writes CONTROL as all ones now also enables
+       the uncorrectable-error interrupt
+     - note
+     - the interface note says that CONTROL[31:2] are ignored and read 0
+     - registers run (CONTROL written 0xFFFFFFFF reads 0x3)
+   * - V9
+     - a write that clears UNCORRECTED in the cycle of an uncorrectable
+       error wins, so with only CONTROL[1] set no interrupt follows, though
+       the log holds the error
+     - note
+     - stated in the interface note
+     - not checked at the pins: the testbench cannot place a register write
+       in a given ``clk`` cycle
+   * - V10
+     - the frozen table kept ``base_layers`` but not ``placement``, which
+       compares cells and places as a set and would pass two like cells
+       that swapped places
+     - note
+     - ``placement`` added to the frozen table
+     - sign-off frozen

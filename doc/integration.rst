@@ -305,8 +305,9 @@ Test
 ----
 
 Each instance has eight scan chains, ``scan_in[i]`` to ``scan_out[i]``.
-Chains 0 to 6 shift on ``clk`` (2,250 flops each) and chain 7 on
-``reg_clk`` (80 flops). The chip may run the two instances' chains in
+Chain 0 shifts on ``clk`` with 2,251 flops in release 1.2 (2,250 before),
+chains 1 to 6 on ``clk`` with 2,250 flops each, and chain 7 on ``reg_clk``
+(80 flops). The chip may run the two instances' chains in
 parallel or join them, as its tester needs.
 
 - ``scan_en`` and ``scan_mode`` must be low in functional mode. Both are
@@ -319,10 +320,12 @@ parallel or join them, as its tester needs.
 - The chains invert, because ASAP7's scan flop has only an inverted output.
   The chain list (``final/scan_chains.txt`` in the build folder) gives the
   order and the polarity of each cell.
-- The 74 spare scan flops (``spare_*``) are on no chain and have every
-  input, the clock included, tied low. The chip's test patterns must not
-  count them as flops to be loaded, and a metal-only fix that uses one must
-  give it a clock and, if it is to be tested, a place in a chain.
+- The 73 unused spare scan flops (``spare_*``) are on no chain and have
+  every input, the clock included, tied low. The chip's test patterns must
+  not count them as flops to be loaded. Release 1.2 put one to use
+  (``spare_register_file_sdfhx1_0``, the CONTROL[1] enable), clocked and
+  linked into chain 0, which therefore inverts once more than in release
+  1.1. Patterns made for chain 0 of release 1.1 must be made again.
 
 Hand-off views
 --------------
