@@ -27,11 +27,16 @@ export HOOKS_DIR SYNTH_EFFORT
 # The reference keeps scan_out off, the netlist gets a copy without it, and
 # scan_en is held low. The checker refuses linked paths and inputs in its own
 # folder, so it runs in the resolved build folder with the inputs one below.
+# A netlist that is a metal revision of an older synthesis takes that
+# synthesis's stages as hints too (EQUIV_BASE_STAGES): without them the
+# search found no pairing of its registers within 16 minutes, with them it
+# proved the revision in one.
 define equiv_recipe
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
 	$(call equiv_ref,$(DESIGN),$(STD_LIBS) $(MACRO_LIBS),$(EQUIV_DIR)/in/ref.v,$(RTL_FILES)) > $(EQUIV_DIR)/ref.log 2>&1
 	scripts/strip_port.py $(EQUIV_NETLIST) $(DESIGN) scan_out $(EQUIV_DIR)/in/net.v
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	$(if $(EQUIV_BASE_STAGES),cp -r $(EQUIV_BASE_STAGES) $(EQUIV_DIR)/in/base_stages)
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
@@ -45,7 +50,7 @@ define equiv_recipe
 	  echo "control_rule: off"; \
 	  echo "constants: {scan_en: 0}"; \
 	  echo "ignored_cells: [TAPCELL_ASAP7_75t_R]"; \
-	  echo "hints: ['in/stages']"; \
+	  echo "hints: ['in/stages'$(if $(EQUIV_BASE_STAGES),$(comma) 'in/base_stages')]"; \
 	  echo "threads: $(THREADS)"; \
 	  echo "budget_wall_s: 3600"; \
 	  echo "report_json: report.json"; \
