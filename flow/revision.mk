@@ -13,6 +13,10 @@ $(BASE_DIR)/base.done:
 
 base: $(BASE_DIR)/base.done
 
+# The final netlist keeps the base's synthesis apart from the patch.
+equivalence-final: EQUIV_BASE_STAGES = $(BASE_BUILD)/synth/stages
+equivalence-final: $(BASE_DIR)/base.done
+
 # The rebuilt base must give the layout figures that release 1.1 recorded.
 release-1.1: $(BASE_DIR)/base.done
 	git show $(BASE_COMMIT):runs/release_figures.csv > $(BASE_DIR)/recorded_figures.csv
