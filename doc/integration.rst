@@ -10,6 +10,59 @@ carries state.
 Figures marked as measured come from the layout of the run "reset bypass
 and chain end" (*Runs of host_layer*), and will be refreshed at release.
 
+Release 1.2
+-----------
+
+Release 1.2 is a metal revision of release 1.1 (*Metal revision of
+host_layer*). For the chip:
+
+- The abstract is unchanged. ``make check-abstract`` finds the same size,
+  1,615 pins and 377 obstruction rectangles as in release 1.1. The GDS
+  differs on M1 to M4 and the vias V1 to V3 only, inside the block.
+- Software sees register file version 2: CONTROL[1] enables an interrupt
+  on uncorrectable table errors, and ID[31:24] reads 2 (*Interface of
+  host_layer*, section "Register port").
+- Chain 0 is one flop longer and inverts once more (see Test).
+- The timing views were written afresh. ``make compare-views`` sets them
+  beside release 1.1's, written from its own commit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - SS
+     - TT
+     - FF
+   * - ``scan_out[7]`` clock-to-output from ``reg_clk``
+     - +93.6 ps
+     - +53.2 ps on the fall table, whose rise table now has five load
+       points against six
+     - +36.8 ps
+   * - ``phy_cmd[38]`` setup and hold at its port register
+     - 1.5 and 1.7 ps
+     - 1.0 and 1.1 ps
+     - 0.9 and 0.7 ps
+   * - ``reg_clk`` minimum period
+     - 0.9 ps
+     - 0.7 ps
+     - under 0.1 ps
+   * - other arcs that moved more than 0.1 ps
+     - 60, at most 0.47 ps
+     - 54, at most 0.35 ps
+     - 42, at most 0.26 ps
+   * - clock arrival at the 64 sinks of ``clknet_leaf_50_clk``
+     - at most 1.08 ps later
+     - 0.76 ps
+     - 0.61 ps
+
+The last flop of chain 7 (``hold_wdata[1]``) now also drives the write data
+of the CONTROL[1] enable, about 50 um away, which slows ``scan_out[7]``.
+The port keeps its budget of 4.5 ns in functional mode and 4 ns in shift
+mode. The clock leaf of the enable flop gained one sink, which moves the
+arrival at its other sinks, ``command[38]`` among them, by about a
+picosecond. The figures are those of ``make compare-views`` on the build of
+the release 1.2 run (record *Release 1.2*).
+
 Placement
 ---------
 

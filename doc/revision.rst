@@ -142,6 +142,30 @@ runs on M5, enters through an inverter on its true net. The patch therefore
 changes M1 (only where old wiring of a rerouted net is removed), M2 to M4 and
 the vias V1 to V3, and leaves M5 to M9 and V4 to V9 as they were.
 
+Timing
+------
+
+``make patch`` times every path through a patched cell, with extracted
+wires, and fails unless each keeps the flow's margins: 40 ps of setup at SS
+and 15 ps of hold at FF. The worst of them in the release 1.2 build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - path
+     - slack
+   * - setup at SS
+     - ``log_read[2]`` to ``rdata[1]`` through the read data term
+     - +259.0 ps
+   * - hold at FF
+     - ``rdata[26]`` to ``rdata[25]`` on the scan link (``rdata[25]`` takes
+       the ID bit)
+     - +21.1 ps
+
+The block's worst paths are those of release 1.1 (setup +58.9 ps at SS,
+hold +15.1 ps at FF in the flow), on paths that the patch does not touch.
+
 Checks
 ------
 
