@@ -105,6 +105,11 @@ Placed netlist of the first full RTL (``build/host_layer/place.v``,
      - 345
      - 0
 
+On the final netlist of release 1.2 (record *Release 1.2*) chain 0 holds
+2,251 flops with the spare flop that the revision put to use, and inverts.
+Chains 1 to 6 hold 2,250 flops each and do not invert, and chain 7 holds 80.
+Every chain compared without a mismatch (51,900 ns simulated).
+
 None of the 24 enables of the 22 macros was high at a shift edge. The run
 covers 50,940 ns of simulated time and takes 3.3 s of wall time, including the
 netlist copy, the chain table and compilation, or 6 s while a layout stage runs

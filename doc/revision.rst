@@ -128,12 +128,21 @@ Routing
 
 Only the nets that the patch changes are routed. A new net, or one that
 loses a pin, is routed again in full (35 nets). A net that only gains pins
-keeps its wiring, and a branch is routed from its old pin nearest the new
-ones (25 nets: the sixteen counter bits, the decode, reset, scan enable and
-clock nets). Every other net is held. In a scratch session read from the
-patched DEF, each held net's wiring is made special, so that the router can
-neither move nor rip it up, the changed nets and branches are routed on M2
-to M4 alone, and their wiring is spliced into the patched DEF.
+keeps its wiring, and a branch is routed from its driver to the new pins
+(25 nets: fifteen counter bits and the true net of bit 15, the decode,
+write data, reset, scan enable and clock nets). Every other net is held.
+
+In a scratch session read from the patched DEF, each held net's wiring is
+made special, so that the router can neither move nor rip it up. The old
+wiring of each branched net becomes routing obstructions, which the other
+nets keep clear of, except on its driver's pin, and the net keeps only its
+driver and its new pins. The changed nets and branches are routed on M2 to
+M4 alone, in two router calls, and their wiring is spliced into the patched
+DEF, a branch beside its net's old wiring. The session's own markers are
+not judged: the held metal against the obstructions gives spacing markers
+that the merged layout does not have. ``flow/patch_merge.tcl`` checks the
+rules on the merged layout over the area of the changed nets and fails on
+any marker.
 
 The nets that are routed again were chosen so that none of them runs above
 M4 in release 1.1. The clock leaf, the scan enable and the reset copy were

@@ -192,6 +192,16 @@ lines.
      - 0
      - 10,948
      - *Release 1.1*
+   * - release 1.2, metal revision (clean build)
+     - 3423f11 on the layout of 426201e (scripts 9c3e24f)
+     - patch
+     - +58.9
+     - 0
+     - +15.1
+     - 0
+     - 0
+     - 10,948
+     - *Release 1.2*
 
 Pictures of the release layout, without the supply grid and fillers:
 ``host_layer_placed.png`` (placement) and ``host_layer_routed.png`` (routed
@@ -256,3 +266,9 @@ are in each record.
      - PASS; release run PASS
      - none
      - *Release 1.1*
+   * - eighth, release build
+     - release 1.2, metal revision (clean build)
+     - 9c3e24f
+     - PASS; release run PASS
+     - none
+     - *Release 1.2*

@@ -10,13 +10,13 @@ host_layer,cell_area_um2,10758.4
 host_layer,core_area_um2,31605.1
 host_layer,die_area_um2,33257.2
 host_layer,die_aspect,1.99665
-host_layer,excepted_endpoints,5626
+host_layer,excepted_endpoints,5632
 host_layer,exceptions,20
 host_layer,hold_slack_ns,0.014383
 host_layer,max_delays_ns,11.111
 host_layer,period_ns,1.111
-host_layer,power_mw,130.438
+host_layer,power_mw,130.442
 host_layer,setup_slack_ns,0.066566
-host_layer,synth_cells,58369
-host_layer,timed_endpoints,68128
-host_layer,wire_length_um,479074
+host_layer,synth_cells,58092
+host_layer,timed_endpoints,68132
+host_layer,wire_length_um,480021
