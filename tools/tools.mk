@@ -27,16 +27,19 @@ export HOOKS_DIR SYNTH_EFFORT
 # The reference keeps scan_out off, the netlist gets a copy without it, and
 # scan_en is held low. The checker refuses linked paths and inputs in its own
 # folder, so it runs in the resolved build folder with the inputs one below.
-# A netlist that is a metal revision of an older synthesis takes that
-# synthesis's stages as hints too (EQUIV_BASE_STAGES): without them the
-# search found no pairing of its registers within 16 minutes, with them it
-# proved the revision in one.
-define equiv_recipe
+# EQUIV_RENAMES gives an instance of the netlist the name of the RTL register
+# that it holds (a spare flop that a metal revision put to use), since the
+# checker pairs registers by name first and otherwise has to search for a
+# partner within a share of time. EQUIV_HINTS lists the hint folders; each
+# declares its middle netlists as cells, adders and mapped, so two of them
+# clash and their ladder is not taken.
+EQUIV_HINTS ?= in/stages
+
+define equiv_prepare
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
 	$(call equiv_ref,$(DESIGN),$(STD_LIBS) $(MACRO_LIBS),$(EQUIV_DIR)/in/ref.v,$(RTL_FILES)) > $(EQUIV_DIR)/ref.log 2>&1
-	scripts/strip_port.py $(EQUIV_NETLIST) $(DESIGN) scan_out $(EQUIV_DIR)/in/net.v
-	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
-	$(if $(EQUIV_BASE_STAGES),cp -r $(EQUIV_BASE_STAGES) $(EQUIV_DIR)/in/base_stages)
+	scripts/strip_port.py $(EQUIV_NETLIST) $(DESIGN) scan_out $(EQUIV_DIR)/in/net.v $(foreach pair,$(EQUIV_RENAMES),--rename '$(pair)')
+	$(if $(filter in/stages,$(EQUIV_HINTS)),cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages)
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
@@ -50,10 +53,24 @@ define equiv_recipe
 	  echo "control_rule: off"; \
 	  echo "constants: {scan_en: 0}"; \
 	  echo "ignored_cells: [TAPCELL_ASAP7_75t_R]"; \
-	  echo "hints: ['in/stages'$(if $(EQUIV_BASE_STAGES),$(comma) 'in/base_stages')]"; \
+	  $(if $(strip $(EQUIV_HINTS)),echo "hints: [$(subst $(space),$(comma) ,$(foreach hint,$(strip $(EQUIV_HINTS)),'$(hint)'))]";) \
 	  echo "threads: $(THREADS)"; \
 	  echo "budget_wall_s: 3600"; \
 	  echo "report_json: report.json"; \
 	  echo "log_file: eqcheck.log"; } > $(EQUIV_DIR)/job.yaml
+endef
+
+define equiv_recipe
+	$(equiv_prepare)
 	$(call equiv_run,$(EQUIV_DIR),job.yaml)
+endef
+
+# A refusal test passes only where the checker finds a difference (exit 1)
+# at the named output, not where it gives no answer.
+define equiv_refusal
+	$(equiv_prepare)
+	$(call equiv_run,$(EQUIV_DIR),job.yaml) > $(EQUIV_DIR)/run.log 2>&1; status=$$?; \
+	if [ $$status -ne 1 ]; then echo "the equivalence job ended with exit $$status, not with a difference"; exit 1; fi
+	grep -q "Verdict: NOT-EQUIVALENT (exit 1)" $(EQUIV_DIR)/eqcheck.log
+	grep -qF '"why":"the designs differ at $(1) ' $(EQUIV_DIR)/report.json
 endef
