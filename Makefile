@@ -36,9 +36,10 @@ FINAL_DONE      := $(BUILD_DIR)/patch.done
 PDN_DONE        := $(BUILD_DIR)/patch.done
 FINAL_STAGE     := patch
 FLOORPLAN_CHECK := check-floorplan-final
-REVISION_CHECKS := release-1.1 test-release-1.1 check-abstract test-check-abstract compare-views
+REVISION_CHECKS := test-equivalence-final release-1.1 test-release-1.1 check-abstract test-check-abstract compare-views
 # The spare flop that release 1.2 put to use, and the RTL register it holds
-CENSUS_REGISTERS := --register spare_register_file_sdfhx1_0=u_register_file.uncorrected_irq_enable
+SPARE_REGISTERS  := spare_register_file_sdfhx1_0=u_register_file.uncorrected_irq_enable
+CENSUS_REGISTERS := $(addprefix --register ,$(SPARE_REGISTERS))
 else
 FINAL_DONE      := $(BUILD_DIR)/finish.done
 PDN_DONE        := $(BUILD_DIR)/pdn.done

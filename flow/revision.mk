@@ -13,9 +13,28 @@ $(BASE_DIR)/base.done:
 
 base: $(BASE_DIR)/base.done
 
-# The final netlist keeps the base's synthesis apart from the patch.
-equivalence-final: EQUIV_BASE_STAGES = $(BASE_BUILD)/synth/stages
-equivalence-final: $(BASE_DIR)/base.done
+# EQUIVALENCE OF THE REVISION
+# The patched netlist is the base's synthesis of the old RTL with spare cells
+# reconnected, so no synthesis stages lead to it and the job takes no hints.
+# The spare flop stands under the name of the RTL register that it holds.
+ifeq ($(LAYOUT),revision)
+equivalence-final: EQUIV_HINTS =
+equivalence-final: EQUIV_RENAMES = $(SPARE_REGISTERS)
+
+# The job must find the difference in a patched netlist whose ID bits 24 and
+# 25 keep their release 1.1 data pins.
+EQUIV_REFUSAL_DIR = $(realpath $(BUILD_DIR))/tests/equivalence_id_unswapped
+test-equivalence-final: EQUIV_HINTS =
+test-equivalence-final: EQUIV_RENAMES = $(SPARE_REGISTERS)
+test-equivalence-final: EQUIV_NETLIST = $(BUILD_DIR)/tests/id_unswapped.v
+test-equivalence-final: EQUIV_DIR = $(EQUIV_REFUSAL_DIR)
+test-equivalence-final: $(FINAL_DONE) $(BUILD_DIR)/synth.done
+	mkdir -p $(BUILD_DIR)/tests
+	scripts/swap_pin_nets.py $(BUILD_DIR)/final/$(DESIGN).v 'u_register_file.rdata[24]$$_SDFF_PP0_' \
+	  'u_register_file.rdata[25]$$_DFF_P_' D $(BUILD_DIR)/tests/id_unswapped.v
+	$(call equiv_refusal,reg_rdata[24])
+	@echo "the equivalence job refused the patched netlist with ID bits 24 and 25 unswapped"
+endif
 
 # The rebuilt base must give the layout figures that release 1.1 recorded.
 release-1.1: $(BASE_DIR)/base.done
@@ -63,7 +82,7 @@ patch: $(BUILD_DIR)/patch.done
 check-floorplan-final: $(FINAL_DONE)
 	CHECK_DEF=$(BUILD_DIR)/final/$(DESIGN).def $(call pnr_run,$(LOG_DIR)/check_floorplan_final,scripts/check_floorplan.tcl)
 
-.PHONY: base release-1.1 test-release-1.1 patch check-floorplan-final
+.PHONY: base release-1.1 test-release-1.1 patch check-floorplan-final test-equivalence-final
 
 # ABSTRACT
 # The revised block must present the abstract of release 1.1: the same size,
