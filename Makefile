@@ -341,6 +341,7 @@ clean-flow:
 	rm -rf $(BUILD_DIR)
 
 include flow/revision.mk
+include flow/release_1_2.mk
 include flow/handoff.mk
 include flow/ir.mk
 include flow/trial_top.mk

@@ -1,8 +1,10 @@
 #!/usr/bin/env python3
-"""Compare two LEF abstracts of one block: size, pins and obstructions.
+"""Compare two LEF abstracts of one block: size, pins, pin order and obstructions.
 
 Each pin is compared by direction, use and the rectangles of its ports,
-layer by layer, and the obstructions by their rectangles, layer by layer.
+layer by layer, the signal pins that both hold by their order in the macro,
+and the obstructions by their rectangles, layer by layer. --no-obstructions
+leaves the obstructions out, for a new layout of the same outline and pins.
 Any difference, a macro missing from either file or a file with no pin
 stops it.
 """
@@ -57,11 +59,19 @@ def shapes(text):
     return sorted(found)
 
 
+def signal_order(pins, other):
+    """Names of the signal pins that both abstracts hold, in the order of the first."""
+    # Supply pins are left out: release 1.2's abstract lists VDD and VSS
+    # ahead of the signal pins and release 1.1's after them.
+    return [name for name, (_, use, _) in pins.items() if name in other and use not in ("POWER", "GROUND")]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--top", required=True)
     parser.add_argument("base")
     parser.add_argument("revised")
+    parser.add_argument("--no-obstructions", action="store_true", help="compare size and pins only")
     args = parser.parse_args()
 
     base_size, base_pins, base_obstruction = read_abstract(args.base, args.top)
@@ -76,12 +86,25 @@ def main():
             differences.append(f"pin {name} is new")
         elif pins[name] != base_pins[name]:
             differences.append(f"pin {name} differs in direction, use or shapes")
-    if obstruction != base_obstruction:
+
+    # PIN ORDER
+    base_order = signal_order(base_pins, pins)
+    order = signal_order(pins, base_pins)
+    for position, (base_name, name) in enumerate(zip(base_order, order)):
+        if base_name != name:
+            differences.append(f"pin order differs at position {position} ({name} against {base_name})")
+            break
+
+    if not args.no_obstructions and obstruction != base_obstruction:
         differences.append(f"obstructions differ ({len(obstruction)} rectangles against {len(base_obstruction)})")
     if differences:
         fail("; ".join(differences[:10]))
-    print(f"ABSTRACT CHECK PASSED: size {' x '.join(size)}, {len(pins)} pins, "
-          f"{len(obstruction)} obstruction rectangles as in {args.base}")
+    if args.no_obstructions:
+        obstructions = "obstructions not compared"
+    else:
+        obstructions = f"{len(obstruction)} obstruction rectangles"
+    print(f"ABSTRACT CHECK PASSED: size {' x '.join(size)}, {len(pins)} pins, signal pins in the same order, "
+          f"{obstructions} as in {args.base}")
 
 
 if __name__ == "__main__":

@@ -4,7 +4,8 @@
 Each arc is a pin, its related pin and its timing type, and its tables are
 compared value by value. The largest difference of each arc over the
 threshold is listed. An arc that only one view has is listed too. A view
-with no arc stops it.
+with no arc stops it. With --interface the pins are compared as well, and a
+pin that only one view has or whose direction differs stops it.
 """
 import argparse
 import re
@@ -29,12 +30,28 @@ def blocks(text, keyword):
         yield match.group(1), text[match.end():index - 1]
 
 
-def arcs(path):
+def read(path):
     try:
         text = open(path).read()
     except OSError as error:
         fail(f"{path}: {error.strerror}")
-    text = re.sub(r"\\\n", " ", text)
+    return re.sub(r"\\\n", " ", text)
+
+
+def directions(text, path):
+    """Direction of each pin, bus members included."""
+    found = {}
+    for pin, pin_body in blocks(text, "pin"):
+        direction = re.search(r"^\s*direction\s*:\s*(\w+)\s*;", pin_body, re.M)
+        if not direction:
+            fail(f"{path}: pin {pin} has no direction")
+        found[pin] = direction.group(1)
+    if not found:
+        fail(f"{path} has no pin")
+    return found
+
+
+def arcs(text, path):
     found = {}
     for pin, pin_body in blocks(text, "pin"):
         for _, timing in blocks(pin_body, "timing"):
@@ -58,10 +75,14 @@ def main():
     parser.add_argument("base")
     parser.add_argument("revised")
     parser.add_argument("--threshold", type=float, default=0.1, help="in the views' time unit")
+    parser.add_argument("--interface", action="store_true",
+                        help="fail on a pin missing from either view or with another direction")
     args = parser.parse_args()
 
-    base = arcs(args.base)
-    revised = arcs(args.revised)
+    base_text = read(args.base)
+    revised_text = read(args.revised)
+    base = arcs(base_text, args.base)
+    revised = arcs(revised_text, args.revised)
     moved = []
     for key in sorted(set(base) | set(revised)):
         if key not in revised or key not in base:
@@ -78,6 +99,22 @@ def main():
     print(f"arcs: {len(revised)} in the revision, {len(base)} in the base, {len(moved)} differ by more than {args.threshold}")
     for largest, (pin, related, kind), text in sorted(moved, reverse=True):
         print(f"  {pin} from {related} ({kind}): {text}")
+
+    # PINS
+    if args.interface:
+        base_pins = directions(base_text, args.base)
+        pins = directions(revised_text, args.revised)
+        differences = []
+        for pin in sorted(set(base_pins) | set(pins)):
+            if pin not in pins:
+                differences.append(f"pin {pin} is missing from {args.revised}")
+            elif pin not in base_pins:
+                differences.append(f"pin {pin} is not in {args.base}")
+            elif pins[pin] != base_pins[pin]:
+                differences.append(f"pin {pin} is {pins[pin]}, {base_pins[pin]} in {args.base}")
+        if differences:
+            fail("; ".join(differences[:10]))
+        print(f"pins: {len(pins)} in both views, each in the same direction")
 
 
 if __name__ == "__main__":
