@@ -1,8 +1,26 @@
 DESIGN       := host_layer
-BUILD_DIR    ?= build/$(DESIGN)
 THREADS      := 4
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 SDC_FILE     := constraints/func.sdc
+
+# GRADES
+# The 900 MHz grade (DDR5-7200) is the default. GRADE=8000 builds the
+# DDR5-8000 grade, clk at 1000 MHz on the same outline and pins, with every
+# stage run on the current RTL in a build folder of its own.
+GRADE ?= 7200
+ifeq ($(GRADE),7200)
+NAME := $(DESIGN)
+else ifeq ($(GRADE),8000)
+NAME         := $(DESIGN)_8000
+SDC_FILE     := constraints/func_8000.sdc
+LAYOUT       := full
+GRADE_INPUTS := flow/settings_8000.tcl flow/pins_release_1_1.csv
+GRADE_CHECKS := check-grade-sdc check-pin-table test-grade-inputs release-1.2 test-release-1.2 \
+                check-abstract-1.2 test-check-abstract-1.2 compare-views-1.2 test-compare-views-1.2
+else
+$(error GRADE is 7200 or 8000, not $(GRADE))
+endif
+BUILD_DIR ?= build/$(NAME)
 SHIFT_SDC    := constraints/shift.sdc
 MACROS       := fakeram7_128x64 fakeregfile_128x64
 
@@ -47,7 +65,7 @@ FINAL_STAGE     := eco
 FLOORPLAN_CHECK := check-floorplan
 endif
 
-export DESIGN BUILD_DIR THREADS PLATFORM_DIR SDC_FILE SHIFT_SDC MACROS
+export DESIGN NAME GRADE BUILD_DIR THREADS PLATFORM_DIR SDC_FILE SHIFT_SDC MACROS
 export TOP := $(DESIGN)
 
 include tools/tools.mk
@@ -72,7 +90,7 @@ define hash_inputs
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-FLOW_COMMON := flow/common.tcl flow/settings.tcl tools/tools.mk $(wildcard $(HOOKS_DIR)/*.tcl)
+FLOW_COMMON := flow/common.tcl flow/settings.tcl $(GRADE_INPUTS) tools/tools.mk $(wildcard $(HOOKS_DIR)/*.tcl)
 
 # SYNTHESIS
 SYNTH_INPUTS = $(RTL_FILES) tools/synth.tcl $(SDC_FILE) tools/tools.mk
@@ -264,7 +282,7 @@ images: $(BUILD_DIR)/place.done
 # the supply grid. A palette of 32 colours keeps each under a few hundred kB.
 pictures: $(FINAL_DONE)
 	for view in place:placed final/$(DESIGN):routed; do \
-	  png=runs/$(DESIGN)_$${view##*:}.png; \
+	  png=runs/$(NAME)_$${view##*:}.png; \
 	  IMAGE_DEF=$(BUILD_DIR)/$${view%%:*}.def IMAGE_PNG=$$png IMAGE_RESOLUTION=0.2 IMAGE_SIGNALS_ONLY=1 \
 	    QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/image.tcl > $(LOG_DIR)/image_$${view##*:}.log 2>&1 || exit 1; \
 	  convert $$png -colors 32 PNG8:$$png || exit 1; \
@@ -285,7 +303,7 @@ test-check-targets: $(FINAL_DONE)
 # the sign-off command and then the comparison of the IR estimate with
 # sign-off's drop. All parts always run, and the target fails if any of them
 # fails.
-SIGNOFF_OUT   ?= build/signoff/$(DESIGN)
+SIGNOFF_OUT   ?= build/signoff/$(NAME)
 SIGNOFF_FLAGS ?= --record
 FINAL_NETLIST = $(BUILD_DIR)/final/$(DESIGN).v
 FINAL_CHAINS = $(BUILD_DIR)/final/scan_chains.txt
@@ -303,11 +321,11 @@ signoff: $(FINAL_DONE)
 	status=0; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) check-handoff || { echo "OWN CHECK FAILED: check-handoff"; status=1; }; \
-	for target in $(REVISION_CHECKS); do \
+	for target in $(REVISION_CHECKS) $(GRADE_CHECKS); do \
 	  $(MAKE) $$target || { echo "OWN CHECK FAILED: $$target"; status=1; }; \
 	done; \
 	$(MAKE) trial-top || { echo "OWN CHECK FAILED: trial-top"; status=1; }; \
-	signoff run signoff/$(DESIGN).toml -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/$(NAME).toml -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) ir-compare || { echo "OWN CHECK FAILED: ir-compare"; status=1; }; \
 	exit $$status
 
@@ -342,6 +360,7 @@ clean-flow:
 
 include flow/revision.mk
 include flow/release_1_2.mk
+include flow/grade.mk
 include flow/handoff.mk
 include flow/ir.mk
 include flow/trial_top.mk

@@ -1,5 +1,7 @@
 # CLOCKS
-create_clock -name clk -period 1111 [get_ports clk]
+# The 900 MHz grade; a faster grade sets clk_period_ps before it reads this file.
+if {![info exists clk_period_ps]} { set clk_period_ps 1111 }
+create_clock -name clk -period $clk_period_ps [get_ports clk]
 create_clock -name reg_clk -period 10000 [get_ports reg_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
@@ -70,7 +72,7 @@ set_output_delay {*}$reg_clk_ref -min 0 [get_ports {scan_out[7]}]
 # RESETS
 # rst_n asserts asynchronously and is released through a two-flop synchronizer,
 # and it also gates the five handshake outputs. Bound it to one clk period.
-set_max_delay 1111 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $clk_period_ps -ignore_clock_latency -from [get_ports rst_n]
 # Removal and hold against an asynchronous edge are meaningless, so only the bound stays.
 set_false_path -hold -from [get_ports rst_n]
 # reg_rst_n is released through its own synchronizer on reg_clk. Bound it to one reg_clk period.
@@ -81,9 +83,9 @@ set_false_path -hold -from [get_ports reg_rst_n]
 # CLOCK DOMAIN CROSSINGS
 # Every clk to reg_clk crossing is a two-flop synchronizer or data held
 # stable until a synchronized flag. One clk period bounds the skew between bits.
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+set_max_delay $clk_period_ps -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
 # The same bound for crossings from reg_clk into clk.
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay $clk_period_ps -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
 # Hold between unrelated clocks is not checked. The synchronizers handle capture.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 # The same for crossings from reg_clk into clk.

@@ -149,42 +149,70 @@ proc edge_span {edge x0 x1} {
   return [format "%s:%.3f-%.3f" $edge $x0 $x1]
 }
 
-place_pin -pin_name clk -layer $pin_layer_vertical -location [list [expr {$die_width / 2}] 0] -force_to_die_boundary
+# A grade that must drop in for an earlier release takes that release's pin
+# shapes from a table, and each is read back to see that it stands exactly there.
+if {$pin_table ne ""} {
+  set table [open $pin_table]
+  set placed 0
+  while {[gets $table line] >= 0} {
+    if {[string match #* $line] || [string match pin,* $line]} continue
+    lassign [split $line ,] name layer x0 y0 x1 y1
+    place_pin -pin_name $name -layer $layer -location [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] \
+      -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+    set bterm [[block] findBTerm $name]
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set unit [[block] getDbUnitsPerMicron]
+    set found [list [expr {[$box xMin] / double($unit)}] [expr {[$box yMin] / double($unit)}] \
+                    [expr {[$box xMax] / double($unit)}] [expr {[$box yMax] / double($unit)}]]
+    foreach want [list $x0 $y0 $x1 $y1] have $found {
+      if {abs($want - $have) > 0.0005} { error "FLOORPLAN: pin $name stands at $found, not at $x0 $y0 $x1 $y1" }
+    }
+    incr placed
+  }
+  close $table
+  set signals 0
+  foreach bterm [[block] getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} { incr signals }
+  }
+  if {$placed != $signals} { error "FLOORPLAN: $pin_table places $placed of $signals pins" }
+} else {
+  place_pin -pin_name clk -layer $pin_layer_vertical -location [list [expr {$die_width / 2}] 0] -force_to_die_boundary
 
-for {set lane 0} {$lane < $lanes} {incr lane} {
-  set x0 [expr {$m + $lane * $slice_pitch + 0.5}]
-  set x1 [expr {$m + ($lane + 1) * $slice_pitch - 0.5}]
+  for {set lane 0} {$lane < $lanes} {incr lane} {
+    set x0 [expr {$m + $lane * $slice_pitch + 0.5}]
+    set x1 [expr {$m + ($lane + 1) * $slice_pitch - 0.5}]
+    set south {}
+    set north {}
+    foreach bus {phy_wrdata phy_rddata} { lappend south {*}[bus_bits $bus [expr {64 * $lane}] [expr {64 * $lane + 63}]] }
+    foreach bus {phy_wrcrc phy_rdcrc} { lappend south {*}[bus_bits $bus [expr {8 * $lane}] [expr {8 * $lane + 7}]] }
+    foreach bus {media_req_data media_rsp_data} { lappend north {*}[bus_bits $bus [expr {64 * $lane}] [expr {64 * $lane + 63}]] }
+    set_io_pin_constraint -pin_names [ports_of $south] -region [edge_span bottom $x0 $x1]
+    set_io_pin_constraint -pin_names [ports_of $north] -region [edge_span top $x0 $x1]
+  }
+  set lane_buses {phy_wrdata phy_rddata phy_wrcrc phy_rdcrc media_req_data media_rsp_data}
   set south {}
   set north {}
-  foreach bus {phy_wrdata phy_rddata} { lappend south {*}[bus_bits $bus [expr {64 * $lane}] [expr {64 * $lane + 63}]] }
-  foreach bus {phy_wrcrc phy_rdcrc} { lappend south {*}[bus_bits $bus [expr {8 * $lane}] [expr {8 * $lane + 7}]] }
-  foreach bus {media_req_data media_rsp_data} { lappend north {*}[bus_bits $bus [expr {64 * $lane}] [expr {64 * $lane + 63}]] }
-  set_io_pin_constraint -pin_names [ports_of $south] -region [edge_span bottom $x0 $x1]
-  set_io_pin_constraint -pin_names [ports_of $north] -region [edge_span top $x0 $x1]
-}
-set lane_buses {phy_wrdata phy_rddata phy_wrcrc phy_rdcrc media_req_data media_rsp_data}
-set south {}
-set north {}
-set west {}
-foreach port [get_ports *] {
-  set name [get_full_name $port]
-  regsub {\[.*} $name {} bus
-  if {$name eq "clk" || [lsearch $lane_buses $bus] >= 0} continue
-  if {[string match phy_* $name] || $name eq "rst_n"} {
-    lappend south $name
-  } elseif {[string match media_* $name]} {
-    lappend north $name
-  } elseif {[string match reg_* $name] || [string match scan_* $name]} {
-    lappend west $name
-  } else {
-    error "FLOORPLAN: no edge for port $name"
+  set west {}
+  foreach port [get_ports *] {
+    set name [get_full_name $port]
+    regsub {\[.*} $name {} bus
+    if {$name eq "clk" || [lsearch $lane_buses $bus] >= 0} continue
+    if {[string match phy_* $name] || $name eq "rst_n"} {
+      lappend south $name
+    } elseif {[string match media_* $name]} {
+      lappend north $name
+    } elseif {[string match reg_* $name] || [string match scan_* $name]} {
+      lappend west $name
+    } else {
+      error "FLOORPLAN: no edge for port $name"
+    }
   }
+  set_io_pin_constraint -pin_names $south -region bottom:*
+  set_io_pin_constraint -pin_names $north -region top:*
+  set_io_pin_constraint -pin_names $west -region left:*
+  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
+    -min_distance $pin_min_distance -min_distance_in_tracks
 }
-set_io_pin_constraint -pin_names $south -region bottom:*
-set_io_pin_constraint -pin_names $north -region top:*
-set_io_pin_constraint -pin_names $west -region left:*
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
-  -min_distance $pin_min_distance -min_distance_in_tracks
 
 # SUPPLIES
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

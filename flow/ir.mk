@@ -1,7 +1,7 @@
 # IR ESTIMATE
 # The estimate prices the macros from the locked limits, so a change there
 # must run it again.
-IR_INPUTS += signoff/$(DESIGN).limits.toml
+IR_INPUTS += signoff/$(NAME).limits.toml
 
 # The estimate must refuse pads 80 um apart (four VDD and three VSS), which
 # leave the read tag table 2.8% down on VDD. It runs in a folder of its own,

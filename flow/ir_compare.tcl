@@ -43,7 +43,7 @@ set build $out_dir
 source flow/bumps.tcl
 
 # MACRO ADDER
-set limits_file signoff/$top.limits.toml
+set limits_file signoff/$::env(NAME).limits.toml
 set limits [open $limits_file]
 set macro_adder {}
 while {[gets $limits line] >= 0} {

@@ -117,7 +117,7 @@ set logic_scale   [expr {$workload_logic_mw / (1000 * $logic_power)}]
 # MACRO POWER
 # Sign-off adds the locked power of each macro master to the Liberty view's
 # own, so the estimate reads the same figure from the limits file.
-set limits_file signoff/$top.limits.toml
+set limits_file signoff/$::env(NAME).limits.toml
 set limits [open $limits_file]
 set macro_adder {}
 while {[gets $limits line] >= 0} {

@@ -33,6 +33,7 @@ set tap_distance     25.0
 set pin_layer_vertical   M5
 set pin_layer_horizontal M4
 set pin_min_distance     2               ;# tracks
+set pin_table            ""              ;# pin shapes of an earlier release, for a drop-in grade
 
 # ROUTING
 set signal_layers    M2-M7
@@ -73,3 +74,8 @@ set spare_cells      {INVx2 4 BUFx2 2 NAND2x1 3 NOR2x1 2 AOI22x1 2 OAI22x1 2 XOR
 set spare_tie        TIELOx1             ;# one a cluster, on every spare input
 set spare_grid       {8 3}               ;# columns and rows of clusters over the core
 set spare_unit_cells 50                  ;# smaller units (the reset synchronizers) have the grid only
+
+# GRADE
+if {[info exists ::env(GRADE)] && [file exists flow/settings_$::env(GRADE).tcl]} {
+  source flow/settings_$::env(GRADE).tcl
+}
