@@ -82,7 +82,7 @@ VIEW_CORNERS := ss tt ff
 compare-views-1.2: $(RELEASE_1_2_DIR)/release.done
 	for corner in $(VIEW_CORNERS); do \
 	  report=$(BUILD_DIR)/view_changes_1_2_$$corner.rpt; \
-	  scripts/compare_views.py --interface $(RELEASE_1_2_VIEWS)/$(DESIGN)_$$corner.lib $(HANDOFF_DIR)/$(DESIGN)_$$corner.lib \
+	  scripts/compare_views.py --interface --first $(RELEASE_1_2_VIEWS)/$(DESIGN)_$$corner.lib $(HANDOFF_DIR)/$(DESIGN)_$$corner.lib \
 	    > $$report || exit 1; \
 	  scripts/compare_arrivals.py $(RELEASE_1_2_VIEWS)/clock_arrivals_$$corner.tsv \
 	    $(HANDOFF_DIR)/clock_arrivals_$$corner.tsv >> $$report || exit 1; \

@@ -75,6 +75,9 @@ def main():
     parser.add_argument("base")
     parser.add_argument("revised")
     parser.add_argument("--threshold", type=float, default=0.1, help="in the views' time unit")
+    parser.add_argument("--first", action="store_true",
+                        help="compare the first entry of each table (least slew and load), signed, for views "
+                             "whose tables have other indices")
     parser.add_argument("--interface", action="store_true",
                         help="fail on a pin missing from either view or with another direction")
     args = parser.parse_args()
@@ -89,14 +92,30 @@ def main():
             moved.append((float("inf"), key, "only in " + ("the base" if key in base else "the revision")))
             continue
         largest = 0.0
+        signed = 0.0
         for (name, old), (_, new) in zip(base[key], revised[key]):
+            if args.first:
+                if not old or not new:
+                    fail(f"arc {key[0]} from {key[1]} ({key[2]}) has an empty {name} table")
+                if abs(new[0] - old[0]) > largest:
+                    largest, signed = abs(new[0] - old[0]), new[0] - old[0]
+                continue
             if len(old) != len(new):
                 largest = float("inf")
                 break
             largest = max([largest] + [abs(a - b) for a, b in zip(old, new)])
         if largest > args.threshold:
-            moved.append((largest, key, f"{largest:.2f}"))
+            moved.append((largest, key, f"{signed:+.2f}" if args.first else f"{largest:.2f}"))
     print(f"arcs: {len(revised)} in the revision, {len(base)} in the base, {len(moved)} differ by more than {args.threshold}")
+    if args.first:
+        kinds = {}
+        for largest, (pin, related, kind), text in moved:
+            if largest != float("inf"):
+                kinds.setdefault(kind, []).append(float(text))
+        for kind in sorted(kinds):
+            changes = kinds[kind]
+            print(f"  {kind}: {len(changes)} arcs moved, from {min(changes):+.2f} to {max(changes):+.2f}, "
+                  f"mean {sum(changes) / len(changes):+.2f}")
     for largest, (pin, related, kind), text in sorted(moved, reverse=True):
         print(f"  {pin} from {related} ({kind}): {text}")
 
