@@ -108,11 +108,14 @@ foreach inst $cells {
 # Standard-cell power that sign-off measured on the workload at TT, on the
 # layout of the run "reset bypass and chain end". Registers, clock gates and
 # the tree allowance take the sequential and clock groups, the other cells
-# the combinational group.
+# the combinational group. Both were measured with clk at 1,111 ps, so they
+# scale with the clock of the grade being built.
+set workload_period_ps  1111.0
 set workload_clocked_mw 20.02
 set workload_logic_mw   5.11
-set clocked_scale [expr {$workload_clocked_mw / (1000 * $clocked_power)}]
-set logic_scale   [expr {$workload_logic_mw / (1000 * $logic_power)}]
+set clock_ratio   [expr {$workload_period_ps / [get_property [get_clocks clk] period]}]
+set clocked_scale [expr {$clock_ratio * $workload_clocked_mw / (1000 * $clocked_power)}]
+set logic_scale   [expr {$clock_ratio * $workload_logic_mw / (1000 * $logic_power)}]
 
 # MACRO POWER
 # Sign-off adds the locked power of each macro master to the Liberty view's
