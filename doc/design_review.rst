@@ -422,3 +422,66 @@ The last column names the check that covers each fix.
      - note
      - ``placement`` added to the frozen table
      - sign-off frozen
+
+Review of the DDR5-8000 plan
+----------------------------
+
+The plan of the DDR5-8000 grade (*DDR5-8000 grade of host_layer*, section
+"Plan") was read against the SRAM access, the send path to the PHY pins, the
+320-bit buses across the ten buffer macros, the one-cycle free-tag loop,
+hold at FF with more SLVT, and IR at the new power. The flow is fast enough
+that attempts 1 and 2 had been laid out before the reading, so it read the
+plan together with attempt 2's reports and a timing run of its own on
+attempt 2 at SS (+86.6 ps against sign-off's +86.7 ps). Every budget held in
+attempt 2. The testbench, power and IR were not run by the reading.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 10 30 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - the plan called 218 ps the SRAM's access and setup; the views give
+       218 ps of access alone, 239.8 ps under the late derate, plus 50 ps of
+       setup, 72 ps more than the plan said
+     - note
+     - figures corrected in the plan; the class keeps +509.1 ps
+     - path classes
+   * - G2
+     - the record named the read CRC as attempt 2's worst path, but it is
+       the media response input bus (+84.1 ps in the flow, +86.7 ps in
+       sign-off), set by hold buffers, with the worst FF hold on the same
+       bus, so skew on the CRC could not raise the worst slack; the CRC's
+       41 ps of skew is 14.7 ps net of reconvergence credit
+     - serious
+     - record corrected, the bus named as the limiting path and skew taken
+       off the CRC in the plan
+     - path classes, sign-off slack
+   * - G3
+     - the specification's latency limits are in cycles, so a media
+       controller with a fixed 270 ns read latency takes 270 cycles at
+       1000 MHz, past the 255 that keep two cycles a burst; the chip's
+       reference arrival at the port registers moved by +16.1 ps at SS
+     - note
+     - both stated in the integration notes for the grade; the grade has
+       its own views and reference arrivals
+     - compare-views-1.2, check-handoff
+   * - G4
+     - the IR estimate scaled the standard cells to the 900 MHz workload's
+       25.13 mW whatever the clock, so the grade's estimate left out about
+       2.8 mW
+     - serious
+     - the workload figures scale with the period (27.92 mW at 1,000 ps;
+       the 900 MHz estimate is unchanged)
+     - ir-estimate, ir-compare (VDD +0.30%, VSS 0.00% against sign-off)
+   * - G5
+     - the tag and entry allocators are one-cycle loops of 22 cells and
+       keep +151.9 and +120.4 ps at SS; neither can be pipelined without
+       changing the allocation
+     - note
+     - listed as open for the grade
+     - path classes

@@ -95,6 +95,11 @@ shift mode, because the board delays do not scale with the tester clock.
 The flow itself times ``scan_en`` as a live input on ``clk`` instead of the
 case analysis of the modes, so that shift paths are seen by repair.
 
+The DDR5-8000 grade (``GRADE=8000``) reads ``constraints/func_8000.sdc``,
+which sets ``clk_period_ps`` to 1000 ahead of the functional constraints and
+is generated from them by ``make grade-sdc``. Every bound that follows the
+period (the ``rst_n`` bound and the crossing bounds) takes it from there.
+
 Floorplan
 ---------
 

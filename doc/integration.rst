@@ -63,6 +63,74 @@ arrival at its other sinks, ``command[38]`` among them, by about a
 picosecond. The figures are those of ``make compare-views`` on the build of
 the release 1.2 run (record *Release 1.2*).
 
+DDR5-8000 grade
+---------------
+
+The DDR5-8000 grade (release 2.0, *DDR5-8000 grade of host_layer*) is a new
+layout of the same RTL with ``clk`` at 1000 MHz. It drops into the place of
+release 1.1 or 1.2 without change to the chip's floorplan: ``make
+check-abstract-1.2`` finds the same size, 1,615 pins and signal pin order as
+in release 1.2, every pin has the same direction in the views, and sign-off's
+frozen check holds the ports, pins, pin order, outline and the M8/M9 grid to
+release 1.1. Inside the block everything is new, so the obstructions and the
+GDS below M8 differ. Its timing views, SPEF and clock arrivals are its own
+and must be read for the chip's timing. ``make compare-views-1.2`` compares
+them with release 1.2's at the least slew and load of each table (figures of
+the release 2.0 build, commit ebb18ef):
+
+.. list-table::
+   :header-rows: 1
+
+   * - change against release 1.2 (ps)
+     - SS
+     - TT
+     - FF
+   * - ``clk`` minimum period
+     - -144.1 (908.1)
+     - -99.4 (645.3)
+     - -72.5 (506.9)
+   * - input setup arcs, 775
+     - -134.9 to +88.9, mean -28.4
+     - -84.8 to +50.7, mean -19.4
+     - -62.4 to +31.8, mean -14.7
+   * - input hold arcs, 773
+     - -71.5 to +119.3, mean +26.5
+     - -37.9 to +73.4, mean +18.4
+     - -21.6 to +50.9, mean +13.8
+   * - clock-to-output arcs, 795
+     - -118.6 to +57.6, mean -13.2
+     - -86.6 to +30.1, mean -9.4
+     - -71.5 to +19.6, mean -7.3
+   * - clock arrival at a register, 15,856 pins
+     - at most 47.5
+     - at most 40.3
+     - at most 36.3
+   * - reference arrival of ``clk`` (release 1.2: 216.0, 161.7, 132.3)
+     - 227.5
+     - 168.8
+     - 137.2
+   * - reference arrival of ``reg_clk``
+     - 53.4
+     - 40.1
+     - 32.5
+
+Input hold arcs grew by up to 119 ps at SS, since the hold buffers and the
+input registers of each port stand elsewhere in the new placement. A chip balanced to release 1.2's
+reference arrival loses about 7 ps of input hold at FF on the grade, which
+takes the worst port (``media_rsp_data``, +13.3 ps in sign-off) to about
++6 ps. Balance the chip to the grade's own reference arrivals and views.
+
+Power is 139.7 mW in sign-off at 1.000 ns (130.4 mW at 900 MHz), 111.6 mW of
+it in the macros, and the static drop is 1.42% on VDD (9.92 mV) and 1.32% on
+VSS (9.25 mV), both at the read tag table, against 1.32% and 1.23%. The pad
+array and its pitch are unchanged.
+
+The specification's latency limits are in cycles, and they hold at 1000 MHz
+in cycles. A media controller or host whose latency is fixed in ns has 10%
+fewer ns to meet them: a media read latency of 270 ns is 270 cycles, past
+the 255 that keep two cycles a burst, and a write completion latency of
+210 ns is past the 200-cycle limit.
+
 Placement
 ---------
 

@@ -272,3 +272,22 @@ are in each record.
      - PASS; release run PASS
      - none
      - *Release 1.2*
+   * - ninth, release build
+     - release 1.2 rebuilt with the revision's equivalence job mended (clean
+       build)
+     - dc60430
+     - PASS; release run PASS
+     - none
+     - *Release 1.2*, section "Clean rebuild"
+   * - timing subset, ``--only``
+     - DDR5-8000 grade, attempt 2 (``build/host_layer_8000``)
+     - 6f9bbbb
+     - PARTIAL, 8 passed
+     - none
+     - *DDR5-8000 grade of host_layer*
+   * - tenth, release build
+     - release 2.0, DDR5-8000 grade (clean build)
+     - ebb18ef
+     - PASS; release run PASS
+     - none
+     - *Release 2.0*

@@ -20,3 +20,24 @@ host_layer,setup_slack_ns,0.066566
 host_layer,synth_cells,58092
 host_layer,timed_endpoints,68132
 host_layer,wire_length_um,480021
+host_layer_8000,bench_cycles,5522
+host_layer_8000,bench_read_cycles_per_burst,2
+host_layer_8000,bench_read_cycles_per_burst_host5,2
+host_layer_8000,bench_read_cycles_per_burst_host6,2
+host_layer_8000,bench_read_cycles_per_burst_latency320,2.508
+host_layer_8000,bench_send_latency_cycles,6
+host_layer_8000,bench_write_cycles_per_burst,2
+host_layer_8000,cell_area_um2,10838.2
+host_layer_8000,core_area_um2,31605.1
+host_layer_8000,die_area_um2,33257.2
+host_layer_8000,die_aspect,1.99665
+host_layer_8000,excepted_endpoints,5632
+host_layer_8000,exceptions,20
+host_layer_8000,hold_slack_ns,0.013302
+host_layer_8000,max_delays_ns,11
+host_layer_8000,period_ns,1
+host_layer_8000,power_mw,139.749
+host_layer_8000,setup_slack_ns,0.086684
+host_layer_8000,synth_cells,58402
+host_layer_8000,timed_endpoints,68132
+host_layer_8000,wire_length_um,466866
