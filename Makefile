@@ -360,7 +360,9 @@ clean-flow:
 
 include flow/revision.mk
 include flow/release_1_2.mk
+include flow/release_2_0.mk
 include flow/grade.mk
+include flow/analysis.mk
 include flow/handoff.mk
 include flow/ir.mk
 include flow/trial_top.mk

@@ -40,3 +40,31 @@ proc load_corner_stage {stage tree_built} {
   source $::platform/setRC.tcl
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
 }
+
+# PORT BUDGETS ON THE STAGE'S WIRES
+# Behind the tree the mode file counts the port budgets from the register
+# nearest the mean clock arrival at every corner. Read with the database,
+# before any wire was estimated and before the corners were defined, it took
+# that register from ideal clock wires at one corner: on the release 1.1
+# layout a flop 19.5 ps ahead of the mean at FF, so that every input was
+# padded for hold against a clock edge that sign-off does not use. The mode
+# file is read again on the stage's parasitics, which are then set once
+# more, since a load set after them is not timed until they are.
+proc stage_parasitics {args} {
+  {*}$args
+  if {$::clock_tree_built} {
+    read_flow_constraints
+    {*}$args
+  }
+}
+
+# LAYER ADJUSTMENTS
+# Capacity cuts of the global route, also used to map its congestion.
+proc layer_adjustments {} {
+  set_global_routing_layer_adjustment M2 0.50
+  set_global_routing_layer_adjustment M3 0.30
+  set_global_routing_layer_adjustment M4-M7 0.20
+  # M6 runs over the tables' pin channel, where one gcell row was a track
+  # short after the reset bypass changed the placement. The layer is 19% used.
+  set_global_routing_layer_adjustment M6 0.10
+}

@@ -133,8 +133,7 @@ detailed_placement
 # The mode file is read again now that clocks propagate, so that the port
 # budgets count from the mean arrival at the port registers.
 set ::clock_tree_built 1
-read_flow_constraints
-estimate_parasitics -placement
+stage_parasitics estimate_parasitics -placement
 report_clock_skew
 report_clock_latency
 repair_timing -setup -setup_margin $setup_margin
@@ -143,7 +142,7 @@ detailed_placement
 check_placement -verbose
 
 # REPORTS
-estimate_parasitics -placement
+stage_parasitics estimate_parasitics -placement
 stage_report cts
 report_checks -path_delay max -group_path_count 10 -format end > $build/cts_setup_end.rpt
 report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} > $build/cts_setup.rpt

@@ -3,7 +3,7 @@ set timing_corners {SS FF}
 source flow/corners.tcl
 source flow/metrics.tcl
 load_corner_stage route 1
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+stage_parasitics extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 
 # VIOLATIONS
 # Ends under the given setup and hold slack in any scene, by name, and the
@@ -52,7 +52,7 @@ set markers [router_violations $build/eco_drc.rpt]
 write_stage eco
 
 # CHANGES
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+stage_parasitics extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 set after [eco_violations]
 set after_masters [cell_masters]
 set changes {}

@@ -58,7 +58,7 @@ foreach inst [[block] getInsts] {
   incr spare_cells
   if {[[$inst getMaster] isSequential]} { incr spare_flops }
 }
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+stage_parasitics extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 stage_report final drc_violations [router_violations $build/eco_drc.rpt] \
   spare_cells $spare_cells spare_flops $spare_flops
 report_checks -path_delay max -group_path_count 10 -format end > $build/final_setup_end.rpt

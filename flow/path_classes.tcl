@@ -6,9 +6,9 @@ set stage $::env(CLASS_STAGE)
 set label [file tail $stage]
 load_corner_stage $stage 1
 if {$stage ne "place"} {
-  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+  stage_parasitics extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 } else {
-  estimate_parasitics -placement
+  stage_parasitics estimate_parasitics -placement
 }
 
 # ENDPOINT GROUPS

@@ -14,7 +14,7 @@ RELEASE_1_2_RECORD := 62ad694
 # variables that this make exports, and every variable set on its command
 # line, are kept out of the nested environment and MAKEFLAGS. Its git archive
 # of the base commit reads this repository, since the archived tree has none.
-RELEASE_1_2_UNSET := NAME GRADE SDC_FILE SYNTH_EFFORT \
+RELEASE_1_2_UNSET := NAME GRADE VARIANT SDC_FILE SYNTH_EFFORT \
                      $(foreach variable,$(.VARIABLES),$(if $(filter command line,$(origin $(variable))),$(variable)))
 
 $(RELEASE_1_2_DIR)/release.done: MAKEOVERRIDES :=

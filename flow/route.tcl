@@ -63,7 +63,7 @@ set violations [router_violations $build/route_drc.rpt]
 write_stage route
 
 # REPORTS
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+stage_parasitics extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 stage_report route drc_violations $violations
 report_checks -path_delay max -group_path_count 10 -format end > $build/route_setup_end.rpt
 report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} > $build/route_setup.rpt

@@ -58,6 +58,7 @@ set macro_strap_pitch 1.2                ;# M5 over the macros
 set macro_grid_halo  1.5                 ;# core straps clear of every macro edge
 set bump_pitch       40.176              ;# between neighbouring pads, 93 steps of the 0.432 um site and M1, M3, M5 track grid
 set bump_rails       {VDD VSS}           ;# bottom row first, then alternating
+set bump_order       rows                ;# rails alternate by row, or by pad along each row (checker)
 set bump_pad         16.0
 set ir_budget_pct    2.5                 ;# of the 3% limit; the levels above take the rest
 
@@ -78,4 +79,10 @@ set spare_unit_cells 50                  ;# smaller units (the reset synchronize
 # GRADE
 if {[info exists ::env(GRADE)] && [file exists flow/settings_$::env(GRADE).tcl]} {
   source flow/settings_$::env(GRADE).tcl
+}
+
+# VARIANT
+if {[info exists ::env(VARIANT)] && $::env(VARIANT) ne ""} {
+  if {![file exists flow/settings_$::env(VARIANT).tcl]} { error "SETTINGS: no flow/settings_$::env(VARIANT).tcl" }
+  source flow/settings_$::env(VARIANT).tcl
 }
