@@ -20,6 +20,25 @@ GRADE_CHECKS := check-grade-sdc check-pin-table test-grade-inputs release-1.2 te
 else
 $(error GRADE is 7200 or 8000, not $(GRADE))
 endif
+
+# VARIANTS
+# VARIANT=compact builds the compact derivative: the 900 MHz grade on a
+# smaller die with the same ports and pin order per edge, every stage on the
+# current RTL, with the floorplan, pin, grid and decap settings of
+# flow/settings_compact.tcl, in a build folder of its own.
+VARIANT ?=
+ifeq ($(VARIANT),compact)
+ifneq ($(GRADE),7200)
+$(error VARIANT=compact is a derivative of the 900 MHz grade, not of GRADE=$(GRADE))
+endif
+NAME         := $(DESIGN)_compact
+LAYOUT       := full
+GRADE_INPUTS := flow/settings_compact.tcl flow/pins_compact.csv
+GRADE_CHECKS := check-pin-table-compact test-pin-table-compact check-power-sources-compact test-power-sources-compact check-abstract-compact test-check-abstract-compact \
+                compare-views-compact release-1.2 test-release-1.2 release-2.0 test-release-2.0
+else ifneq ($(VARIANT),)
+$(error VARIANT is compact or empty, not $(VARIANT))
+endif
 BUILD_DIR ?= build/$(NAME)
 SHIFT_SDC    := constraints/shift.sdc
 MACROS       := fakeram7_128x64 fakeregfile_128x64
@@ -65,7 +84,7 @@ FINAL_STAGE     := eco
 FLOORPLAN_CHECK := check-floorplan
 endif
 
-export DESIGN NAME GRADE BUILD_DIR THREADS PLATFORM_DIR SDC_FILE SHIFT_SDC MACROS
+export DESIGN NAME GRADE VARIANT BUILD_DIR THREADS PLATFORM_DIR SDC_FILE SHIFT_SDC MACROS
 export TOP := $(DESIGN)
 
 include tools/tools.mk
@@ -362,6 +381,7 @@ include flow/revision.mk
 include flow/release_1_2.mk
 include flow/release_2_0.mk
 include flow/grade.mk
+include flow/compact.mk
 include flow/analysis.mk
 include flow/handoff.mk
 include flow/ir.mk

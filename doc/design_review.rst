@@ -485,3 +485,87 @@ attempt 2. The testbench, power and IR were not run by the reading.
      - note
      - listed as open for the grade
      - path classes
+
+Review of the compact derivative plan
+-------------------------------------
+
+The plan of the compact derivative (*Compact derivative of host_layer*) was
+read against the specification and its own budgets before the first
+placement of the derivative. The reading recomputed the die, row and cell
+budgets from the reports of the release 1.1 build and of the derivative's
+floorplan, power grid and IR estimate, compared the two pin tables pin by
+pin, and worked the congestion, decap, IR and hold figures through by band.
+It did not place or route anything. The table gives the findings and what
+the plan now says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 10 30 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - with the pad rows alternating, VSS had the middle row's 5 pads and
+       its worst point moved to a write buffer at 16.18 mV (2.31%) before
+       the VSS factor; the factor of 0.71 was fitted at the tables on
+       release 1.1's array, so the planned 1.69% hid most of the margin and
+       the IR comparison would likely fail
+     - moderate
+     - the rails alternate pad by pad (8 VDD and 9 VSS pads); before the
+       factors the worst points read 1.85% on VDD and 1.48% on VSS; the
+       factors are not refitted before sign-off, so the comparison's error
+       is reported as it comes
+     - ir-estimate, sign-off IR, ir-compare
+   * - C2
+     - the settings held 50 pF of decap and a density of 0.80 against the
+       plan's 60 pF and 0.75
+     - moderate
+     - settings set to 60 pF and 0.75
+     - decap.rpt of each attempt
+   * - C3
+     - over the die the cells fit, but by band release 1.2's cells would
+       fill 75.6% of the south band's open rows, 74.8% of the north's, and
+       88% and 115% of the short rows beside the buffer macros
+     - moderate
+     - south share kept at 0.55, since north and south are equally full;
+       the plan gives the fill by band and each attempt is judged by band
+       after placement
+     - cells by band after placement, setup at SS
+   * - C4
+     - the congestion forecast scaled every band by 16%, but the south band
+       loses 25.9% of its area; lanes 2 and 3 there rise to about 78% and
+       69%, and the fullest tiles of the south and middle bands to about
+       135% and 130%
+     - moderate
+     - forecast by band in the plan; the south band is judged first
+     - make congestion on each attempt's global route
+   * - C5
+     - at x = 37.908 um the tables' pin channel lies between the lane 0
+       bank 1 macros, which block M1 to M4 at both ends, where release 1.2's
+       table channel met a buffer channel
+     - moderate
+     - none in the floorplan: lining the channels up (x = 25.38 um) raised
+       the VSS estimate to 2.29% before the factor, against 1.48%; the
+       global route is read over x = 33.9 to 41.9 um instead
+     - overflow and tiles of each attempt's global route
+   * - C6
+     - the planned cells added up to 10,835.6 um2, not 10,770
+     - note
+     - table and derived figures corrected (with C7, 10,866 um2)
+     - cells by kind after placement
+   * - C7
+     - the 300 um2 hold budget was under the one measured figure (3,594
+       buffers, about 307 um2, at global route on release 1.1's placement)
+     - note
+     - budget 330 um2; the 10% limit is far off
+     - hold causes and cells by kind on the final layout
+   * - C8
+     - the 19.5 ps reference error did not follow from the quoted 122.3 ps,
+       which carries the early derate, and the IR figures were of an older
+       run
+     - note
+     - both stated with their derate and from the current report
+     - none

@@ -5,8 +5,10 @@ Each pin is compared by direction, use and the rectangles of its ports,
 layer by layer, the signal pins that both hold by their order in the macro,
 and the obstructions by their rectangles, layer by layer. --no-obstructions
 leaves the obstructions out, for a new layout of the same outline and pins.
-Any difference, a macro missing from either file or a file with no pin
-stops it.
+--edges W H is for a layout on another die of W x H um: pins are compared by
+direction and use, and by the edge they stand on and their order along it,
+not by their rectangles. Any difference, a macro missing from either file
+or a file with no pin stops it.
 """
 import argparse
 import re
@@ -72,7 +74,11 @@ def main():
     parser.add_argument("base")
     parser.add_argument("revised")
     parser.add_argument("--no-obstructions", action="store_true", help="compare size and pins only")
+    parser.add_argument("--edges", nargs=2, metavar=("W", "H"), help="the revised die's size; compare pin edges and order")
     args = parser.parse_args()
+    if args.edges:
+        compare_edges(args)
+        return
 
     base_size, base_pins, base_obstruction = read_abstract(args.base, args.top)
     size, pins, obstruction = read_abstract(args.revised, args.top)
@@ -105,6 +111,63 @@ def main():
         obstructions = f"{len(obstruction)} obstruction rectangles"
     print(f"ABSTRACT CHECK PASSED: size {' x '.join(size)}, {len(pins)} pins, signal pins in the same order, "
           f"{obstructions} as in {args.base}")
+
+
+def edge_order(path, size, pins):
+    """Signal pins of each edge, west to east or south to north."""
+    width, height = (float(value) for value in size)
+    edges = {}
+    for name, (_, use, rects) in pins.items():
+        if use in ("POWER", "GROUND"):
+            continue
+        if not rects:
+            fail(f"{path}: pin {name} has no rectangle")
+        _, box = rects[0]
+        x0, y0, x1, y1 = box[-4:]
+        if abs(y0) < 1e-6:
+            edge, place = "south", (x0 + x1) / 2
+        elif abs(y1 - height) < 1e-6:
+            edge, place = "north", (x0 + x1) / 2
+        elif abs(x0) < 1e-6:
+            edge, place = "west", (y0 + y1) / 2
+        elif abs(x1 - width) < 1e-6:
+            edge, place = "east", (y0 + y1) / 2
+        else:
+            fail(f"{path}: pin {name} is on no edge of the macro")
+        edges.setdefault(edge, []).append((place, name))
+    return {edge: [name for _, name in sorted(found)] for edge, found in edges.items()}
+
+
+def compare_edges(args):
+    base_size, base_pins, _ = read_abstract(args.base, args.top)
+    size, pins, _ = read_abstract(args.revised, args.top)
+    differences = []
+    if [float(value) for value in size] != [float(value) for value in args.edges]:
+        differences.append(f"size {' x '.join(size)}, not {' x '.join(args.edges)}")
+    for name in sorted(set(base_pins) | set(pins)):
+        if name not in pins:
+            differences.append(f"pin {name} is missing")
+        elif name not in base_pins:
+            differences.append(f"pin {name} is new")
+        elif pins[name][:2] != base_pins[name][:2]:
+            differences.append(f"pin {name} differs in direction or use")
+    base_edges = edge_order(args.base, base_size, base_pins)
+    edges = edge_order(args.revised, size, pins)
+    for edge in sorted(set(base_edges) | set(edges)):
+        before, after = base_edges.get(edge, []), edges.get(edge, [])
+        if set(before) != set(after):
+            moved = sorted(set(before) ^ set(after))
+            differences.append(f"the {edge} edge holds other pins ({', '.join(moved[:3])})")
+            continue
+        for position, (base_name, name) in enumerate(zip(before, after)):
+            if base_name != name:
+                differences.append(f"pin order on the {edge} edge differs at position {position} ({name} against {base_name})")
+                break
+    if differences:
+        fail("; ".join(differences[:10]))
+    counts = ", ".join(f"{len(names)} {edge}" for edge, names in sorted(edges.items()))
+    print(f"ABSTRACT CHECK PASSED: size {' x '.join(size)} (base {' x '.join(base_size)}), {len(pins)} pins, "
+          f"each on its edge and in its order ({counts}) as in {args.base}")
 
 
 if __name__ == "__main__":
