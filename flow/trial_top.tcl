@@ -54,7 +54,8 @@ foreach {name x} [list west $origin east [expr {$origin + $offset}]] {
 # instance's west pins go straight to the west edge. Those of the eastern
 # instance leave through the gap to the nearer of the north and south edges,
 # on M5 tracks at twice the pitch, the pin nearest an edge taking the track
-# nearest the eastern instance.
+# nearest the eastern instance. A gap too narrow for that takes them on
+# every track (the compact derivative's six pad pitches leave 4.5 um).
 set m4 [$tech findLayer $pin_layer_horizontal]
 set m5 [$tech findLayer $pin_layer_vertical]
 set depth [to_dbu $pin_depth]
@@ -107,9 +108,19 @@ set south_pins {}
 foreach entry $gap_pins {
   if {[lindex $entry 2] >= $middle} { lappend north_pins $entry } else { lappend south_pins $entry }
 }
+# Where the nearer edge cannot take its pins at twice the pitch, the pins
+# are split by count instead, the southern half south.
+if {max([llength $north_pins], [llength $south_pins]) * 2 * $track_pitch > $gap_east - [to_dbu 1.0] - $origin - $block_width} {
+  set ranked [lsort -integer -increasing -index 2 $gap_pins]
+  set half [expr {[llength $ranked] / 2}]
+  set south_pins [lrange $ranked 0 [expr {$half - 1}]]
+  set north_pins [lrange $ranked $half end]
+}
 foreach {side entries} [list north [lsort -integer -decreasing -index 2 $north_pins] \
                              south [lsort -integer -increasing -index 2 $south_pins]] {
   set x [expr {(($gap_east - [to_dbu 1.0] - $track_offset) / $track_pitch) * $track_pitch + $track_offset}]
+  set step 2
+  if {$x - [llength $entries] * 2 * $track_pitch < $origin + $block_width} { set step 1 }
   foreach entry $entries {
     lassign $entry iterm name
     set x0 [expr {$x - $pin_width / 2}]
@@ -119,7 +130,7 @@ foreach {side entries} [list north [lsort -integer -decreasing -index 2 $north_p
     } else {
       top_pin $iterm $name $m5 $x0 0 $x1 $depth
     }
-    set x [expr {$x - 2 * $track_pitch}]
+    set x [expr {$x - $step * $track_pitch}]
   }
   if {$x < $origin + $block_width} { error "TRIAL TOP FAILED: the gap holds too few tracks for its pins" }
 }
