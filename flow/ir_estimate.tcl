@@ -195,18 +195,6 @@ proc solve_drop {net_name level points tag} {
   return $drops
 }
 
-proc worst_of {drops} {
-  set worst 0.0
-  set where ""
-  dict for {name drop} $drops {
-    if {$drop > $worst} {
-      set worst $drop
-      set where $name
-    }
-  }
-  return [list $worst $where]
-}
-
 set read_tags ""
 foreach inst $macros {
   if {[string match [lindex $table_patterns 0] [get_full_name $inst]]} { set read_tags [get_full_name $inst] }
@@ -218,8 +206,35 @@ if {$read_tags eq ""} { fail "no macro matches [lindex $table_patterns 0]" }
 # build at the same load: this solve read VDD 8.74 mV against 9.23 mV and VSS
 # 12.13 mV against 8.60 mV, both worst at the read tag table. At sign-off's
 # own instance powers the two solves agree within 5% at the median instance
-# and part only at the tables on VSS (make ir-compare).
+# and part only at the tables on VSS (make ir-compare). The VSS factor is
+# therefore applied at the tables alone: on the compact die the worst VSS
+# point moved to a buffer SRAM, where the solves agree, and the factor put
+# the estimate 26.4% under sign-off.
 array set solver_factor {VDD 1.06 VSS 0.71}
+array set factor_at_tables_only {VDD 0 VSS 1}
+
+proc is_table {name} {
+  foreach pattern $::table_patterns {
+    if {[string match $pattern $name]} { return 1 }
+  }
+  return 0
+}
+
+# Worst drop of a rail after its factor: the drop, the solve and the factor
+# there, and the instance.
+proc worst_scaled {drops net_name} {
+  set worst 0.0
+  set result [list 0.0 0.0 1.0 ""]
+  dict for {name solved} $drops {
+    set factor $::solver_factor($net_name)
+    if {$::factor_at_tables_only($net_name) && ![is_table $name]} { set factor 1.0 }
+    if {$factor * $solved > $worst} {
+      set worst [expr {$factor * $solved}]
+      set result [list $worst $solved $factor $name]
+    }
+  }
+  return $result
+}
 set over {}
 foreach net_name {VDD VSS} {
   set level [expr {$net_name eq "VDD" ? $supply_voltage : 0.0}]
@@ -237,14 +252,13 @@ foreach net_name {VDD VSS} {
   set bumped [solve_drop $net_name $level $bump_points($net_name) bumps]
   set local [solve_drop $net_name $level $strap_points straps]
 
-  lassign [worst_of $bumped] solved where
-  set drop [expr {$solver_factor($net_name) * $solved}]
+  lassign [worst_scaled $bumped $net_name] drop solved factor where
   set pct [expr {100.0 * $drop / $supply_voltage}]
   if {![dict exists $bumped $read_tags]} { fail "$read_tags has no $net_name pin in the solution" }
   set table_solved [dict get $bumped $read_tags]
   set table_local [dict get $local $read_tags]
   puts $report [format "%-36s %.2f" ${net_name}_solved_mv [expr {1000 * $solved}]]
-  puts $report [format "%-36s %.2f" ${net_name}_solver_factor $solver_factor($net_name)]
+  puts $report [format "%-36s %.2f" ${net_name}_solver_factor $factor]
   puts $report [format "%-36s %.2f" ${net_name}_drop_mv [expr {1000 * $drop}]]
   puts $report [format "%-36s %.2f" ${net_name}_drop_pct $pct]
   puts $report [format "%-36s %s" ${net_name}_worst_instance $where]
