@@ -35,7 +35,9 @@ NAME         := $(DESIGN)_compact
 LAYOUT       := full
 GRADE_INPUTS := flow/settings_compact.tcl flow/pins_compact.csv
 RELEASE_FIGURES := runs/release_figures_compact.csv
-GRADE_CHECKS := check-pin-table-compact test-pin-table-compact check-power-sources-compact test-power-sources-compact check-abstract-compact test-check-abstract-compact \
+# check-pin-table builds release 1.1 again, whose final DEF is both the
+# source of the pin table and the start of sign-off's frozen check.
+GRADE_CHECKS := check-pin-table check-pin-table-compact test-pin-table-compact check-power-sources-compact test-power-sources-compact check-abstract-compact test-check-abstract-compact \
                 compare-views-compact release-1.2 test-release-1.2 release-2.0 test-release-2.0
 else ifneq ($(VARIANT),)
 $(error VARIANT is compact or empty, not $(VARIANT))

@@ -315,9 +315,11 @@ release 1.1's placement and not taken:
      - -25 to +20
      - -40 to -15
 
-The lead moves the input registers beyond sign-off's 30 ps of the mean, and
-brings insertion and spread near their limits of 350 and 80 ps. A lead of
-20 ps took the last flop to 349 ps. The registers are not placed at their
+The lead takes about 1,200 buffers off, but it moves them partly to the
+paths between registers, and it brings insertion and spread near their
+limits of 350 and 80 ps. A lead of 20 ps took the last flop to 349 ps. The
+input registers stay within sign-off's limit of 5% of the period (55.6 ps)
+from the mean either way. The registers are not placed at their
 pins either: a shorter wire there needs more padding, not less.
 
 Attempts
@@ -329,6 +331,43 @@ and cells by kind. Detailed routing starts only with no overflow and setup
 within the flow's 40 ps margin. The record *Release 3.0* gives each
 attempt's die, utilization, overflow, worst paths by class, hold buffer
 count and what the next one changed.
+
+The first attempt, on the plan's settings, met every criterion, so it was
+routed and became the release layout. Its figures are those of the flow's
+reports (``make VARIANT=compact finish``, four threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup at SS (ps)
+     - hold buffers
+     - utilization
+     - other
+   * - placement
+     - +86.2
+     - none yet
+     - 68.3%
+     - rows by band 63% south, 71% middle, 67% north
+   * - global route
+     - +53.3
+     - 3,903
+     - 70.4%
+     - no overflow; tiles 44.4% over the die, 71.3% at most by band and
+       fifth (middle band, lane 2), 113% in the fullest tile
+   * - final
+     - +60.6
+     - 3,964 (339.2 um2, 3.13%)
+     - 70.4%
+     - hold +15.0 ps at FF; no router marker; 60.5 pF of decap
+
+Cells after layout against the plan (um2): logic 4,009 (4,000), flops 5,780
+(5,776), clock tree 130 (135), hold buffers 339 (330), port buffers 116
+(117), other repair 199 (250), spare cells 87 (87), taps 171 (171), in all
+10,832 (10,866). The table channel of C5 showed no overflow. Of the hold
+buffers, 2,193 pad input paths (3,079 in release 1.2), 491 scan links and
+1,280 paths between registers. The congestion map is
+``runs/host_layer_compact_congestion.png``.
 
 Checks
 ------
@@ -359,3 +398,18 @@ Risks
 - The IR estimate's VSS factor (0.71) was fitted on another array, so
   ``make ir-compare`` may find the estimate off sign-off by more than its
   10% on either rail. The factors are not refitted before that comparison.
+
+Release build
+-------------
+
+Release 3.0 is the first attempt's layout, built again from commit f58a801
+in a fresh clone with an empty build folder; its flow reports matched the
+attempt's figure for figure. Every own check of ``make VARIANT=compact
+signoff`` ran on it: equivalence of the final netlist to the RTL, reset-X on
+the RTL and the final netlist, the scan flush of all eight chains, the
+clock report, the targets, the floorplan and scan rules, the IR estimate
+and its comparison with sign-off, the worst paths by class, the hand-off
+views and their check, the pin table and supply sources with their refusal
+tests, the abstract and views against release 1.2's, releases 1.2 and 2.0
+rebuilt from their commits, and the trial top. The results and sign-off's
+verdicts are in the record *Release 3.0*.

@@ -479,6 +479,18 @@ layout). The next largest group, about 1,100, pads short paths through a
 gate between registers on different leaves, and about 360 sit on scan
 links.
 
+Behind the tree the port budgets count from the register nearest the mean
+clock arrival (``at_mean_arrival``). Each stage used to read the mode file
+right after loading its database, before any wire was estimated, so that
+register was taken from ideal clock wires: on the release 1.1 layout it
+stood 19.5 ps ahead of the mean at FF, and every input was padded against
+that early edge. Each stage behind the tree now reads the mode file again
+once its parasitics are set, and sets them once more
+(``stage_parasitics``), so the reference is at the mean at SS and at FF on
+the stage's wires. Releases 1.1 to 2.0 were laid out before this change.
+``make hold-causes`` sorts the hold buffers of a layout by the path they
+pad.
+
 Routing
 -------
 

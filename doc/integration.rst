@@ -131,6 +131,80 @@ fewer ns to meet them: a media read latency of 270 ns is 270 cycles, past
 the 255 that keep two cycles a burst, and a write completion latency of
 210 ns is past the 200-cycle limit.
 
+Compact derivative
+------------------
+
+The compact derivative (release 3.0, *Compact derivative of host_layer*)
+is the 900 MHz block of release 1.2 on a 236.520 x 118.260 um die, 16% less
+area, for a chip with less room per instance. Function, ports, pin
+directions and the order of the pins along each edge are release 1.2's:
+``make check-abstract-compact`` finds the same 1,615 pins, each on its edge
+and in its order, and sign-off's frozen check finds no change of ports or
+pin order against release 1.1. What differs for the chip:
+
+- Pin places. Each pin keeps its edge, layer and shape. Along the edge its
+  place is scaled with the core and put on the next free track at least
+  two tracks from its neighbour (``flow/pins_compact.csv``). The PHY
+  buses keep their lane slices, now 46.44 um wide.
+- Pad array. The same lattice of 16 um pads (40.176 um pitch, rows
+  34.80 um apart) centred on the smaller die holds three rows and 17 pads,
+  and the rails alternate pad by pad along each row: 8 VDD and 9 VSS pads
+  (``build/host_layer_compact/bump_pads.csv``, sources in
+  ``signoff/power_sources_compact.toml``). Two instances that share one
+  array must stand an even number of pitches apart. Six pitches (241.056
+  um) leave a 4.5 um gap, through which the trial top routed the eastern
+  instance's 101 west pins with no marker.
+- Timing views and arrivals are the derivative's own. Against release
+  1.2's, at the least slew and load of each table (``make
+  compare-views-compact``, figures of the release 3.0 build):
+
+.. list-table::
+   :header-rows: 1
+
+   * - change against release 1.2 (ps)
+     - SS
+     - TT
+     - FF
+   * - ``clk`` minimum period
+     - -1.7 (1,050.5)
+     - -5.8 (738.9)
+     - +16.2 (595.6)
+   * - input setup arcs
+     - -149.7 to +168.0, mean -38.7
+     - -90.2 to +108.2, mean -24.5
+     - -58.5 to +77.0, mean -16.5
+   * - input hold arcs
+     - -80.1 to +131.1, mean +31.8
+     - -37.2 to +76.0, mean +19.6
+     - -18.9 to +47.7, mean +12.6
+   * - clock-to-output arcs, 795
+     - -98.2 to +53.8, mean -26.9
+     - -65.8 to +33.5, mean -20.0
+     - -63.4 to +23.0, mean -17.1
+   * - clock arrival at a register, 15,856 pins
+     - at most 43.4
+     - at most 32.6
+     - at most 29.5
+   * - reference arrival of ``clk`` (release 1.2: 216.0, 161.7, 132.3)
+     - 209.0
+     - 155.2
+     - 125.6
+   * - reference arrival of ``reg_clk`` (release 1.2: 53.4, 40.0, 32.4)
+     - 53.8
+     - 40.5
+     - 32.8
+
+The largest setup arc changes are on ``rst_n`` (+168 ps at SS, a bound of
+one period that holds) and on the media response data, whose hold buffers
+now stand elsewhere. Balance the chip to the derivative's own reference
+arrivals and views.
+
+Power in sign-off is 130.2 mW, as for release 1.2. The static drop is
+1.94% on VDD (13.60 mV) and 1.43% on VSS (9.99 mV), against 1.32% and
+1.23%, with the worst points at the corner buffer SRAMs of lanes 4 and 0,
+within the block's 2.5% share of the 3% limit. The chip must keep its own
+drop to the M9 landing within 0.5%, as before.
+
 Placement
 ---------
 

@@ -189,7 +189,11 @@ The power follows sign-off's load.
 The estimate's solve and sign-off's part on the tables' VSS (see
 Calibration), so the worst drop of each rail is multiplied by its solver
 factor before it is held to the budget: 1.06 on VDD and 0.71 on VSS, fitted
-once to sign-off's drop on the release 1.1 build. The run fails with ``IR
+once to sign-off's drop on the release 1.1 build. The VSS factor applies at
+the two tables alone, where the solves part. On the compact derivative's
+die the worst VSS point is a buffer SRAM, where the solves agree, and the
+factor applied there had put the estimate 26.4% under sign-off's 9.99 mV
+(*Compact derivative of host_layer*). The run fails with ``IR
 ESTIMATE FAILED`` when either rail is over 2.5%. The report
 (``build/host_layer/ir_estimate.rpt``) gives the solved drop, the factor and
 the scaled drop of each rail, the instance with the worst drop, and the read

@@ -202,6 +202,16 @@ lines.
      - 0
      - 10,948
      - *Release 1.2*
+   * - compact derivative, attempt 1 (``build/host_layer_compact``)
+     - aa4b9f1, RTL of release 1.2
+     - finish
+     - +60.6
+     - 0
+     - +15.0
+     - 0
+     - 0
+     - 10,832
+     - *Release 3.0*
 
 Pictures of the release layout, without the supply grid and fillers:
 ``host_layer_placed.png`` (placement) and ``host_layer_routed.png`` (routed
@@ -291,3 +301,15 @@ are in each record.
      - PASS; release run PASS
      - none
      - *Release 2.0*
+   * - compact derivative, trial (not recording)
+     - attempt 1 (``build/host_layer_compact``)
+     - aa4b9f1
+     - FAIL, 29 passed
+     - record (no row yet, as expected without ``--record``)
+     - *Release 3.0*
+   * - eleventh, release build
+     - release 3.0, compact derivative (clean build)
+     - f58a801
+     - see record
+     - see record
+     - *Release 3.0*
