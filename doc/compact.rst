@@ -402,7 +402,7 @@ Risks
 Release build
 -------------
 
-Release 3.0 is the first attempt's layout, built again from commit f58a801
+Release 3.0 is the first attempt's layout, built again from commit 779e325
 in a fresh clone with an empty build folder; its flow reports matched the
 attempt's figure for figure. Every own check of ``make VARIANT=compact
 signoff`` ran on it: equivalence of the final netlist to the RTL, reset-X on

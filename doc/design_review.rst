@@ -516,7 +516,7 @@ the plan now says.
      - moderate
      - the rails alternate pad by pad (8 VDD and 9 VSS pads); before the
        factors the worst points read 1.85% on VDD and 1.48% on VSS. The
-       first compact sign-off read 1.94% and 1.43%, and with the factors
+       first compact sign-off read 1.95% and 1.43%, and with the factors
        unchanged the estimate stood +1.2% (VDD) and -26.4% (VSS) off it;
        the VSS factor now applies at the tables alone (+3.6%)
      - ir-estimate, sign-off IR, ir-compare

@@ -200,7 +200,7 @@ now stand elsewhere. Balance the chip to the derivative's own reference
 arrivals and views.
 
 Power in sign-off is 130.2 mW, as for release 1.2. The static drop is
-1.94% on VDD (13.60 mV) and 1.43% on VSS (9.99 mV), against 1.32% and
+1.95% on VDD (13.63 mV) and 1.43% on VSS (9.99 mV), against 1.32% and
 1.23%, with the worst points at the corner buffer SRAMs of lanes 4 and 0,
 within the block's 2.5% share of the 3% limit. The chip must keep its own
 drop to the M9 landing within 0.5%, as before.

@@ -2,7 +2,7 @@ Worst paths of the compact derivative
 =====================================
 
 Excerpts of ``make VARIANT=compact path-classes`` and of the flow's timer on
-the release 3.0 build (commit f58a801, fresh clone, empty build folder).
+the release 3.0 build (commit 779e325, fresh clone, empty build folder).
 Flow timing after the routed ECO with extracted parasitics, ``clk`` at
 1,111 ps, 30 ps setup and 10 ps hold uncertainty and 5% OCV.
 

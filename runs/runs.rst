@@ -310,6 +310,12 @@ are in each record.
    * - eleventh, release build
      - release 3.0, compact derivative (clean build)
      - f58a801
-     - see record
-     - see record
+     - FAIL, 28 passed
+     - frozen (release 1.1's DEF not built)
+     - *Release 3.0*
+   * - twelfth, release build
+     - release 3.0, compact derivative (clean build)
+     - 779e325
+     - PASS; release run PASS
+     - none
      - *Release 3.0*
