@@ -236,8 +236,10 @@ Test command
 ``bash .ci/run`` on a clean clone of commit 779e325, with an empty HOME,
 passed all 12 steps in 18.6 minutes, the derivative's flow through
 placement with its pin table and supply source checks and its early run
-among them. It ran beside the release build, so its time is longer than on
-an idle machine.
+among them. It ran beside the release build. On a clean clone of 56c75e5,
+which adds the records and changes no build input, it passed all 12 steps
+again in 23.8 minutes on its own, past the 20 minutes that CI aims at; the
+derivative's flow and early run added about 6 minutes.
 
 Open
 ----
@@ -248,6 +250,7 @@ Open
   compact sign-off, so the release comparison is no independent test of it
 - instances that share one pad array must stand an even number of pitches
   apart
+- the test command takes 23.8 minutes, over its aim of 20
 - sign-off's own equivalence check rests 14 of 50,070 compare points (the
   read tag table's decoder) on 20,000 random cycles; the project's own
   check proved the final netlist equal to the RTL
