@@ -6,7 +6,7 @@ it covers. A gcell's capacity on a layer is the tracks that cross it, less
 the layer's adjustment, and none on the layers that a macro blocks over
 the macro. Tiles of --tile um sum demand and capacity over the signal
 layers. It writes the tiles as a table, a picture (blue empty, red full,
-white over), and a summary by band of the floorplan and by fifth of the
+white over, with a legend of scale, tile and layers), and a summary by band of the floorplan and by fifth of the
 width, with the share of gcells over capacity on each layer. A guide file
 without boxes, an unknown layer, or a DEF without die or macros stops it.
 """
@@ -162,10 +162,14 @@ def main():
             handle.write(f"tile {tx * per_tile * size:7.2f} {ty * per_tile * size:7.2f} {100.0 * share:5.1f}%\n")
 
     # PICTURE
-    pixels = 8
-    out_w, out_h = tile_columns * pixels, tile_rows * pixels
+    # The map takes at least 640 pixels of width, and a legend strip below it
+    # gives the scale, the tile and the layers counted.
+    pixels = max(8, 640 // tile_columns)
+    out_w, map_h = tile_columns * pixels, tile_rows * pixels
+    legend_h = 96
+    out_h = map_h + legend_h
     data = bytearray()
-    for py in range(out_h):
+    for py in range(map_h):
         ty = tile_rows - 1 - py // pixels
         for px in range(out_w):
             tx = px // pixels
@@ -175,10 +179,36 @@ def main():
                 data += bytes((255, 255, 255))
             else:
                 data += bytes((int(255 * share), 0, int(255 * (1.0 - share))))
+    bar_x, bar_y, bar_w, bar_h = 12, map_h + 12, 256, 14
+    box_x = bar_x + bar_w + 40
+    for py in range(map_h, out_h):
+        for px in range(out_w):
+            colour = (235, 235, 235)
+            if bar_y <= py < bar_y + bar_h:
+                if bar_x <= px < bar_x + bar_w:
+                    share = (px - bar_x) / (bar_w - 1)
+                    colour = (int(255 * share), 0, int(255 * (1.0 - share)))
+                elif box_x <= px < box_x + bar_h:
+                    edge = px in (box_x, box_x + bar_h - 1) or py in (bar_y, bar_y + bar_h - 1)
+                    colour = (0, 0, 0) if edge else (255, 255, 255)
+            data += bytes(colour)
+    tile_um = per_tile * size
+    layers = "-".join((min(PITCH), max(PITCH)))
+    texts = [
+        (bar_x - 4, bar_y + bar_h + 14, "0%"),
+        (bar_x + bar_w // 2 - 12, bar_y + bar_h + 14, "50%"),
+        (bar_x + bar_w - 24, bar_y + bar_h + 14, "100%"),
+        (box_x + bar_h + 6, bar_y + 12, "over 100%"),
+        (bar_x, bar_y + bar_h + 34, f"Demand over capacity of {layers} in {tile_um:.1f} um tiles, {args.label}."),
+        (bar_x, bar_y + bar_h + 52, f"Capacity: tracks less the layer adjustments, none on {'-'.join((MACRO_LAYERS[0], MACRO_LAYERS[-1]))} over macros."),
+    ]
     ppm = args.png + ".ppm"
     with open(ppm, "wb") as handle:
         handle.write(f"P6 {out_w} {out_h} 255\n".encode() + bytes(data))
-    subprocess.run(["convert", ppm, args.png], check=True)
+    command = ["convert", ppm, "-font", "DejaVu-Sans", "-pointsize", "12", "-fill", "black"]
+    for x, y, text in texts:
+        command += ["-annotate", f"+{x}+{y}", text]
+    subprocess.run(command + [args.png], check=True)
     subprocess.run(["rm", "-f", ppm], check=True)
     print(open(args.out).read(), end="")
 
