@@ -38,7 +38,8 @@ RELEASE_FIGURES := runs/release_figures_compact.csv
 # check-pin-table builds release 1.1 again, whose final DEF is both the
 # source of the pin table and the start of sign-off's frozen check.
 GRADE_CHECKS := check-pin-table check-pin-table-compact test-pin-table-compact check-power-sources-compact test-power-sources-compact check-abstract-compact test-check-abstract-compact \
-                compare-views-compact release-1.2 test-release-1.2 release-2.0 test-release-2.0
+                compare-views-compact release-1.2 test-release-1.2 release-2.0 test-release-2.0 release-3.0 test-release-3.0 \
+                xtalk test-xtalk test-couplings dynamic-ir test-dynamic-ir
 else ifneq ($(VARIANT),)
 $(error VARIANT is compact or empty, not $(VARIANT))
 endif
@@ -383,9 +384,11 @@ clean-flow:
 include flow/revision.mk
 include flow/release_1_2.mk
 include flow/release_2_0.mk
+include flow/release_3_0.mk
 include flow/grade.mk
 include flow/compact.mk
 include flow/analysis.mk
 include flow/handoff.mk
 include flow/ir.mk
+include flow/si.mk
 include flow/trial_top.mk

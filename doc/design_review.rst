@@ -570,3 +570,137 @@ the plan now says.
      - note
      - both stated with their derate and from the current report
      - none
+
+Review of the signal integrity plan
+-----------------------------------
+
+The plan *Signal integrity and supply noise of host_layer* was read against
+its targets and against the stage scripts before the first recorded
+analysis run. The reading recomputed charges, capacitances and densities
+from the first dump of the compact derivative's grid and loads, summed the
+current pulses into the block's waveform with a one-pole estimate, counted
+the coupled SPEF by section, and read the first crosstalk run of the
+release 3.0 layout. It ran no solver and no layout step. Two faults (S10,
+S11) were mended in the dump while it was read. The table gives the
+findings and what the plan and the scripts now do.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 10 30 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - the bound times a whole check at one factor, so a setup check's
+       capture clock is slowed and a hold check's sped up; with the late
+       side doubled and the early side at zero the release 3.0 layout read
+       setup -91.2, hold -40.6 (FF) and -70.2 ps (SS), against -33.1, -1.5
+       and +13.1 under the bound
+     - blocking
+     - the judged bound stays the one that the targets accept; the sides
+       apart are reported beside it and listed open (see *Crosstalk
+       delay*, section *Late and early sides apart*)
+     - ``make xtalk`` reports both
+   * - S2
+     - the factor-8 refusal prints the same message whether or not the
+       factor reaches the timer, and the agreement and fold checks had no
+       bad input
+     - moderate
+     - the refusal's report must show the factor; a fold at 1.5 and a
+       factor-one reading at 1.5 must each be refused
+     - ``make test-xtalk``
+   * - S3
+     - the coupling count took every four-field line, resistors too (6.0
+       million for 2.7 million pairs), so a lumped SPEF passed
+     - moderate
+     - only lines of the capacitance sections count, as pairs
+     - ``make xtalk``
+   * - S4
+     - every register's charge was drawn in one triangle peaking at its
+       output, though most of a register's energy is drawn at its clock pin
+     - moderate
+     - the clock pin's share (the register's power at no data activity) is
+       drawn on both clock edges at the pin's arrival, the rest at the
+       output
+     - ``make dynamic-ir``
+   * - S5
+     - the locked 2 mW adder was split over both edges, and the access time
+       carried the 1.10 late derate (239.8 ps, not 218)
+     - moderate
+     - the adder goes on the rising edge; arrivals are nominal, with the
+       derates taken off
+     - ``make dynamic-ir``
+   * - S6
+     - three quarters of each quiet net's capacitance was counted between
+       the rails, though only the part to the rail that the net does not
+       sit at decouples them
+     - moderate
+     - half of it is counted (76 pF, not 152 pF, on release 3.0)
+     - ``make dynamic-ir``
+   * - S7
+     - the lumped charge estimate, kept as a cross-check, was not made
+     - moderate
+     - the dump reports it for the cells alone and with the macros
+     - ``make dynamic-ir``
+   * - S8
+     - the static comparison had no tolerance, and the plan did not say how
+       a macro is joined to the grid
+     - moderate
+     - see *Dynamic drop*, section *Checks of the solver*
+     - ``make dynamic-ir``
+   * - S9
+     - a strap cut or a pad removed in the mesh case leaves every node
+       joined, so only the budget can refuse them; the hand case had no
+       tolerance and one rail
+     - moderate
+     - both faults are sized to break the budget, a floating strap is a
+       case of its own, and the hand cases state their tolerance, one of
+       them on both rails
+     - ``make test-dynamic-ir``
+   * - S10
+     - the dump wrote M1 at 1.27e9 and V1 at 17,200 (wrong units) and V9 at
+       zero
+     - note
+     - units are ohm a square and ohm a cut, held to the platform's M1 and
+       V1, and layers without resistance are left out
+     - ``make dynamic-ir``
+   * - S11
+     - pulses started outside the cycle (clock drivers' second edge at 1,123
+       to 1,257 ps, reg_clk logic at 4,568 ps and later)
+     - note
+     - starts are folded into the cycle; the reg_clk share (0.4% of the
+       cell charge) is stated
+     - ``make dynamic-ir``
+   * - S12
+     - the glitch screen took the delay slope for the drive resistance,
+       which is ln 2 times it, and a 10 ps ramp at TT
+     - note
+     - the slope is divided by ln 2; the 10 ps ramp stays, stated as the
+       screen's aggressor edge
+     - ``make test-couplings``
+   * - S13
+     - the clock nets' current was only the rectified average
+     - note
+     - the average, the rms and the peak of each clock net at TT
+     - ``make dynamic-ir``
+   * - S14
+     - reports changed under the reading and named no commit
+     - note
+     - each report names its commit
+     - ``make xtalk dynamic-ir``
+   * - S15
+     - the fallback after three missed attempts at the dynamic budget
+       relaxes a target
+     - moderate
+     - kept as the targets give it: the best figure and its limit go to the
+       open list, and the budget is not changed
+     - release note
+   * - S16
+     - one rules file serves every corner; the repair margins under the
+       bound were not given; untimed cells were drawn as a triangle
+     - note
+     - stated in the plan
+     - none

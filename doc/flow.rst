@@ -622,29 +622,38 @@ inputs. A class without a path at a corner is listed as such, and
 Crosstalk
 ---------
 
-The flow does not analyse crosstalk. Its extraction lumps every wire's
-coupling into capacitance to ground (the log reads ``0 ccs``), and sign-off
-extracts afresh and times the same way, so neither the flow nor sign-off
-adds a delta delay for a switching neighbour or checks a glitch against a
-receiver's noise margin. What the flow does instead:
+The flow's own extraction lumps every wire's coupling into capacitance to
+ground (the log reads ``0 ccs``), and sign-off extracts afresh and times the
+same way. ``make xtalk`` extracts the routed layout again with each coupling
+kept between its two nets and times both modes under the bound of *Signal
+integrity and supply noise of host_layer*: every coupling doubled for setup
+and left out for hold. ``make dynamic-ir`` solves both rails in time on the
+grid as built. That document gives the method, the checks and the figures
+of each layout.
 
 - The repairs are told not to buffer against crosstalk, since no limit of
   this block asks for it and the buffers cost area and hold.
 - The clock tree's root nets carry a non-default rule with double spacing.
-  Leaf nets and data nets use the default rule.
+  Leaf nets and data nets use the default rule. Double spacing on every
+  clock net was tried on the compact derivative and did not move the
+  slacks with the late and early sides apart.
 - Setup repair aims at +40 ps against sign-off's 30 ps of uncertainty at
-  SS, and hold repair at +15 ps at FF. That room is not allotted to
-  crosstalk, and no run measured how much crosstalk would take.
+  SS, and hold repair at +15 ps at FF. On the compact derivative
+  (``xtalk_repair``), the ECO then repairs setup once more with every
+  coupling doubled (aiming at +10 ps) and hold with none of it (+3 ps), on
+  a coupled extraction, and routes the changed nets.
 - Signals route on M2 to M7 only, and the M8 and M9 supply mesh covers the
   block, so no chip wire runs over the block's signals.
 
 Not analysed
 ~~~~~~~~~~~~
 
-- crosstalk delay and glitch noise (above)
-- dynamic drop and supply droop, beyond the charge estimate of *Power grid
-  of host_layer* (section *Decap*)
-- current density and electromigration, for which ASAP7 gives no limits
+- glitch noise against a receiver's margin (only a screen is made)
+- crosstalk delay with timing windows, and the capture clock's share under
+  the bound (reported, not judged)
+- dynamic drop with a package, and with the macros' own current profile
+- electromigration, for which ASAP7 gives no limits (current density is
+  reported)
 - metal fill and density, beyond the rules of the kit's deck that sign-off
   runs
 - variation beyond the flat derates (no location or depth based derates)

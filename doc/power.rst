@@ -574,10 +574,13 @@ The estimate rests on these assumptions:
 - Nothing comes from the grid, the bumps or the package during the edge.
   These carry much of the charge within the tree's spread.
 - The macros' 166.9 pC a cycle (97.0 pC from their views and 69.8 pC from
-  the 2 mW a macro) is left out and must be met by each macro's own
-  decoupling. Drawn from the block's capacitance, it alone would give
-  672 mV. The fakeram views say nothing about it, so this must be checked
-  with the real macros.
+  the 2 mW a macro) is left out here. Drawn from the block's capacitance, it
+  alone would give 672 mV. The dynamic solve of *Signal integrity and
+  supply noise of host_layer* draws it through the grid from the pads
+  instead, with the macros' own decoupling assumed there.
+
+This estimate is kept only as a cross-check of that dynamic solve, which
+judges the drop at every cell against the budget.
 
 Sign-off's power does not see the decap, since the cells
 have no Liberty view, so their gate leakage is not counted.
@@ -593,6 +596,7 @@ Open points
   The two solvers part at the tables' VSS, for a cause not looked into
   (see Calibration).
 - The estimate counts a large V4 or V5 cut as a single cut.
-- Current density is not checked. ASAP7 gives no limits.
+- Current density is reported by the static solve of *Signal integrity and
+  supply noise of host_layer* and not judged. ASAP7 gives no limits.
 - ``signoff validate`` checks only the keys of the sources file. Whether
   each point lies on an M9 wire is seen only in the sign-off run.

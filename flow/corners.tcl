@@ -68,3 +68,15 @@ proc layer_adjustments {} {
   # short after the reset bypass changed the placement. The layer is 19% used.
   set_global_routing_layer_adjustment M6 0.10
 }
+
+# COUPLED EXTRACTION
+# Every coupling is kept as a coupling between its two nets, however small,
+# so that a factor read with the SPEF scales all of it.
+proc coupled_extraction {spef} {
+  if {[info exists ::env(HOOKS_DIR)] && [file exists $::env(HOOKS_DIR)/xtalk_extract.tcl]} {
+    run_hook xtalk_extract
+  } else {
+    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules -coupling_threshold 0
+  }
+  write_spef $spef
+}

@@ -76,6 +76,23 @@ set spare_tie        TIELOx1             ;# one a cluster, on every spare input
 set spare_grid       {8 3}               ;# columns and rows of clusters over the core
 set spare_unit_cells 50                  ;# smaller units (the reset synchronizers) have the grid only
 
+# CROSSTALK
+set xtalk_setup_factor  2.0              ;# every coupling doubled on late paths
+set xtalk_hold_factor   0.0              ;# and left out on early ones
+set xtalk_agreement_ps  0.5              ;# coupled extraction at a factor of one against the lumped one
+set xtalk_excerpt_ps    20.0             ;# worst paths under this slack are written out
+set xtalk_repair        0                ;# the ECO repairs under the bound too
+set xtalk_setup_margin  10.0
+set xtalk_hold_margin   3.0
+
+# SUPPLY NOISE
+set decap_unit_ff    0.62                ;# one DECAPx1 unit, INVx1's input at TT
+set macro_bits       8192                ;# 128 words of 64 bits, SRAMs and tables alike
+set macro_bit_ff     0.2                 ;# a latched bit cell's gates between the rails
+set noise_step_ps    2.5
+set noise_budget_mv  70.0                ;# VDD drop and VSS rise together at any cell
+set macro_clock_lag  {}                  ;# macro name pattern and extra clock buffers at its pins
+
 # GRADE
 if {[info exists ::env(GRADE)] && [file exists flow/settings_$::env(GRADE).tcl]} {
   source flow/settings_$::env(GRADE).tcl
