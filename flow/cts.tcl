@@ -110,9 +110,19 @@ dict for {inst iterms} $macro_pins_by_inst {
     lappend load_pins [plain_name $inst]/[[$iterm getMTerm] getName]
   }
   set box [[lindex $iterms 0] getBBox]
-  insert_buffer -buffer_cell $clock_buffer -load_pins $load_pins \
-    -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+  set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+  insert_buffer -buffer_cell $clock_buffer -load_pins $load_pins -location $location \
     -buffer_name macro_clock_buffer_$index -net_name macro_clock_$index
+
+  # A macro named in macro_clock_lag takes more buffers next to its pins, so
+  # that its rising-edge draw does not meet that of the macro beside it.
+  foreach {pattern count} $macro_clock_lag {
+    if {![string match $pattern [plain_name $inst]]} continue
+    for {set stage 0} {$stage < $count} {incr stage} {
+      insert_buffer -buffer_cell $clock_buffer -load_pins $load_pins -location $location \
+        -buffer_name macro_clock_lag_${index}_$stage -net_name macro_clock_lag_${index}_$stage
+    }
+  }
   incr index
 }
 

@@ -45,6 +45,22 @@ set before_masters [cell_masters]
 # nets that it changed and extracts again.
 run_hook eco_repair
 
+# REPAIR UNDER THE CROSSTALK BOUND
+# Setup is repaired with every coupling doubled and hold with none, as the
+# crosstalk stage times them. The changed nets are routed again below.
+if {$xtalk_repair} {
+  set spef $build/eco_coupled.spef
+  coupled_extraction $spef
+  global_route -start_incremental
+  read_spef -coupling_reduction_factor $xtalk_setup_factor $spef
+  repair_timing -setup -setup_margin $xtalk_setup_margin
+  read_spef -coupling_reduction_factor $xtalk_hold_factor $spef
+  repair_timing -hold -hold_margin $xtalk_hold_margin
+  detailed_placement
+  global_route -end_incremental
+  file delete $spef
+}
+
 # LAST PASS OF THE ROUTER
 # The repair ends on an extraction, which drops the router's patches.
 detailed_route -output_drc $build/eco_drc.rpt -verbose 1

@@ -54,6 +54,7 @@ set supply_voltage   0.70                ;# TT, the corner that sign-off prices 
 set data_activity    0.25                ;# toggles per clk cycle on every data net
 set clock_sink_ff    2.0                 ;# clock pin, leaf wire and tree share per register
 set mesh_strap       {1.9 1.1 6.0}      ;# M8 and M9 width, spacing, pitch
+set ladder_m7_pitch  10.8                ;# M7 straps of each net
 set macro_strap_pitch 1.2                ;# M5 over the macros
 set macro_grid_halo  1.5                 ;# core straps clear of every macro edge
 set bump_pitch       40.176              ;# between neighbouring pads, 93 steps of the 0.432 um site and M1, M3, M5 track grid

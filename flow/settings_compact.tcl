@@ -13,9 +13,17 @@ set macro_halo       1.0                 ;# rows cut around every macro
 set macro_grid_halo  1.0                 ;# core straps clear of every macro edge, within the row cut
 
 # POWER GRID
+# M7 straps twice as dense, since the step from M6 to M7 took 9 to 12 mV at
+# the tables in the dynamic solve.
+set ladder_m7_pitch  5.4
+
 # Three pad rows fit the die. Alternating the rails pad by pad gives each
 # rail pads in every row, where rows of VDD, VSS, VDD left VSS five pads.
-set bump_order       checker
+# The top row starts on VSS, so that each end of the die has pads of both
+# rails, where the checker left the east end without VDD and the west end
+# without VSS for the peak of the clock edge.
+set bump_order       phased
+set bump_row_phase   {0 0 1}
 
 # PINS
 # Release 1.1's pins, each kept on its edge and in its order, carried to the
@@ -29,3 +37,13 @@ set place_density    0.75
 # 100 pF does not fit. 60 pF takes about the share of the free rows that
 # release 1.1's decap took.
 set decap_target_pf  60.0
+
+# CLOCK TREE
+# The write table's clock comes after the read tag table's beside it, and the
+# lane 0 SRAMs' after those of the other lanes, so that the macros at the
+# west end of the die do not draw their rising-edge charge at once.
+set macro_clock_lag  {*u_write_table* 5 *_lane0.u_ram 5}
+
+# CROSSTALK
+# The ECO repairs setup and hold under the crosstalk bound as well.
+set xtalk_repair     1

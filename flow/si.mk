@@ -69,8 +69,8 @@ test-couplings:
 
 # DYNAMIC DROP
 # The grid, loads and current pulses of a routed layout, solved in time on
-# both rails with and without the macros' own decoupling, and at steady
-# state against the drop estimate's solver.
+# both rails with and without the macros' own decoupling, side by side, and
+# at steady state against the drop estimate's solver.
 DYNAMIC_DB    ?= $(BUILD_DIR)/final/$(DESIGN).odb
 DYNAMIC_DIR   ?= $(BUILD_DIR)/dynamic_ir
 DYNAMIC_LABEL ?= $(NAME)
@@ -92,15 +92,24 @@ dynamic-ir:
 	  $(call pnr_run,$(DYNAMIC_DIR)/inputs,flow/dynamic_inputs.tcl)
 	$(call dynamic_solve,static,static,--static) > $(DYNAMIC_DIR)/static.log 2>&1 || { cat $(DYNAMIC_DIR)/static.log; exit 1; }
 	DYNAMIC_DIR=$(DYNAMIC_DIR) DYNAMIC_DB=$(DYNAMIC_DB) $(call pnr_run,$(DYNAMIC_DIR)/estimate_solver,flow/dynamic_static.tcl)
-	scripts/compare_static.py --solve $(DYNAMIC_DIR)/static --estimate $(DYNAMIC_DIR)/estimate_solver \
-	  --out $(DYNAMIC_DIR)/static_compare.rpt
 	status=0; \
-	$(call dynamic_solve,bare,without macro decoupling,--no-macro-cap) > $(DYNAMIC_DIR)/bare.log 2>&1; \
-	grep -q "^verdict" $(DYNAMIC_DIR)/bare/dynamic_ir.rpt || { echo "DYNAMIC IR FAILED: the solve without macro decoupling gave no verdict"; status=1; }; \
+	scripts/compare_static.py --solve $(DYNAMIC_DIR)/static --estimate $(DYNAMIC_DIR)/estimate_solver \
+	  --out $(DYNAMIC_DIR)/static_compare.rpt > $(DYNAMIC_DIR)/static_compare.log 2>&1 || status=1; \
+	$(call dynamic_solve,bare,without macro decoupling,--no-macro-cap) > $(DYNAMIC_DIR)/bare.log 2>&1 & \
 	$(call dynamic_solve,judged,with macro decoupling) > $(DYNAMIC_DIR)/judged.log 2>&1 || status=1; \
+	wait; \
+	grep -q "^verdict" $(DYNAMIC_DIR)/bare/dynamic_ir.rpt || { echo "DYNAMIC IR FAILED: the solve without macro decoupling gave no verdict"; status=1; }; \
 	cat $(DYNAMIC_DIR)/inputs.rpt $(DYNAMIC_DIR)/static_compare.rpt $(DYNAMIC_DIR)/judged/dynamic_ir.rpt; \
-	grep -h "DYNAMIC IR FAILED" $(DYNAMIC_DIR)/judged.log $(DYNAMIC_DIR)/bare.log || true; \
+	grep -h "DYNAMIC IR FAILED\|STATIC COMPARE FAILED" $(DYNAMIC_DIR)/static_compare.log $(DYNAMIC_DIR)/judged.log $(DYNAMIC_DIR)/bare.log || true; \
 	exit $$status
+
+# The picture of the judged solve for the run records, on a palette of 32
+# colours like the layout pictures.
+DYNAMIC_PICTURE ?= runs/$(NAME)_dynamic_ir.png
+
+dynamic-picture:
+	@test -f $(DYNAMIC_DIR)/judged/dynamic_ir.png || { echo "no dynamic drop picture in $(DYNAMIC_DIR)"; exit 1; }
+	convert $(DYNAMIC_DIR)/judged/dynamic_ir.png -colors 32 PNG8:$(DYNAMIC_PICTURE)
 
 # The comparison must refuse a steady state solved with M8 and M9 at twice
 # their resistance. It reads the estimate solver's voltages of the last
@@ -142,14 +151,14 @@ test-dynamic-ir:
 	  echo "the hand check passed a wrong expected drop"; exit 1; fi
 	@echo "the solver refused the cut strap and the missing pad, and the hand check its wrong twin"
 
-.PHONY: xtalk test-xtalk test-couplings dynamic-ir test-dynamic-ir test-static-compare
+.PHONY: xtalk test-xtalk test-couplings dynamic-ir test-dynamic-ir test-static-compare dynamic-picture
 
 # RELEASED LAYOUTS
 # The analyses of the layouts that make release-1.2, release-2.0 and
 # release-3.0 build again, each with its own grade's mode files, limits and
 # pad points, and the mode files of its own commit. Their reports go beside
 # each release build.
-release_analyses = $(MAKE) xtalk dynamic-ir $(1) XTALK_DB=$(2)/final/$(DESIGN).odb DYNAMIC_DB=$(2)/final/$(DESIGN).odb \
+release_analyses = $(MAKE) -k xtalk dynamic-ir $(1) XTALK_DB=$(2)/final/$(DESIGN).odb DYNAMIC_DB=$(2)/final/$(DESIGN).odb \
   SDC_FILE=$(3)/src/constraints/$(5).sdc SHIFT_SDC=$(3)/src/constraints/shift.sdc \
   XTALK_DIR=$(3)/xtalk DYNAMIC_DIR=$(3)/dynamic_ir XTALK_LABEL="$(4)" DYNAMIC_LABEL="$(4)"
 
