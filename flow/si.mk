@@ -155,20 +155,21 @@ test-dynamic-ir:
 
 # RELEASED LAYOUTS
 # The analyses of the layouts that make release-1.2, release-2.0 and
-# release-3.0 build again, each with its own grade's mode files, limits and
-# pad points, and the mode files of its own commit. Their reports go beside
+# release-3.0 build again, each with its own grade's limits and the
+# mode files and pad points of its own commit. Their reports go beside
 # each release build.
 release_analyses = $(MAKE) -k xtalk dynamic-ir $(1) XTALK_DB=$(2)/final/$(DESIGN).odb DYNAMIC_DB=$(2)/final/$(DESIGN).odb \
   SDC_FILE=$(3)/src/constraints/$(5).sdc SHIFT_SDC=$(3)/src/constraints/shift.sdc \
+  POWER_SOURCES=$(3)/src/signoff/$(6).toml \
   XTALK_DIR=$(3)/xtalk DYNAMIC_DIR=$(3)/dynamic_ir XTALK_LABEL="$(4)" DYNAMIC_LABEL="$(4)"
 
 analyses-1.2: $(RELEASE_1_2_DIR)/release.done
-	$(call release_analyses,GRADE=7200 VARIANT=,$(RELEASE_1_2_BUILD),$(RELEASE_1_2_DIR),release 1.2,func)
+	$(call release_analyses,GRADE=7200 VARIANT=,$(RELEASE_1_2_BUILD),$(RELEASE_1_2_DIR),release 1.2,func,power_sources)
 
 analyses-2.0: $(RELEASE_2_0_DIR)/release.done
-	$(call release_analyses,GRADE=8000 VARIANT=,$(RELEASE_2_0_BUILD),$(RELEASE_2_0_DIR),release 2.0,func_8000)
+	$(call release_analyses,GRADE=8000 VARIANT=,$(RELEASE_2_0_BUILD),$(RELEASE_2_0_DIR),release 2.0,func_8000,power_sources)
 
 analyses-3.0: $(RELEASE_3_0_DIR)/release.done
-	$(call release_analyses,GRADE=7200 VARIANT=compact,$(RELEASE_3_0_BUILD),$(RELEASE_3_0_DIR),release 3.0,func)
+	$(call release_analyses,GRADE=7200 VARIANT=compact,$(RELEASE_3_0_BUILD),$(RELEASE_3_0_DIR),release 3.0,func,power_sources_compact)
 
 .PHONY: analyses-1.2 analyses-2.0 analyses-3.0
