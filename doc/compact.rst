@@ -413,3 +413,22 @@ views and their check, the pin table and supply sources with their refusal
 tests, the abstract and views against release 1.2's, releases 1.2 and 2.0
 rebuilt from their commits, and the trial top. The results and sign-off's
 verdicts are in the record *Release 3.0*.
+
+Release 3.1
+-----------
+
+Release 3.1 keeps the die, the macros, the ports and the pin order of
+release 3.0 and closes the derivative under the crosstalk bound and the
+dynamic drop budget of *Signal integrity and supply noise of host_layer*
+(section *Closing the compact derivative*). Its layout differs from release
+3.0's in four settings of ``flow/settings_compact.tcl``:
+
+- the ECO repairs setup once more with every coupling doubled and hold with
+  none of it (``xtalk_repair``),
+- the rows of pads start on VDD, VDD and VSS from the south
+  (``bump_order phased``), so that each end of the die has pads of both
+  rails, still 9 and 8 pads on the same lattice, and two instances six
+  pitches apart still see the same rail at the same place,
+- the M7 straps stand 5.4 um apart for each net, not 10.8 um,
+- the write table and the four lane 0 SRAMs take five more clock buffers
+  at their pins (``macro_clock_lag``), about 80 ps at TT.

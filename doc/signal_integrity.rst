@@ -292,18 +292,317 @@ the average current is 2 C V f, with C its TT capacitance, since the net
 charges and discharges once a cycle. ASAP7 gives no limits, so
 electromigration is not judged.
 
+Results
+-------
+
+Every figure below comes from ``make analyses-1.2 analyses-2.0 analyses-3.0``
+on the rebuilt release layouts at commit fa53a6b, and from ``make
+VARIANT=compact signoff`` on release 3.1 at commit 9209b94 (record *Release
+3.1*), with the same analysis scripts. Release 3.0's dynamic drop was solved at its own pad points
+(``make analyses-3.0`` takes them from the release's commit since). Releases 1.2 and
+2.0 are shown as built and were not changed.
+
+Crosstalk delay
+~~~~~~~~~~~~~~~
+
+Worst slack in ps at SS for setup and at FF and SS for hold. Both modes
+read alike for hold, and scan shift has over 5 ns of setup in every layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - lumped setup / hold FF / hold SS
+     - bound setup / hold FF / hold SS
+     - sides apart setup / hold FF / hold SS
+     - verdict
+   * - release 1.2
+     - +58.9 / +15.1 / +29.6
+     - -40.6 / -0.2 / +16.7
+     - -85.4 / -25.1 / -40.7
+     - fails: 8 setup ends, 1 hold end
+   * - release 2.0 (1,000 MHz)
+     - +85.9 / +14.1 / +33.6
+     - -3.8 / +1.4 / +22.3
+     - -46.7 / -40.8 / -59.9
+     - fails: 1 setup end
+   * - release 3.0
+     - +60.6 / +15.0 / +34.2
+     - -33.1 / -1.5 / +13.1
+     - -91.2 / -40.6 / -70.2
+     - fails: 14 setup ends, 2 hold ends
+   * - release 3.1
+     - +69.0 / +14.7 / +33.8
+     - +10.1 / +3.2 / +14.5
+     - -50.6 / -37.2 / -46.2
+     - passes both modes
+
+Under the bound every failing setup end lies on one cone, from
+``u_media_request.header_read`` through 15 gates to
+``u_media_request.inject_id`` (and one bit of ``u_write_table.next_entry``),
+whose launch register is clocked up to 46 ps after its capture register.
+The hold misses
+are an input register of the media response (release 3.0) and an address
+pin of the read tag table (release 1.2), by 0.2 to 1.5 ps. In the
+coupled extraction, both checks of the method held on every layout: the
+factor of one read 0.00 ps from the lumped extraction, and the folded SPEF
+0.00 ps from the timer's factor. The worst paths are excerpted in the
+record *Release 3.1*.
+
+Glitch screen
+~~~~~~~~~~~~~
+
+Couplings are 72% of all capacitance in this extraction, and a victim's x1
+driver does not hold a 10 ps edge, so the screen flags many nets. It
+ranks them and judges nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - nets over 10%, 20%, 30% of the supply
+     - worst net
+   * - release 1.2
+     - 32,257, 15,179, 7,385
+     - 572.7 mV
+   * - release 2.0
+     - 31,039, 14,566, 6,778
+     - 545.8 mV
+   * - release 3.1
+     - 32,718, 15,219, 6,978
+     - 534.7 mV
+
+Dynamic drop
+~~~~~~~~~~~~
+
+Worst VDD drop plus VSS rise at any standard cell within the cycle, against
+70 mV, with the macros' assumed decoupling and without it. The worst drop
+and rise alone are given at their own cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - d + r, judged
+     - without macro decoupling
+     - worst d / worst r
+     - static d + r
+     - verdict
+   * - release 1.2
+     - 74.9 mV at 265 ps, between the tables; 144 cells over
+     - 75.5 mV, 152 cells over
+     - 40.2 / 44.6 mV
+     - 12.4 mV
+     - fails
+   * - release 2.0
+     - 68.8 mV at 280 ps, between the tables
+     - 69.3 mV
+     - 33.4 / 41.9 mV
+     - 13.2 mV
+     - passes
+   * - release 3.0
+     - 89.8 mV at 267 ps, beside the write table; 4,572 cells over
+     - 89.8 mV at 267 ps, beside the write table; 4,572 cells overBARE
+     - 89.8 mV at 267 ps, beside the write table; 4,572 cells overDR
+     - 89.8 mV at 267 ps, beside the write table; 4,572 cells overDC
+     - fails
+   * - release 3.1
+     - 65.1 mV at 197 ps, beside the write table; 0 cells over
+     - 65.8 mV
+     - 39.3 / 47.6 mV
+     - 14.2 mV
+     - passes
+
+Releases 1.2 and 2.0 keep the 1.1 die, its four rows of pads and 100 pF of
+decap. Their worst point is the channel between the two tables, where both
+draw on the same edge. Release 2.0 stays under the budget by 1.2 mV. The fix that release 3.1 makes,
+the write table's clock lagged behind the read tag table's, would serve
+release 1.2 in a later revision.
+
+The macros' assumed decoupling (36 pF in all) moves the worst figure by
+under 1 mV, as the plan expected. The lumped charge estimate gives 85 mV
+(releases 1.2 and 2.0) and 105 mV (release 3.1) for the cells' 18 pC on
+the edge alone, and 595 to 775 mV with the macros' 109 to 116 pC. The solve
+reads far less because the pads hold their level and the grid delivers the
+charge within the edge; the estimate counts only the capacitance.
+
+Static solve against the drop estimate's solver, at the same currents:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - VDD worst, this solve / estimate's
+     - VSS worst
+     - median instance VDD, VSS
+     - within 20%
+   * - release 1.2
+     - 10.55 / 8.75 mV (+20.6%)
+     - 13.78 / 12.18 mV (+13.1%)
+     - 1.096, 1.094
+     - no, VDD +20.6%
+   * - release 2.0
+     - 11.35 / 9.40 mV (+20.7%)
+     - 14.80 / 13.08 mV (+13.1%)
+     - 1.094, 1.094
+     - no, VDD +20.7%
+   * - release 3.1
+     - 8.90 / 8.02 mV (+11.0%)
+     - 12.31 / 11.14 mV (+10.5%)
+     - 1.111, 1.097
+     - yes
+
+The hand case (one VDD and one VSS strap, one load with 150 fF) reads the
+static drop and rise exactly, and the transient 2.34% off the closed form
+at the 2.5 ps step (0.24% at 0.25 ps), within its 4%.
+
+Current density
+~~~~~~~~~~~~~~~
+
+Largest current density of each grid layer from the static solve at the
+load above (130.4 mW at 900 MHz, 139.7 mW at 1,000 MHz), in mA per um of
+strap width, and largest current per default cut in mA.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - release 1.2
+     - release 2.0
+     - release 3.1
+   * - M1
+     - 1.03
+     - 0.90
+     - 1.02
+   * - M2
+     - 0.61
+     - 0.66
+     - 0.74
+   * - M5
+     - 1.89
+     - 2.04
+     - 1.62
+   * - M6
+     - 4.95
+     - 5.33
+     - 3.33
+   * - M7
+     - 1.65
+     - 1.77
+     - 2.33
+   * - M8
+     - 1.63
+     - 1.75
+     - 1.89
+   * - M9
+     - 2.34
+     - 2.47
+     - 2.43
+   * - V1 to V4
+     - 0.001 to 0.016
+     - 0.001 to 0.018
+     - 0.001 to 0.016
+   * - V5 to V8
+     - 0.019 to 0.060
+     - 0.021 to 0.064
+     - 0.020 to 0.053
+
+The clock nets draw 10.4, 11.5 and 10.3 mA on average in all. The worst
+single clock net averages 0.096 mA (release 1.2, ``clknet_leaf_2_clk``),
+with 0.32 mA rms and 1.6 mA peak at TT. ``clock_nets.csv`` of each
+analysis lists every clock net. Electromigration is not judged.
+
 Closing the compact derivative
 ------------------------------
 
-The fixes go into the flow's stages, each at its cause, and the die stays
-at 236.520 x 118.260 um with the same ports and pin order. For crosstalk
-the candidates are spacing or shielding by non-default rule for the victims
-that the bound names, a stronger driver, hold repair timed with coupling at
-zero and setup repair with coupling doubled, and a launch clock brought
-earlier where a path's launch register is clocked after its capture
-register. For the dynamic drop they are decap moved to where the solve
-puts the drop, less charge on the edge (the tree's spread of arrivals
-within the 80 ps skew and 350 ps insertion), and the grid. Three different
-attempts that each rest on a cause found in the solve are allowed for the
-dynamic budget. If all three miss it, the best figure and what limits it go
-into the open list and the release goes on.
+The fixes went into the flow's stages, each at its cause, and the die stays
+at 236.520 x 118.260 um with the same ports and pin order.
+
+Crosstalk
+~~~~~~~~~
+
+On the release 3.0 layout the bound cost the worst setup path 93.7 ps
+(+60.6 lumped, -33.1 ps under the bound). Fourteen endpoints missed, all
+register to register on long logic cones (``u_media_request.inject_id``,
+``u_write_table.next_entry``, ``u_read_tags.pipe_payload``), and two input
+registers of the media response missed hold at FF by 1.5 ps. The ECO now
+extracts once more with couplings kept, repairs setup with every coupling
+doubled (aiming at +10 ps) and hold with none of it (+3 ps), and routes the
+changed nets. On the release 3.0 placement the setup repair resized 30
+cells (22 of them to a faster threshold) and the hold repair added 106
+buffers. The lumped timing did not move (+60.6 ps setup at SS).
+
+With the late and early sides apart the layout reads about -50 ps of setup
+and -40 to -65 ps of hold. We timed the same layout with every coupling of
+the clock network's 495 nets moved to ground at a factor of one, as a
+shield would leave it: the sides apart then read +18.0 ps, +3.5 ps and
++20.1 ps. The gap is the clock tree's own coupling. Double spacing on every
+clock net (``clock_tree_synthesis -apply_ndr full``) was tried and read
+-44.4, -40.1 and -63.1 ps, so the spacing rule does not close it, and the
+router has no shielding. This stays open.
+
+Dynamic drop
+~~~~~~~~~~~~
+
+The layout with the crosstalk repair read 89.8 mV at its worst cell, beside
+the write table at 267 ps, with 4,559 cells over the budget. The worst
+points had three causes, each seen in the solve:
+
+- The peak is the macros' rising-edge draw: at 267 ps they drew 0.90 A of
+  the block's 0.96 A. The two tables side by side draw 7.0 pC each on that
+  edge, at the west end of the die beside the lane 0 SRAMs.
+- The pad rows alternated pad by pad from VDD in every row, so the east end
+  had only VSS pads and the west end's nearest VSS pad stood 35 um in.
+  The worst VDD drop (65.9 mV) sat at the east end and the worst VSS rise
+  (52.6 mV) at the west end.
+- Solved at its peak currents, the table region lost 9 to 12 mV in the step
+  from M6 to M7, whose straps stood 10.8 um apart for each net.
+
+Decap does not help with this peak. The grid reaches a macro through well
+under an ohm, and the few picofarads of decap near it are spent within a
+few picoseconds of pulses that last 218 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - change
+     - worst d + r
+     - cells over
+   * - before
+     - release 3.0 with the crosstalk repair
+     - 89.8 mV at 267 ps, beside the write table
+     - 4,559
+   * - 1
+     - rows of pads start on VDD, VDD, VSS, so each die end has both rails
+     - 91.3 mV, same place
+     - 4,095
+   * - 2
+     - and the write table clocked 82 ps after the read tag table (five
+       more clock buffers at its pins)
+     - 77.4 mV at 197 ps, south-east corner of the write table
+     - 847
+   * - 3
+     - and the four lane 0 SRAMs clocked 80 ps later the same way, and the
+       M7 straps 5.4 um apart
+     - 65.1 mV at 197 ps, same place (65.8 mV without macro decoupling)
+     - 0
+
+Attempt 1 changes no layout, so it was solved on the layout before it with
+the new pad points. Attempts 2 and 3 are layouts of their own. The figures
+of attempts 1 to 3 come from working builds of the flow at commit fa53a6b
+with the settings of each row. Attempt 3 is release 3.1.
+
+The lags cost hold: the macros' inputs are launched by registers clocked
+just before them, which now need 80 ps more. Hold buffers rose from 3,964
+to 6,221 (3.13% to 4.75% of cell area) and the last clock sink from 282.1
+to 339.5 ps at SS, under the 350 ps limit. The lags are not applied to the
+other lanes, whose draw the pads in the middle of the die carry.
+
+The worst cell of attempts 2 and 3 sits at the end of an M1 rail beside the
+write table's halo, 1.26 um from the first M5 strap, where the rails alone
+carry its neighbours' current. Solved at the currents of 197 ps on
+attempt 3's layout, the M1 rail end there stood 18.4 mV above the M2 node
+of the first stacked via on VDD and 12.6 mV on VSS. An M5 strap nearer the
+halo would take most of that, and is left for a later revision.
+
