@@ -595,6 +595,11 @@ Open points
   sign-off IR run on the release 1.1 build, so nothing has yet tested them.
   The two solvers part at the tables' VSS, for a cause not looked into
   (see Calibration).
+- On release 3.1 (record *Release 3.1*) the estimate stood 11.6% under
+  sign-off's VSS drop of 11.60 mV at a lane 0 SRAM, past the 10%
+  tolerance, and 2.2% under on VDD. At sign-off's instance powers its
+  solver read 11.10 mV, so the throwaway placement's load makes most of
+  the gap. The factors have not been made again from that run.
 - The estimate counts a large V4 or V5 cut as a single cut.
 - Current density is reported by the static solve of *Signal integrity and
   supply noise of host_layer* and not judged. ASAP7 gives no limits.

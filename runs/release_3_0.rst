@@ -228,7 +228,8 @@ host_layer*, section "Release build", and the worst paths in the record
 *Worst paths of the compact derivative*. ``runs/host_layer_compact_placed.png``,
 ``runs/host_layer_compact_routed.png`` and
 ``runs/host_layer_compact_congestion.png`` were drawn from the attempt's
-build, whose layout the release build repeated.
+build, whose layout the release build repeated. Release 3.1 has since
+replaced them with pictures of its own layout.
 
 Test command
 ------------

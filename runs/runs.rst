@@ -212,6 +212,16 @@ lines.
      - 0
      - 10,832
      - *Release 3.0*
+   * - release 3.1, compact derivative (clean build)
+     - 9209b94, RTL of release 1.2
+     - finish
+     - +69.0
+     - 0
+     - +14.7
+     - 0
+     - 0
+     - 11,013
+     - *Release 3.1*
 
 Pictures of the release layout, without the supply grid and fillers:
 ``host_layer_placed.png`` (placement) and ``host_layer_routed.png`` (routed
@@ -319,3 +329,18 @@ are in each record.
      - PASS; release run PASS
      - none
      - *Release 3.0*
+   * - thirteenth, release build (discarded)
+     - release 3.1, compact derivative (clean build in a clone outside the
+       project's folder)
+     - fa53a6b
+     - PASS, 28 passed; lock not applicable
+     - none failed; the lock was not found from the clone's place, and a
+       picture step started from the working checkout on the same build
+       folder rewrote its stages during the run
+     - *Release 3.1*
+   * - fourteenth, release build
+     - release 3.1, compact derivative (clean build)
+     - 9209b94
+     - PASS; release run PASS
+     - ir-compare (own check: the IR estimate 11.6% under sign-off on VSS)
+     - *Release 3.1*
