@@ -142,14 +142,21 @@ later at the earliest, so the latency is exactly 6 in both cases. The CRC is
 computed as ``crc(crc(0, beat 0), beat 1)`` per lane, the first half at n+5.
 
 The read buffer is a ring in arrival order rather than an entry allocator
-with a ring of entry numbers. Both beats of a response arrive in a row and
-entries are freed in confirm order, so the entry number is the ring position
-itself. This removes a 128-entry free list, a find-first and a 128 x 7 ring
+with a ring of entry numbers. Both beats of a response arrive with no other
+read beat between them and entries are freed in confirm order, so the entry
+number is the ring position itself. This removes a 128-entry free list, a find-first and a 128 x 7 ring
 memory, and SEND needs no lookup before the bank read. The ring has four
 pointers of 8 bits: tail (next to allocate, in ``media_response``), ready
-(next to announce), send and head (oldest unconfirmed) and a delivered pointer
-(in ``send_control``). A replay sets send and delivered back to head and clears
-the delivered count of every send still in the pipeline.
+(next burst whose read_ready the host has not seen), send and head (oldest
+unconfirmed) and a delivered pointer (in ``send_control``). A replay sets send
+and delivered back to head and clears the delivered count of every send still
+in the pipeline.
+
+The ready pointer and the credit counts of ``command_decode`` take a
+read_ready or credit from the response word in the cycle after it is on
+``phy_resp``. A SEND or command decoded in that cycle was sent in the cycle of
+the response, so it finds the burst or credit missing, as the host's own count
+does.
 
 Responses
 ~~~~~~~~~
@@ -279,14 +286,23 @@ zero while the stage is empty. The header queue and the slots have no reset,
 and the stage reloads on every edge while empty, so the fields are known
 from the second edge of reset on.
 
+A tag becomes outstanding, and a write entry sent, only when media takes the
+transfer. A flop on the output clock toggles with each valid item that the
+clock moves on, which is a transfer taken, and a copy of the item's tag and
+type is loaded on the same edge. In the next cycle the toggle sets the read
+tag's outstanding flag or, for beat 1 of a write, the entry's sent flag. A
+response taken in the cycle of the transfer is checked in that next cycle, so
+the checks also compare its tag with the taken transfer.
+
 Write completions and fences
 ----------------------------
 
 Media completions and dropped writes share a 4-entry completion queue in
 ``write_table``. A drop waits while the queue is more than half full, so a
 completion always finds room. Each entry retires in two cycles: lookup of its
-sent flag, epoch and poison, then free, credit and epoch count-down. A
-completion for an entry that was not sent is logged (code 9).
+sent flag, epoch and poison, then free, credit and epoch count-down. The
+sent flag is read as the completion arrives and kept with it in the queue, and
+a completion for an entry that was not sent then is logged (code 9).
 
 ``fence_tracker`` gives every accepted WRITE the open epoch (4 bits, so nine
 live epochs never alias). A FLUSH closes the epoch. The oldest fence completes
@@ -358,11 +374,11 @@ high.
 Decisions where the interface description is silent
 ---------------------------------------------------
 
-- A tag is outstanding from the cycle its request enters the output stage
-  until beat 0 of its response is taken, or written if it waits in the skid.
-  A response for a tag that has been
-  given out but not yet requested is unexpected.
 - A write completion is taken whatever its ``media_rsp_last``.
+- A beat 0 that waits in the response skid releases its tag when it is
+  written, because the response check reads the tag's table word then and a
+  new owner must not overwrite it first. Until then OCCUPANCY counts the tag
+  as held.
 - An event in the same cycle as a write of 1 to STATUS bit 8 leaves the
   overflow flag set.
 - ``reg_ack``, ``reg_error``, ``reg_rdata`` and ``reg_irq`` are ANDed with the
@@ -371,17 +387,6 @@ Decisions where the interface description is silent
 Where the interface description and the design rules do not meet
 ----------------------------------------------------------------
 
-- "Once ``media_req_valid`` is high it stays high, with the request fields
-  unchanged, until the transfer is taken" cannot be kept by an output register
-  whose ready input only enters a flop, because the register must change in
-  the very edge of the transfer. We feed ``media_req_ready`` through one OR
-  gate into the enable of the output register's clock gate instead. This
-  should be reviewed with the constraints and the sign-off structure checks.
-- "A read tag is free again as soon as beat 0 of its response is taken"
-  holds except for a beat 0 that waits in the response skid while the read
-  buffer is full. Its tag is released when the beat is written, because the
-  response check reads the tag's table word at that point and a new owner
-  must not overwrite it first. Until then OCCUPANCY counts the tag as held.
 - Bits 3, 7:6 and 63:56 of ``phy_cmd`` and all of ``scan_in`` are unread in
   the RTL. The structure check needs them listed.
 

@@ -35,6 +35,7 @@ module command_decode #(
   input         fence_done,
   input         fence_failed,
   input         error_pulse,
+  output        announce_shown,
 
   // EVENTS
   output        event_credit,
@@ -112,6 +113,12 @@ module command_decode #(
   wire [1:0] credits_out = (pending_total > 8'd3) ? 2'd3 : pending_total[1:0];
 
   // CREDIT COUNTS
+  // A credit counts for commands from the cycle after phy_resp shows it, as for the host, so
+  // the counts take it from the response word one edge after that word is on the pins.
+  reg       shown_read;
+  reg [1:0] shown_write;
+  reg       shown_flush;
+
   always @(posedge clk) begin
     if (!reset_n) begin
       read_credits <= READ_CREDITS;
@@ -119,9 +126,9 @@ module command_decode #(
       flush_credits <= FLUSH_CREDITS;
       pending_credits <= 8'd0;
     end else begin
-      read_credits <= read_credits - {8'd0, read_accept} + {8'd0, announce_valid};
-      write_credits <= write_credits - {7'd0, write_accept} + {6'd0, credits_out};
-      flush_credits <= flush_credits - {3'd0, flush_accept} + {3'd0, fence_done | fence_failed};
+      read_credits <= read_credits - {8'd0, read_accept} + {8'd0, shown_read};
+      write_credits <= write_credits - {7'd0, write_accept} + {6'd0, shown_write};
+      flush_credits <= flush_credits - {3'd0, flush_accept} + {3'd0, shown_flush};
       pending_credits <= pending_total - {6'd0, credits_out};
     end
   end
@@ -153,5 +160,20 @@ module command_decode #(
 
   assign phy_resp_valid = response_valid & port_reset_n;
   assign phy_resp = response_word;
+
+  // RETURNS SHOWN ON PHY_RESP
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      shown_read <= 1'b0;
+      shown_write <= 2'd0;
+      shown_flush <= 1'b0;
+    end else begin
+      shown_read <= response_word[0];
+      shown_write <= response_word[11:10];
+      shown_flush <= response_word[12] | response_word[13];
+    end
+  end
+
+  assign announce_shown = shown_read;
 
 endmodule

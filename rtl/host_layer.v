@@ -110,6 +110,7 @@ module host_layer #(
   wire         fence_done;
   wire         fence_failed;
   wire         error_pulse;
+  wire         announce_shown;
   wire         event_credit;
   wire [7:0]   event_credit_name;
   wire         event_opcode;
@@ -143,6 +144,7 @@ module host_layer #(
     .fence_done        (fence_done),
     .fence_failed      (fence_failed),
     .error_pulse       (error_pulse),
+    .announce_shown    (announce_shown),
     .event_credit      (event_credit),
     .event_credit_name (event_credit_name),
     .event_opcode      (event_opcode)
@@ -298,7 +300,7 @@ module host_layer #(
     .cmd_valid      (cmd_valid),
     .cmd_opcode     (cmd_opcode),
     .cmd_confirm    (cmd_confirm),
-    .announce_valid (announce_valid),
+    .announce_shown (announce_shown),
     .read_phase     (read_phase),
     .drain0_valid   (drain0_valid),
     .drain0_entry   (drain0_entry),

@@ -412,11 +412,6 @@ module media_request #(
   wire [369:0] push_item = {push_header[49], push_header[48:42], push_header[41:2], push_header[1],
                             push_beat1 | push_read, push_data};
 
-  assign outstanding_set = push_read;
-  assign outstanding_tag = push_header[48:42];
-  assign sent_set = push_beat1;
-  assign sent_entry = push_header[48:42];
-
   reg  [2:0] slot_write;
   reg  [2:0] slot_read;        // advanced only on the output clock
   wire [2:0] occupied = slot_write - slot_read;
@@ -489,6 +484,44 @@ module media_request #(
   always @(posedge out_gclk) begin
     out_item <= next_item;
   end
+
+  // TRANSFERS TAKEN
+  // A read tag is outstanding, and a write entry sent, from the cycle media takes the transfer.
+  // The output clock moves with a valid item exactly then, so a toggle on it marks each transfer
+  // taken, and the item is copied on the same edge. The state is set one edge later, and the
+  // response checks read the taken transfer directly in that cycle.
+  reg       taken_toggle;
+  reg       taken_write;
+  reg       taken_last;
+  reg [6:0] taken_tag;
+  reg       seen_toggle;
+
+  always @(posedge out_gclk) begin
+    if (!reset_n)
+      taken_toggle <= 1'b0;
+    else
+      taken_toggle <= taken_toggle ^ out_valid;
+  end
+
+  always @(posedge out_gclk) begin
+    taken_write <= out_item[369];
+    taken_last <= out_item[320];
+    taken_tag <= out_item[368:362];
+  end
+
+  always @(posedge clk) begin
+    if (!reset_n)
+      seen_toggle <= 1'b0;
+    else
+      seen_toggle <= taken_toggle;
+  end
+
+  wire taken = taken_toggle ^ seen_toggle;
+
+  assign outstanding_set = taken & ~taken_write;
+  assign outstanding_tag = taken_tag;
+  assign sent_set = taken & taken_write & taken_last;
+  assign sent_entry = taken_tag;
 
   assign media_req_valid = out_valid & port_reset_n;
   assign media_req_write = out_item[369];

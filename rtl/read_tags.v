@@ -228,18 +228,19 @@ module read_tags #(
       id_store[stage_tag] <= stage_id;
   end
 
-  wire [127:0] set_onehot = (outstanding_set ? (128'd1 << outstanding_tag) : 128'd0)
-                            | (bypass_fire ? (128'd1 << given_tag) : 128'd0);
+  // A response in the cycle media takes its request finds the flag not yet set, so the taken
+  // transfer counts directly. Its beat 0 then clears the flag on the edge that sets it.
+  wire [127:0] set_onehot = outstanding_set ? (128'd1 << outstanding_tag) : 128'd0;
   wire [127:0] clear_onehot = release_valid ? (128'd1 << release_tag) : 128'd0;
 
   always @(posedge clk) begin
     if (!reset_n)
       outstanding <= 128'd0;
     else
-      outstanding <= (outstanding & ~clear_onehot) | set_onehot;
+      outstanding <= (outstanding | set_onehot) & ~clear_onehot;
   end
 
-  assign response_outstanding = outstanding[response_tag];
+  assign response_outstanding = outstanding[response_tag] | (outstanding_set & (outstanding_tag == response_tag));
   assign lookup_read_id = id_store[lookup_tag];
 
   // TABLE

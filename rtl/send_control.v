@@ -9,7 +9,7 @@ module send_control (
   input  [1:0] cmd_confirm,
 
   // RING
-  input        announce_valid,
+  input        announce_shown,  // a read_ready was on phy_resp in the previous cycle
   output [7:0] head_pointer,
 
   // READ BUFFER
@@ -38,7 +38,7 @@ module send_control (
   localparam OP_SEND = 3'd3;
 
   // RING POINTERS
-  reg [7:0] ready_pointer;     // next burst to be announced
+  reg [7:0] ready_pointer;     // next burst whose read_ready the host has not seen
   reg [7:0] send_pointer;      // next burst to send
   reg [7:0] delivered_pointer; // next burst whose beat 1 has not left the pins
   reg [7:0] head;              // oldest unconfirmed burst
@@ -102,7 +102,7 @@ module send_control (
     end else begin
       send_last <= send_ok;
 
-      if (announce_valid)
+      if (announce_shown)
         ready_pointer <= ready_pointer + 8'd1;
 
       if (send_ok)

@@ -229,7 +229,7 @@ module write_table (
   // COMPLETION QUEUE
   // Media completions and dropped writes meet here. A drop waits while the queue is more than
   // half full, so a completion always finds room.
-  reg [7:0] queue_data [0:3];
+  reg [8:0] queue_data [0:3];  // drop, sent when taken, entry
   reg [1:0] queue_write;
   reg [1:0] queue_read;
   reg [2:0] queue_count;
@@ -252,17 +252,21 @@ module write_table (
     end
   end
 
+  // A completion is judged by the entry's state in the cycle media sent it, with a beat 1 taken
+  // in that same cycle counted as sent.
+  wire completion_sent = sent[completion_entry] | (sent_set & (sent_entry == completion_entry));
+
   always @(posedge clk) begin
     if (completion_valid)
-      queue_data[queue_write] <= {1'b0, completion_entry};
+      queue_data[queue_write] <= {1'b0, completion_sent, completion_entry};
     if (take_drop && completion_valid)
-      queue_data[queue_write + 2'd1] <= {1'b1, drop_entry};
+      queue_data[queue_write + 2'd1] <= {1'b1, 1'b0, drop_entry};
     else if (take_drop)
-      queue_data[queue_write] <= {1'b1, drop_entry};
+      queue_data[queue_write] <= {1'b1, 1'b0, drop_entry};
   end
 
   // RETIRE
-  wire [7:0] head_event = queue_data[queue_read];
+  wire [8:0] head_event = queue_data[queue_read];
   reg        retire_check;
   reg        retire_drop;
   reg  [6:0] retire_entry;
@@ -278,9 +282,9 @@ module write_table (
   end
 
   always @(posedge clk) begin
-    retire_drop <= head_event[7];
+    retire_drop <= head_event[8];
     retire_entry <= head_event[6:0];
-    retire_sent <= sent[head_event[6:0]] & ~(freeing & (retire_entry == head_event[6:0]));
+    retire_sent <= head_event[7] & sent[head_event[6:0]] & ~(freeing & (retire_entry == head_event[6:0]));
     retire_epoch_q <= epoch[head_event[6:0]];
     retire_poison <= poison[head_event[6:0]];
   end
