@@ -434,9 +434,11 @@ access whose ``reg_req`` rises 2 or more ``reg_clk`` cycles after
 Port budgets
 ------------
 
-Every input goes straight into a register and every output comes straight
-from one. The budgets are the external delay that the chip may use, counted
-from the clock arrival above. The minimum is 0 for every port. Sign-off
+Every input except ``media_req_ready`` goes straight into a register.
+``media_req_ready`` enables the clock gate of the request output register
+through one OR gate. Every output comes straight from a register. The
+budgets are the external delay that the chip may use, counted from the
+clock arrival above. The minimum is 0 for every port. Sign-off
 drives every input with ``BUFx4_ASAP7_75t_R`` and loads every output with
 5 fF.
 
@@ -491,8 +493,8 @@ The media controller:
 - keeps the order of requests to one address
 - treats a read tag as free once beat 0 of its response is taken, and
   accepts a new request with that tag while beat 1 is pending
-- sends the two beats of a read response as consecutive read transfers (a
-  write completion may come between them)
+- sends the two beats of a read response with no other read transfer
+  between them (idle cycles and write completions may come between them)
 - answers a write only once the data is persistent, and returns data
   written with ``media_req_poison`` with ``media_rsp_poison`` set
 

@@ -17,10 +17,14 @@ Conventions
 - Every port is synchronous to ``clk`` unless the tables say otherwise.
 - Cycle ``n`` is the clock period that ends with rising edge ``n``. A signal
   "in cycle n" is the value sampled at edge ``n``.
-- Every input goes straight into a register, and every output comes straight
-  from one. Five handshake outputs (``phy_ready``, ``phy_resp_valid``,
+- Every input except ``media_req_ready`` goes straight into a register.
+  ``media_req_ready`` enables the clock gate of the request output register
+  through one OR gate. Every output comes straight from a register.
+- Five handshake outputs (``phy_ready``, ``phy_resp_valid``,
   ``phy_rddata_valid``, ``media_req_valid``, ``media_rsp_ready``) are also
-  forced low while ``rst_n`` is asserted, without waiting for an edge.
+  forced low while ``rst_n`` is asserted, without waiting for an edge. The
+  other outputs take their reset values at the first rising edge of ``clk``
+  after ``rst_n`` asserts.
 - ``READ_TAGS`` is 128 in this design. The ID register reports it.
 
 Ports
@@ -299,7 +303,8 @@ Credits
 -------
 
 The command path cannot be stalled, so the host keeps three counts. Each
-starts at its reset value when ``phy_ready`` rises.
+starts at its reset value when ``phy_ready`` rises. A credit returned in
+cycle n can be used from cycle n+1.
 
 .. list-table::
    :header-rows: 1
@@ -335,7 +340,7 @@ Reads
 2. The block gives the read a tag (0 to 127). If no tag is free, the READ
    waits for one. Requests reach media in host command order, so a READ that
    waits for a tag also holds back every later request.
-3. Media answers with two consecutive transfers (beat 0, then beat 1 with
+3. Media answers with two transfers (beat 0, then beat 1 with
    ``media_rsp_last``), in any order among reads and at any latency.
 4. Once both beats are stored, ``read_ready`` goes out with the read ID. A
    burst is poisoned when either beat carried ``media_rsp_poison``.
@@ -431,9 +436,10 @@ time, for example while the read buffer has no free entry.
   with beat 0 and then beat 1 with ``media_req_last`` high. The write bit,
   tag, address and poison are the same on both.
 - The request fields are undefined while ``media_req_valid`` is low.
-- A read response is two transfers in a row (no other response between
-  them), beat 0 with ``media_rsp_last`` low and beat 1 with it high, both with
-  the read's tag.
+- A read response is two transfers in a row (no other read transfer between
+  them, while idle cycles and write completions may come between them), beat
+  0 with ``media_rsp_last`` low and beat 1 with it high, both with the read's
+  tag.
 - A write completion is one transfer with ``media_rsp_write`` and
   ``media_rsp_last`` high. Its data and poison are ignored.
 
@@ -441,8 +447,9 @@ A media transaction is named by its tag and its write bit, so read tags and
 write entries can share numbers. A read tag is outstanding from the cycle
 media takes its request until beat 0 of its response is taken. A READ that
 holds a tag but waits behind earlier requests has not made it outstanding. A
-read tag is free again as soon as beat 0 of its response is stored, which is
-the cycle after it is taken unless the read buffer is full. In that case the
+write entry counts as sent from the cycle media takes its beat 1. A read tag
+is free again as soon as beat 0 of its response is stored, which is the cycle
+after it is taken unless the read buffer is full. In that case the
 beat waits in the block, with ``media_rsp_ready`` low, until a clean confirm
 frees an entry. Media must accept a new read request with that tag while beat
 1 of the old response is still to be sent. Media must keep the order of
@@ -454,7 +461,8 @@ tag that is not outstanding, a beat 1 without its beat 0, a beat 0 while
 another read's beat 1 is awaited, a read beat 0 with ``media_rsp_last`` high,
 and a write completion for an entry that was not sent. Each dropped transfer
 is an event of its own, so a beat 0 and a beat 1 for a tag that is not
-outstanding are two events. A write completion that comes between the two
+outstanding are two events. A dropped transfer changes nothing else, so its
+tag stays outstanding. A write completion that comes between the two
 beats of a read response is taken as usual.
 
 Media returns data that was written with ``media_req_poison`` with
@@ -486,6 +494,8 @@ Host obligations
 - The host keeps its counts of credits and never sends a command without one.
 - The host places write data and read bursts on the shared DRAM bus using the
   fixed SEND latency.
+- ``phy_wrdata`` and ``phy_rddata`` are separate ports, so write beats may
+  come in any cycle.
 
 Where requests meet
 -------------------
@@ -513,7 +523,7 @@ Where requests meet
      - the confirm acts first
    * - a fill and a drain of one read buffer bank
      - never in one cycle. The SEND latency is fixed either way
-   * - write credit returned and a WRITE in one cycle
+   * - a credit returned and a command that needs it in one cycle
      - the returned credit can only be used by a later command
    * - a FLUSH and a WRITE's completion in one cycle
      - the fence completes at the earliest in the next cycle
@@ -552,10 +562,14 @@ The tests rely on these bounds. Other delays are not fixed.
    * - a fence after the last completion of the writes it covers, its FLUSH
        and the previous fence
      - 24 cycles
-   * - the credit and the fence result of a write dropped by a table error,
-       after its data
+   * - the ``error`` bit of codes 7 and 8 found at issue, the credit and
+       fence result of a write dropped by a table error, and the read_ready
+       of a READ that is not sent for such a word (which also waits while the
+       read buffer is full), after the later of the READ (the data, for a
+       WRITE) and the cycle media took the last transfer of the request
+       before it
      - 96 cycles
-   * - the ``error`` bit after the input that caused the event
+   * - the ``error`` bit of any other event after the input that caused it
      - 8 cycles
    * - ``reg_ack`` after ``reg_req`` rises
      - 60 ``reg_clk`` cycles
@@ -609,7 +623,9 @@ first. The others of that cycle, and any event that finds the log full, set
 the overflow flag. The ``error`` bit of the response word is set once for each
 cycle in which events were logged or lost, within the bound of "Response
 times" after the input that caused the event was at the pins. For a lone
-beat 0 that input is the cycle after the beat, in which no beat follows.
+beat 0 that input is the cycle after the beat, in which no beat follows. For
+a code 7 found when the response arrives, that input is beat 1 of the
+response.
 
 Table errors
 ~~~~~~~~~~~~
@@ -667,11 +683,12 @@ completes with ``reg_error`` and zero data and changes nothing.
      - CONTROL
      - read, write
      - [0] log interrupt enable, [1] uncorrectable-error interrupt enable,
-       both reset 0. Bits 31 to 2 are ignored on write and read as 0
+       both reset 0
    * - 0x008
      - STATUS
      - read, write
-     - [4:0] error log count, [8] overflow flag (write 1 to clear)
+     - [4:0] error log count, read only, [8] overflow flag (write 1 to
+       clear)
    * - 0x00C
      - ERROR_LOG
      - read
@@ -704,11 +721,13 @@ completes with ``reg_error`` and zero data and changes nothing.
      - read, write
      - [15:0] events with codes 1 to 5 and 9. Saturates, a write clears
 
+Bits outside the fields read as 0 and are ignored on write.
+
 A log entry holds [3:0] the code, [15:8] what the event names and [20:16]
 the lane mask of a CRC mismatch (zero for other codes). The named field is the
 read ID for a READ without a credit (code 1), the write entry for codes 6 and
 8, the tag for code 7, the media transfer's tag for code 9, and zero
-otherwise.
+otherwise. Which entry a WRITE gets is not fixed.
 
 CORRECTED counts each table read that corrected a bit, so an error that stays
 in a stored word counts again at each read of that word. The counters also
@@ -768,6 +787,7 @@ synchronizer, two edges of its own clock after the reset input rises.
   the registers, which live in the ``clk`` domain, keep their values.
 - A request raised in the first cycle after the reset ends completes
   normally, although it can take a few cycles longer than usual.
+- ``reg_clk`` may stop while ``reg_rst_n`` is asserted.
 
 Scan
 ----
