@@ -5,15 +5,17 @@ SDC_FILE     := constraints/func.sdc
 
 # GRADES
 # The 900 MHz grade (DDR5-7200) is the default. GRADE=8000 builds the
-# DDR5-8000 grade, clk at 1000 MHz on the same outline and pins, with every
-# stage run on the current RTL in a build folder of its own.
+# DDR5-8000 grade, clk at 1000 MHz. Both run every stage on the current RTL,
+# with the outline and pins of release 1.1, each in a build folder of its own.
 GRADE ?= 7200
 ifeq ($(GRADE),7200)
-NAME := $(DESIGN)
+NAME         := $(DESIGN)
+GRADE_INPUTS := flow/settings_7200.tcl flow/pins_release_1_1.csv
+GRADE_CHECKS := check-pin-table release-1.1 test-release-1.1 release-1.2 test-release-1.2 \
+                check-abstract-1.2 test-check-abstract-1.2 compare-views-1.2 test-compare-views-1.2
 else ifeq ($(GRADE),8000)
 NAME         := $(DESIGN)_8000
 SDC_FILE     := constraints/func_8000.sdc
-LAYOUT       := full
 GRADE_INPUTS := flow/settings_8000.tcl flow/pins_release_1_1.csv
 GRADE_CHECKS := check-grade-sdc check-pin-table test-grade-inputs release-1.2 test-release-1.2 \
                 check-abstract-1.2 test-check-abstract-1.2 compare-views-1.2 test-compare-views-1.2
@@ -32,8 +34,7 @@ ifneq ($(GRADE),7200)
 $(error VARIANT=compact is a derivative of the 900 MHz grade, not of GRADE=$(GRADE))
 endif
 NAME         := $(DESIGN)_compact
-LAYOUT       := full
-GRADE_INPUTS := flow/settings_compact.tcl flow/pins_compact.csv
+GRADE_INPUTS := flow/settings_7200.tcl flow/settings_compact.tcl flow/pins_compact.csv
 RELEASE_FIGURES := runs/release_figures_compact.csv
 # check-pin-table builds release 1.1 again, whose final DEF is both the
 # source of the pin table and the start of sign-off's frozen check.
@@ -68,25 +69,10 @@ space := $(empty) $(empty)
 comma := ,
 
 # LAYOUT
-# Release 1.2 is a metal revision of the release 1.1 layout (flow/revision.mk).
-# LAYOUT=full runs every stage on the current RTL instead, as CI does up to
-# placement.
-LAYOUT ?= revision
-ifeq ($(LAYOUT),revision)
-FINAL_DONE      := $(BUILD_DIR)/patch.done
-PDN_DONE        := $(BUILD_DIR)/patch.done
-FINAL_STAGE     := patch
-FLOORPLAN_CHECK := check-floorplan-final
-REVISION_CHECKS := test-equivalence-final release-1.1 test-release-1.1 check-abstract test-check-abstract compare-views
-# The spare flop that release 1.2 put to use, and the RTL register it holds
-SPARE_REGISTERS  := spare_register_file_sdfhx1_0=u_register_file.uncorrected_irq_enable
-CENSUS_REGISTERS := $(addprefix --register ,$(SPARE_REGISTERS))
-else
 FINAL_DONE      := $(BUILD_DIR)/finish.done
 PDN_DONE        := $(BUILD_DIR)/pdn.done
 FINAL_STAGE     := eco
 FLOORPLAN_CHECK := check-floorplan
-endif
 
 export DESIGN NAME GRADE VARIANT BUILD_DIR THREADS PLATFORM_DIR SDC_FILE SHIFT_SDC MACROS
 export TOP := $(DESIGN)
@@ -336,7 +322,7 @@ test-check-targets: $(FINAL_DONE)
 
 # SIGN-OFF
 # From an empty build folder this runs the whole flow to GDS, the project's
-# own checks, the hand-off views, the checks of a revision against its base,
+# own checks, the hand-off views, the checks against earlier releases,
 # the sign-off command and then the comparison of the IR estimate with
 # sign-off's drop. All parts always run, and the target fails if any of them
 # fails.
@@ -358,7 +344,7 @@ signoff: $(FINAL_DONE)
 	status=0; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) check-handoff || { echo "OWN CHECK FAILED: check-handoff"; status=1; }; \
-	for target in $(REVISION_CHECKS) $(GRADE_CHECKS); do \
+	for target in $(GRADE_CHECKS); do \
 	  $(MAKE) $$target || { echo "OWN CHECK FAILED: $$target"; status=1; }; \
 	done; \
 	$(MAKE) trial-top || { echo "OWN CHECK FAILED: trial-top"; status=1; }; \

@@ -689,13 +689,13 @@ both checkers on known bad inputs (a PHY pin moved to the west edge, signal
 layers up to M9, a spare flop linked into chain 0, a constraint on a
 missing port) and fails unless each is refused.
 
-With ``LAYOUT=revision``, the default since release 1.2, the final layout
-is not laid out from the RTL but patched in metal on the release 1.1 layout,
-which ``make patch`` builds again from its commit (*Metal revision of
-host_layer*). The own checks, hand-off and sign-off then take the patched
-layout, and ``check-floorplan-final`` checks the final DEF in place of the
-placed one. ``LAYOUT=full`` runs every stage on the current RTL, as CI does
-up to placement.
+Both grades and the compact derivative run every stage on the current RTL.
+The grades take release 1.1's pins from ``flow/pins_release_1_1.csv``, so
+each is a drop-in for releases 1.1 and 1.2. The metal revision that made
+release 1.2 on the release 1.1 layout (*Metal revision of host_layer*) is not
+part of the build. Its rules stand in ``flow/metal_revision.mk`` with the
+patch scripts, and they run at commit 9c3e24f, which ``make release-1.2``
+builds again.
 
 ``make signoff`` runs the flow to GDS and then five parts, each of which
 runs even when one before it has failed:
@@ -705,10 +705,11 @@ runs even when one before it has failed:
   floorplan and target checks, the reset simulation on the RTL and on the
   final netlist, the IR estimate and the path classes) and the scan flush
   of the final netlist with its chains
-- the check of the hand-off views, and in revision mode the rebuilt base
-  against its recorded figures (``make release-1.1``), the abstract against
-  the base's (``make check-abstract``), each with its refusal test, and the
-  arcs and clock arrivals that moved (``make compare-views``)
+- the check of the hand-off views, and the checks against earlier releases
+  in ``GRADE_CHECKS`` (for the 900 MHz grade the pin table, the rebuilt
+  release 1.1 against its recorded figures, release 1.2 rebuilt with its
+  figures, and the abstract, arcs and clock arrivals against release 1.2's),
+  each with its refusal test
 - the trial top, two instances of the new abstract routed together
 - the sign-off command, with ``--record``
 - the comparison of the IR estimate with sign-off's drop (``make

@@ -11,11 +11,13 @@ def = "$build/final/host_layer.def"
 gds = "$build/final/host_layer.gds"
 
 # FROZEN
+# The grade is laid out afresh on the current RTL as a drop-in for release 1.1
+# and 1.2: the same die, pins, ports and M8/M9 grid.
 [frozen]
 start = "$base/final/host_layer.def"
-keep = ["base_layers", "placement", "pins", "pin_order", "outline", "ports"]
-layers = ["M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8", "V9"]
-reason = "release 1.2 changes the release 1.1 layout in metal alone, on its spare cells, routing the changed nets on M2 to M4"
+keep = ["ports", "pins", "pin_order", "outline"]
+layers = ["M8", "M9", "V8", "V9"]
+reason = "the 900 MHz grade takes the place of releases 1.1 and 1.2 in a chip without change, so outline, pins, ports and the top supply grid stay those of release 1.1"
 
 # MODES
 [[mode]]
