@@ -32,8 +32,10 @@ check runs in four states on the RTL and on the routed netlist.
        which must fail
 
 The targets never rebuild a layout stage. They read the netlist and the chain
-list where the flow left them and write only to ``build/scan_sim``,
-``build/reset_sim`` and ``build/reset_final``. Each netlist target copies the
+list where the flow left them and write only to the folders ``scan_sim``,
+``reset_sim`` and ``reset_final`` of the build folder (``build/host_layer``
+for the 900 MHz grade), so the grades and the derivative can run them side by
+side. Each netlist target copies the
 netlist into its own folder before it starts, because the flow may rewrite
 the original while the simulation runs. ``SIM_SEED`` sets the seed
 (default 1). For the routed netlist the scan flush is called as
@@ -256,7 +258,7 @@ offers an all-zero item, so the bit is known from the first edge after reset.
 Bad inputs
 ~~~~~~~~~~
 
-Each copy is the RTL with one edit by ``sed`` under ``build/reset_sim``. The
+Each copy is the RTL with one edit by ``sed`` under the build folder's ``reset_sim``. The
 target fails unless the check fails on the edited output.
 
 .. list-table::

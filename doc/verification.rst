@@ -801,6 +801,68 @@ The other new cases were not faulted in the RTL. They rest on the reference
 model's data, order, count and error bit checks, which were seen to fail on
 the faults of "Results on the current RTL".
 
+Inputs one cycle ahead of the state they need
+---------------------------------------------
+
+A command, SEND or media response that comes one cycle before the event
+that allows it must be refused, although a host and media that keep their
+rules never send one. The protocol run ends with twelve cases, each after a
+``clk`` reset of its own so that a failing case leaves nothing behind.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - expected
+   * - WRITE, READ and FLUSH with every credit of their kind spent, each in
+       the cycle before and in the cycle of the ``phy_resp`` that returns one
+     - code 1 and the command dropped. A refused WRITE's address is read
+       back, so a burst that was stored shows
+   * - SEND with one burst stored, in the cycle before and in the cycle of
+       its read_ready
+     - code 2 and no beats, the burst pulled by a later SEND
+   * - a write completion in the cycle media takes beat 0 of its entry, and
+       one a cycle earlier with ``media_req_ready`` low
+     - code 9 naming the entry, nothing freed and no credit, the real
+       completion taken later
+   * - read beats for the tag of a READ that waits behind another request,
+       and for a READ whose request is on ``media_req`` but not taken
+     - two code 9 events, the READ answered from its own response
+
+The bench measures each latency first (a completion to its credit, a read
+response to its read_ready, a completion to its fence) from one return, and
+then places the command at -1 and 0 from the next. It also checks that the
+return came in the predicted cycle, so a case that misses its cycle fails
+instead of passing untested. Each case ends with an ERROR_LOG read.
+
+``make test-bench-cases-refuse`` runs the protocol run on four more copies
+of the RTL, each with one of the faults that these cases target. Each failed
+with its case's check as the first error.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - fault
+     - first report
+   * - credits counted in the edge that loads them into ``phy_resp``
+     - no error bit within 8 cycles for the code 1 of the WRITE
+   * - the SEND ring advanced in the edge that loads the read_ready
+     - ``phy_rddata_valid`` high with no burst due
+   * - a write entry sent once beat 1 is pushed toward the output stage
+     - a write credit with no entry freed
+   * - a read tag outstanding once its request is pushed or bypassed to the
+       output stage
+     - read_ready for ID 10 with no completed read of that ID
+
+Two weaknesses remain. A design that judged a write completion by the sent
+flag when it leaves the completion queue, rather than when it arrives, passes
+every run, because the queue holds a completion only one cycle unless a
+dropped write enters it in the same cycle, and no case makes that meeting.
+No case sends a read beat 0 in the very cycle media takes its request, which
+the reference model accepts.
+
 Interrupt and register map, version 2
 -------------------------------------
 

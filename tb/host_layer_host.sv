@@ -24,6 +24,7 @@ module host_layer_host
     logic [4:0]  bad_lanes;
     bit          forced;
     int          value;         // gap length, or data delay of a WRITE (0 for the default)
+    int          at;            // cycle the command must go out in, -1 for any
   } item_t;
 
   typedef struct {
@@ -117,7 +118,7 @@ module host_layer_host
   end
 
   // TEST INTERFACE
-  function automatic void push(int kind, addr_t address, logic [63:0] raw, logic [4:0] bad_lanes, bit forced, int value);
+  function automatic void push(int kind, addr_t address, logic [63:0] raw, logic [4:0] bad_lanes, bit forced, int value, int at = -1);
     item_t item;
     item.kind = kind;
     item.address = address;
@@ -125,6 +126,7 @@ module host_layer_host
     item.bad_lanes = bad_lanes;
     item.forced = forced;
     item.value = value;
+    item.at = at;
     items.push_back(item);
   endfunction
 
@@ -143,6 +145,12 @@ module host_layer_host
 
   function automatic void forced(int kind, addr_t address);
     push(kind, address, 0, 0, 1, 0);
+  endfunction
+
+  // A READ, WRITE, FLUSH or SEND in a chosen cycle, sent whether or not the host holds a
+  // credit or an announced burst for it. It goes ahead of the host's own SEND in that cycle.
+  function automatic void forced_at(int kind, int at, addr_t address = 0);
+    push(kind, address, 0, 0, 1, 0, at);
   endfunction
 
   function automatic void raw(logic [63:0] word);
@@ -374,6 +382,9 @@ module host_layer_host
     send_due = send_enable && cycle - last_send >= 2 && candidate < bursts.size() && (send_parity < 0 || cycle % 2 == send_parity);
     if (send_due)
       send_due = bursts[candidate].seen + bursts[candidate].react <= cycle && read_slot_free(cycle + SEND_LATENCY);
+    if (send_due && items.size() > 0)
+      if (items[0].at == cycle)
+        send_due = 0;
 
     phy_cmd_valid = 0;
     phy_cmd = noise ? {$urandom, $urandom} : 64'd0;
@@ -472,6 +483,13 @@ module host_layer_host
     if (items.size() == 0)
       return 0;
     item = items[0];
+    if (item.at >= 0 && item.at != cycle) begin
+      if (item.at < cycle) begin
+        tb_fail($sformatf("bench host could not send its command timed for cycle %0d", item.at));
+        void'(items.pop_front());
+      end
+      return 0;
+    end
     case (item.kind)
       ITEM_GAP: begin
         if (gap_left == 0)

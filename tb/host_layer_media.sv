@@ -39,6 +39,11 @@ module host_layer_media
     bit   last;
   } bogus_t;
 
+  typedef struct {
+    bit   is_write;
+    int   at;
+  } release_t;
+
   // KNOBS
   int read_latency_min = 20;
   int read_latency_max = 60;
@@ -77,6 +82,14 @@ module host_layer_media
   int       writes_taken = 0;
   int       completions_in_gap = 0;
   pending_t gap_write;
+  release_t releases[$];
+  int       write_beat0_count = 0;
+  int       early_count = -1;    // write beat 0 count at which the early completion is placed
+  int       early_lead = 0;
+  bit       early_hold = 0;      // beat 0 of that request is taken in the next cycle
+  int       early_tag = -1;
+  int       early_cycle = -1;    // cycle of the early completion
+  int       early_beat0_cycle = -1;
 
   initial begin
     media_req_ready = 0;
@@ -100,6 +113,25 @@ module host_layer_media
     bogus.push_back(b);
   endfunction
 
+  // The oldest held response of one kind goes out in a chosen cycle, past hold_reads or hold_writes.
+  function automatic void release_held(bit is_write, int at);
+    release_t r;
+    r.is_write = is_write;
+    r.at = at;
+    releases.push_back(r);
+  endfunction
+
+  // A completion for the entry of a write request still to come, after skip other write
+  // requests. It goes out in the cycle media takes beat 0 of that request (lead 0), or in the
+  // cycle before, with beat 0 waiting on media_req_ready low (lead 1).
+  function automatic void early_completion(int skip, int lead);
+    early_count = write_beat0_count + skip;
+    early_lead = lead;
+    early_tag = -1;
+    early_cycle = -1;
+    early_beat0_cycle = -1;
+  endfunction
+
   // Lowest read tag that media does not hold
   function automatic int free_read_tag();
     bit held[READ_TAGS];
@@ -118,6 +150,25 @@ module host_layer_media
       if (!pending[i].is_write)
         count++;
     return count;
+  endfunction
+
+  // Lowest read tag above tag that media does not hold
+  function automatic int free_read_tag_above(int tag);
+    bit held[READ_TAGS];
+    foreach (pending[i])
+      if (!pending[i].is_write)
+        held[pending[i].tag] = 1;
+    for (int next = tag + 1; next < READ_TAGS; next++)
+      if (!held[next])
+        return next;
+    return -1;
+  endfunction
+
+  function automatic bit holds_read_tag(int tag);
+    foreach (pending[i])
+      if (!pending[i].is_write && pending[i].tag == tag)
+        return 1;
+    return 0;
   endfunction
 
   // Tag of an outstanding read that has not been answered yet
@@ -175,8 +226,52 @@ module host_layer_media
     media_rsp_data = noise ? random_beat() : '0;
   endtask
 
+  // Responses that the test placed in a chosen cycle go ahead of everything else.
+  task automatic place_response(output bit placed);
+    placed = 0;
+    if (early_count >= 0 && early_count == write_beat0_count && media_req_valid === 1'b1 && media_req_write === 1'b1 &&
+        media_req_last !== 1'b1 && media_rsp_ready === 1'b1) begin
+      early_count = -1;
+      if (state != MEDIA_IDLE || spacing_left > 0) begin
+        tb_fail("bench media was busy when the early write completion was due");
+        return;
+      end
+      early_tag = media_req_tag;
+      early_cycle = cycle;
+      current_bogus.is_write = 1;
+      current_bogus.tag = early_tag;
+      current_bogus.last = 1;
+      offer(1, early_tag, 1, 1'b0, '0);
+      state = MEDIA_INVALID;
+      media_req_ready = early_lead == 0;
+      early_hold = early_lead != 0;
+      placed = 1;
+    end else if (releases.size() > 0) begin
+      if (releases[0].at <= cycle) begin
+        release_t r = releases.pop_front();
+        int index = -1;
+        foreach (pending[i])
+          if (index < 0 && pending[i].is_write == r.is_write)
+            index = i;
+        if (r.at < cycle || state != MEDIA_IDLE || spacing_left > 0 || index < 0) begin
+          tb_fail($sformatf("bench media could not release a held %s in cycle %0d", r.is_write ? "write completion" : "read response", r.at));
+          return;
+        end
+        current = pending[index];
+        pending.delete(index);
+        if (current.is_write)
+          offer(1, current.tag, 1, 1'b0, '0);
+        else
+          offer(0, current.tag, 0, current.poison0, current.beat0);
+        state = MEDIA_FIRST;
+        placed = 1;
+      end
+    end
+  endtask
+
   // DRIVE
   always @(negedge clk) begin
+    automatic bit placed;
     cycle++;
     if (rst_n !== 1'b1) begin
       pending.delete();
@@ -187,41 +282,48 @@ module host_layer_media
       media_req_ready = !hold_requests && random_range(1, 100) <= ready_pct;
     end else begin
       media_req_ready = !hold_requests && random_range(1, 100) <= ready_pct;
-      if (state == MEDIA_GAP && completion_in_gap && due_write() >= 0) begin
-        automatic int index = due_write();
-        gap_write = pending[index];
-        pending.delete(index);
-        offer(1, gap_write.tag, 1, 1'b0, '0);
-        state = MEDIA_GAP_WRITE;
-      end else if (state == MEDIA_GAP_WRITE) begin
-        offer(1, gap_write.tag, 1, 1'b0, '0);
-      end else if (state == MEDIA_GAP) begin
-        quiet();
-        gap_left--;
-        if (gap_left <= 0)
-          state = MEDIA_SECOND;
-      end else if (state == MEDIA_SECOND) begin
-        offer(0, current.tag, 1, current.poison1, current.beat1);
-      end else if (state == MEDIA_IDLE && spacing_left > 0) begin
-        quiet();
-        spacing_left--;
-      end else if (state == MEDIA_IDLE) begin
-        if (bogus.size() > 0) begin
-          current_bogus = bogus.pop_front();
-          offer(current_bogus.is_write, current_bogus.tag, current_bogus.last, 1'($urandom), random_beat());
-          state = MEDIA_INVALID;
-        end else begin
-          automatic int index = pick();
-          if (index >= 0) begin
-            current = pending[index];
-            pending.delete(index);
-            if (current.is_write)
-              offer(1, current.tag, 1, noise ? 1'($urandom) : 1'b0, noise ? random_beat() : '0);
-            else
-              offer(0, current.tag, 0, current.poison0, current.beat0);
-            state = MEDIA_FIRST;
+      if (early_hold) begin
+        media_req_ready = 1;
+        early_hold = 0;
+      end
+      place_response(placed);
+      if (!placed) begin
+        if (state == MEDIA_GAP && completion_in_gap && due_write() >= 0) begin
+          automatic int index = due_write();
+          gap_write = pending[index];
+          pending.delete(index);
+          offer(1, gap_write.tag, 1, 1'b0, '0);
+          state = MEDIA_GAP_WRITE;
+        end else if (state == MEDIA_GAP_WRITE) begin
+          offer(1, gap_write.tag, 1, 1'b0, '0);
+        end else if (state == MEDIA_GAP) begin
+          quiet();
+          gap_left--;
+          if (gap_left <= 0)
+            state = MEDIA_SECOND;
+        end else if (state == MEDIA_SECOND) begin
+          offer(0, current.tag, 1, current.poison1, current.beat1);
+        end else if (state == MEDIA_IDLE && spacing_left > 0) begin
+          quiet();
+          spacing_left--;
+        end else if (state == MEDIA_IDLE) begin
+          if (bogus.size() > 0) begin
+            current_bogus = bogus.pop_front();
+            offer(current_bogus.is_write, current_bogus.tag, current_bogus.last, 1'($urandom), random_beat());
+            state = MEDIA_INVALID;
           end else begin
-            quiet();
+            automatic int index = pick();
+            if (index >= 0) begin
+              current = pending[index];
+              pending.delete(index);
+              if (current.is_write)
+                offer(1, current.tag, 1, noise ? 1'($urandom) : 1'b0, noise ? random_beat() : '0);
+              else
+                offer(0, current.tag, 0, current.poison0, current.beat0);
+              state = MEDIA_FIRST;
+            end else begin
+              quiet();
+            end
           end
         end
       end
@@ -246,6 +348,9 @@ module host_layer_media
       end
       if (media_req_valid === 1'b1 && media_req_ready) begin
         if (media_req_write === 1'b1 && media_req_last !== 1'b1) begin
+          write_beat0_count++;
+          if (media_req_tag == early_tag && early_beat0_cycle < 0)
+            early_beat0_cycle = cycle;
           have_half = 1;
           half_beat0 = media_req_data;
           half_poison = media_req_poison;

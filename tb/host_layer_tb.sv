@@ -235,6 +235,34 @@ module host_layer_tb;
     .scan_out          (scan_out)
   );
 
+  // EVENT CYCLES
+  // Last cycle of each kind of event at the pins, in the bench models' count of cycles
+  localparam int EVENT_COMPLETION = 0;
+  localparam int EVENT_READ_BEAT1 = 1;
+  localparam int EVENT_CREDIT     = 2;
+  localparam int EVENT_READ_READY = 3;
+  localparam int EVENT_FENCE      = 4;
+
+  int event_seen[5] = '{-1, -1, -1, -1, -1};
+
+  always @(posedge clk_sample)
+    if (rst_n === 1'b1) begin
+      if (media_rsp_valid === 1'b1 && media_rsp_ready === 1'b1) begin
+        if (media_rsp_write === 1'b1)
+          event_seen[EVENT_COMPLETION] = u_host.cycle;
+        else if (media_rsp_last === 1'b1)
+          event_seen[EVENT_READ_BEAT1] = u_host.cycle;
+      end
+      if (phy_resp_valid === 1'b1) begin
+        if (phy_resp[11:10] != 2'd0)
+          event_seen[EVENT_CREDIT] = u_host.cycle;
+        if (phy_resp[0])
+          event_seen[EVENT_READ_READY] = u_host.cycle;
+        if (phy_resp[12] || phy_resp[13])
+          event_seen[EVENT_FENCE] = u_host.cycle;
+      end
+    end
+
   // HELPERS
   task automatic cycles(int count);
     repeat (count) @(posedge clk);
@@ -1332,6 +1360,7 @@ module host_layer_tb;
     read_log(LOG_DEPTH + 1);
     clear_counters();
     read_counters();
+    port_timing();
   endtask
 
   // 127 tags held at media leave one free tag, which the next READ takes. That READ waits
@@ -1367,6 +1396,306 @@ module host_layer_tb;
              $sformatf("the READ behind the WRITE went to media before the stray beats for tag %0d", tag));
     u_media.hold_reads = 0;
     wait_quiet(1000, "stray beats for the tag of a queued READ");
+  endtask
+
+  // PORT TIMING
+  // Each case starts from a clk domain reset, so that a case the block fails leaves nothing
+  // behind that the next case would trip over.
+  task automatic fresh_start(string name);
+    $display("case %s from cycle %0d", name, u_host.cycle);
+    u_host.items.delete();
+    u_media.hold_reads = 0;
+    u_media.hold_writes = 0;
+    u_media.hold_requests = 0;
+    u_media.releases.delete();
+    u_media.bogus.delete();
+    u_media.early_count = -1;
+    assert_clk_reset();
+    cycles(8);
+    release_clk_reset();
+    wait_ready(20);
+    cycles(4);
+  endtask
+
+  // The same as wait_quiet, except that the run goes on to the next case.
+  task automatic settle(int limit, string where);
+    int stable = 0;
+    int waited = 0;
+    while (stable < 16 && waited <= limit) begin
+      @(posedge clk);
+      waited++;
+      stable = all_idle() ? stable + 1 : 0;
+    end
+    if (stable < 16) begin
+      tb_fail($sformatf("traffic did not drain within %0d cycles (%s)", limit, where));
+      dump_state();
+    end
+  endtask
+
+  // Cycle of an event of one kind that comes after cycle after, or -1 past the limit
+  task automatic wait_event(int kind, int after, int limit, string what, output int at);
+    int waited = 0;
+    at = -1;
+    while (event_seen[kind] <= after) begin
+      @(posedge clk);
+      if (++waited > limit) begin
+        tb_fail($sformatf("no %s within %0d cycles of cycle %0d", what, limit, after));
+        return;
+      end
+    end
+    at = event_seen[kind];
+  endtask
+
+  task automatic wait_media(int writes, int reads, int limit, string what);
+    int waited = 0;
+    while (u_media.pending.size() - u_media.pending_reads() < writes || u_media.pending_reads() < reads) begin
+      cycles(1);
+      if (++waited > limit) begin
+        tb_fail($sformatf("media did not receive %s", what));
+        return;
+      end
+    end
+  endtask
+
+  // One held response goes out in cycle answer_at. Gives the cycle in which its credit, fence
+  // or read_ready reaches phy_resp, or -1.
+  task automatic release_and_return(bit is_write, int answer_at, int credit_kind, string what, output int returned);
+    int taken;
+    u_media.release_held(is_write, answer_at);
+    wait_event(is_write ? EVENT_COMPLETION : EVENT_READ_BEAT1, answer_at - 1, 40, is_write ? "released write completion" : "released read response", taken);
+    returned = -1;
+    if (taken < 0)
+      return;
+    wait_event(credit_kind, taken, 60, what, returned);
+  endtask
+
+  // Write credits spent on writes that media holds. One completion measures the latency from
+  // the completion to write_credits, a WRITE spends the credit again, and a forced WRITE meets
+  // the next return offset cycles from it.
+  task automatic write_credit_edge(int offset);
+    int returned;
+    int latency;
+    int answer_at;
+    fresh_start($sformatf("WRITE %0d cycles from a write credit", offset));
+    u_media.hold_writes = 1;
+    for (int i = 0; i < WRITE_CREDITS; i++)
+      u_host.write(40'h2_0000 + 256 * offset + i);
+    wait_items(600);
+    wait_media(WRITE_CREDITS, 0, 200, "the writes that hold the credits");
+    answer_at = u_host.cycle + 4;
+    release_and_return(1, answer_at, EVENT_CREDIT, "write credit", returned);
+    if (returned < 0)
+      return;
+    latency = returned - answer_at;
+    $display("write credit %0d cycles after its completion", latency);
+    u_host.write(40'h2_0080 + 256 * offset);
+    wait_items(50);
+    wait_media(WRITE_CREDITS, 0, 100, "the write that spends the returned credit");
+    tb_check(u_host.write_credits == 0, $sformatf("bench host holds %0d write credits, expected none", u_host.write_credits));
+
+    answer_at = u_host.cycle + 8;
+    u_host.forced_at(ITEM_WRITE, answer_at + latency + offset, 40'h2_00C0 + 256 * offset);
+    release_and_return(1, answer_at, EVENT_CREDIT, "write credit", returned);
+    tb_check(returned == answer_at + latency,
+             $sformatf("write credit in cycle %0d, the forced WRITE was placed for one in cycle %0d", returned, answer_at + latency));
+    cycles(16);
+    u_media.hold_writes = 0;
+    u_host.read(40'h2_00C0 + 256 * offset);
+    settle(2000, "WRITE beside a write credit");
+    read_log(2);
+  endtask
+
+  // The same with every read credit in use, 16 READs waiting for a tag
+  task automatic read_credit_edge(int offset);
+    int returned;
+    int latency;
+    int answer_at;
+    fresh_start($sformatf("READ %0d cycles from a read credit", offset));
+    u_media.hold_reads = 1;
+    for (int i = 0; i < READ_CREDITS; i++)
+      u_host.read(40'h3_0000 + 64 * i);
+    wait_items(600);
+    wait_media(0, READ_TAGS, 200, "the reads that hold the tags");
+    answer_at = u_host.cycle + 4;
+    release_and_return(0, answer_at, EVENT_READ_READY, "read_ready", returned);
+    if (returned < 0)
+      return;
+    latency = returned - answer_at;
+    $display("read_ready %0d cycles after beat 0 of its response", latency);
+    u_host.read(40'h3_8000);
+    wait_items(50);
+    cycles(4);
+    wait_media(0, READ_TAGS, 100, "the read that took the freed tag");
+    tb_check(u_host.read_credits == 0, $sformatf("bench host holds %0d read credits, expected none", u_host.read_credits));
+
+    answer_at = u_host.cycle + 8;
+    u_host.forced_at(ITEM_READ, answer_at + latency + offset, 40'h3_9000);
+    release_and_return(0, answer_at, EVENT_READ_READY, "read_ready", returned);
+    tb_check(returned == answer_at + latency,
+             $sformatf("read_ready in cycle %0d, the forced READ was placed for one in cycle %0d", returned, answer_at + latency));
+    cycles(16);
+    u_media.hold_reads = 0;
+    settle(3000, "READ beside a read credit");
+    read_log(2);
+  endtask
+
+  // Every flush credit in a fence that waits for its own held write
+  task automatic flush_credit_edge(int offset);
+    int returned;
+    int latency;
+    int answer_at;
+    fresh_start($sformatf("FLUSH %0d cycles from a flush credit", offset));
+    u_media.hold_writes = 1;
+    for (int i = 0; i < FLUSH_CREDITS; i++) begin
+      u_host.write(40'h4_0000 + i);
+      u_host.flush();
+    end
+    wait_items(200);
+    wait_media(FLUSH_CREDITS, 0, 200, "the writes that hold the fences");
+    answer_at = u_host.cycle + 4;
+    release_and_return(1, answer_at, EVENT_FENCE, "fence completion", returned);
+    if (returned < 0)
+      return;
+    latency = returned - answer_at;
+    $display("fence %0d cycles after the completion of its write", latency);
+    u_host.flush();
+    wait_items(50);
+    cycles(4);
+    tb_check(u_host.flush_credits == 0, $sformatf("bench host holds %0d flush credits, expected none", u_host.flush_credits));
+
+    answer_at = u_host.cycle + 8;
+    u_host.forced_at(ITEM_FLUSH, answer_at + latency + offset);
+    release_and_return(1, answer_at, EVENT_FENCE, "fence completion", returned);
+    tb_check(returned == answer_at + latency,
+             $sformatf("fence in cycle %0d, the forced FLUSH was placed for one in cycle %0d", returned, answer_at + latency));
+    cycles(16);
+    u_media.hold_writes = 0;
+    settle(1000, "FLUSH beside a flush credit");
+    read_log(2);
+  endtask
+
+  // One READ, answered by media when told. A first one measures the latency to read_ready, and
+  // a SEND meets the read_ready of the second, offset cycles from it.
+  task automatic send_edge(int offset);
+    int returned;
+    int latency;
+    int answer_at;
+    fresh_start($sformatf("SEND %0d cycles from a read_ready", offset));
+    u_media.hold_reads = 1;
+    u_host.read(40'h5_0000);
+    wait_items(50);
+    wait_media(0, 1, 100, "the read");
+    answer_at = u_host.cycle + 4;
+    release_and_return(0, answer_at, EVENT_READ_READY, "read_ready", returned);
+    if (returned < 0)
+      return;
+    latency = returned - answer_at;
+    settle(400, "the read before the SEND");
+    u_host.read(40'h5_0040);
+    wait_items(50);
+    wait_media(0, 1, 100, "the read");
+
+    answer_at = u_host.cycle + 8;
+    u_host.forced_at(ITEM_SEND, answer_at + latency + offset);
+    release_and_return(0, answer_at, EVENT_READ_READY, "read_ready", returned);
+    tb_check(returned == answer_at + latency,
+             $sformatf("read_ready in cycle %0d, the SEND was placed for one in cycle %0d", returned, answer_at + latency));
+    u_media.hold_reads = 0;
+    settle(400, "SEND beside a read_ready");
+    read_log(2);
+  endtask
+
+  // Two WRITEs after reset. Media answers the second one's entry with a completion before that
+  // request is sent, lead cycles before it takes beat 0.
+  task automatic completion_before_sent(int lead);
+    fresh_start($sformatf("write completion %0d cycles before beat 0 of its request is taken", lead));
+    u_media.early_completion(1, lead);
+    u_host.write(40'h6_0000 + 16 * lead);
+    u_host.write(40'h6_0001 + 16 * lead);
+    wait_items(50);
+    cycles(60);
+    tb_check(u_media.early_cycle >= 0, "bench media did not place the early write completion");
+    if (u_media.early_cycle >= 0)
+      tb_check(u_media.early_beat0_cycle == u_media.early_cycle + lead,
+               $sformatf("early completion for entry %0d in cycle %0d, beat 0 of its request taken in cycle %0d, expected %0d",
+                         u_media.early_tag, u_media.early_cycle, u_media.early_beat0_cycle, u_media.early_cycle + lead));
+    u_host.read(40'h6_0001 + 16 * lead);
+    settle(400, "write completion before its request was sent");
+    read_log(2);
+  endtask
+
+  // media_req_ready low, READ with ID 9 and then with ID 10. Media sends both beats with the
+  // tag of the second READ, whose request is behind the one waiting on media_req.
+  task automatic stray_beats_behind_request();
+    int tag;
+    int waited = 0;
+    fresh_start("read beats for the tag of a READ behind a waiting request");
+    u_media.hold_requests = 1;
+    u_media.hold_reads = 1;
+    tag = u_media.free_read_tag_above(u_media.free_read_tag());
+    u_host.read(40'h7_0000, 9);
+    u_host.read(40'h7_0040, 10);
+    wait_items(20);
+    while (media_req_valid !== 1'b1) begin
+      cycles(1);
+      if (++waited > 100) begin
+        tb_fail("the request of READ 9 did not reach media_req");
+        break;
+      end
+    end
+    cycles(8);
+    u_media.inject(0, tag, 0);
+    u_media.inject(0, tag, 1);
+    cycles(20);
+    u_media.hold_requests = 0;
+    wait_media(0, 2, 100, "the two reads");
+    tb_check(u_media.holds_read_tag(tag), $sformatf("the READ with ID 10 did not go to media with tag %0d", tag));
+    u_media.hold_reads = 0;
+    settle(400, "read beats for the tag of a READ behind a waiting request");
+    read_log(3);
+  endtask
+
+  // One READ whose request waits on media_req, and both beats sent with its tag
+  task automatic stray_beats_request_waiting();
+    int tag = -1;
+    int waited = 0;
+    fresh_start("read beats for the tag of a request that waits on media_req");
+    u_media.hold_requests = 1;
+    u_host.read(40'h7_1000);
+    wait_items(20);
+    while (tag < 0) begin
+      @(negedge clk);
+      #(reset_offset_ns);
+      if (media_req_valid === 1'b1 && media_req_write === 1'b0)
+        tag = media_req_tag;
+      if (++waited > 100) begin
+        tb_fail("the request of the READ did not reach media_req");
+        break;
+      end
+    end
+    cycles(4);
+    u_media.inject(0, tag, 0);
+    u_media.inject(0, tag, 1);
+    cycles(20);
+    u_media.hold_requests = 0;
+    settle(400, "read beats for the tag of a request that waits on media_req");
+    read_log(3);
+  endtask
+
+  task automatic port_timing();
+    u_media.ready_pct = 100;
+    u_media.gap_pct = 0;
+    u_media.in_order = 1;
+    for (int offset = -1; offset <= 0; offset++) begin
+      write_credit_edge(offset);
+      read_credit_edge(offset);
+      flush_credit_edge(offset);
+      send_edge(offset);
+    end
+    completion_before_sent(0);
+    completion_before_sent(1);
+    stray_beats_behind_request();
+    stray_beats_request_waiting();
   endtask
 
   // CLK DOMAIN RESET
@@ -1492,7 +1821,7 @@ module host_layer_tb;
     wait_quiet(800, "read back after the resets");
     read_counters();
 
-    // scan mode takes the synchronizer delay out of the release
+    // scan mode takes the synchronizer delay out of the answer_at
     release_cycles(0, functional);
     release_cycles(1, scan);
     $display("phy_ready after rst_n rose: %0d cycles, %0d with scan_mode high", functional, scan);

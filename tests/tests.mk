@@ -9,7 +9,7 @@ MACRO_MODELS   := $(foreach macro,$(MACROS),models/$(macro).v)
 # SCAN FLUSH
 # The netlist is read where the flow left it and never rebuilt from here, since
 # the layout stages may be running in that folder.
-SCAN_SIM_DIR := build/scan_sim
+SCAN_SIM_DIR := $(BUILD_DIR)/scan_sim
 SCAN_NETLIST ?= $(BUILD_DIR)/place.v
 SCAN_CHAINS  ?= $(BUILD_DIR)/scan_chains.txt
 SCAN_MODELS   = $(sort $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*.v)) $(CELL_MODEL_DIR)/empty.v
@@ -104,8 +104,12 @@ test-table-flip-refuses:
 # BENCH CASES
 # Known bad copies of the RTL for checks of the meeting rules: a clean confirm
 # on a reserved opcode ignored, the beats of a cancelled SEND dropped, a refused
-# WRITE's data CRC-checked, and read_id driven without read_ready. Each copy
-# must fail its run, with the check for that rule as the first error.
+# WRITE's data CRC-checked, and read_id driven without read_ready. Four more
+# judge a port input against state that runs ahead of the pins: credits and
+# the SEND ring counted in the edge that loads phy_resp, and a write entry
+# sent or a read tag outstanding once its request is pushed toward the output
+# stage. Each copy must fail its run, with the check for that rule as the
+# first error.
 .PHONY: test-bench-cases-refuse
 
 define bench_case_refused
@@ -126,7 +130,11 @@ test-bench-cases-refuse:
 	$(call bench_case_refused,cancel_drops_beats,replay,not on phy_rddata [67] cycles after the SEND)
 	$(call bench_case_refused,refused_data_checked,protocol,phy_resp error bit with no error event pending)
 	$(call bench_case_refused,read_id_without_ready,writes,read_poison or read_id set without read_ready)
-	@echo "the runs refused all four bad copies"
+	$(call bench_case_refused,credit_before_response,protocol,no phy_resp error bit within 8 cycles for code 1 )
+	$(call bench_case_refused,send_before_response,protocol,phy_rddata_valid high with no burst due)
+	$(call bench_case_refused,sent_at_push,protocol,write_credits returns 1$(comma) but only 0 write entries were freed)
+	$(call bench_case_refused,outstanding_at_push,protocol,read_ready for ID 10 with no completed read of that ID)
+	@echo "the runs refused all eight bad copies"
 
 # INTERRUPT MUTANTS
 # Copies of the RTL with one fault each in CONTROL, in the uncorrectable term of
@@ -169,7 +177,7 @@ test-irq-mutants-refuse:
 	@echo "the runs refused all eleven interrupt and register map mutants"
 
 # RESET X
-RESET_SIM_DIR := build/reset_sim
+RESET_SIM_DIR := $(BUILD_DIR)/reset_sim
 RESET_MODELS   = $(MACRO_MODELS) $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_*.v)
 
 reset_x_run = $(call sim_run,$(RESET_SIM_DIR)/$(1).f,reset_x_tb,$(3),$(RESET_SIM_DIR)/$(2).log)
@@ -212,7 +220,7 @@ test-reset-x-refuses:
 # RESET X ON THE FINAL NETLIST
 # The routed netlist is copied first, for the same reason as in the scan flush,
 # and every cell is named RVT, the only flavour the kit has models of.
-RESET_FINAL_DIR     := build/reset_final
+RESET_FINAL_DIR     := $(BUILD_DIR)/reset_final
 RESET_FINAL_NETLIST ?= $(BUILD_DIR)/final/host_layer.v
 RESET_FINAL_MODELS   = $(MACRO_MODELS) $(SCAN_MODELS)
 
