@@ -17,6 +17,7 @@ else ifeq ($(GRADE),8000)
 NAME         := $(DESIGN)_8000
 SDC_FILE     := constraints/func_8000.sdc
 GRADE_INPUTS := flow/settings_8000.tcl flow/pins_release_1_1.csv
+RELEASE_FIGURES := runs/release_figures_8000.csv
 GRADE_CHECKS := check-grade-sdc check-pin-table test-grade-inputs release-1.2 test-release-1.2 \
                 check-abstract-1.2 test-check-abstract-1.2 compare-views-1.2 test-compare-views-1.2
 else

@@ -45,6 +45,35 @@ set before_masters [cell_masters]
 # nets that it changed and extracts again.
 run_hook eco_repair
 
+# HOLD BUFFER BUDGET
+# Hold buffers must take under 10% of cell area, and the rounds under the
+# crosstalk bound add more of them than the flow's own repair. Each round's
+# hold repair may add what is left under xtalk_hold_budget_pct of the cell
+# area, at the mean area of the hold buffers placed so far, given as a share
+# of all instances, which is how the repair counts its cap. The repair takes
+# the worst ends first, so the ends it leaves are those nearest their margin.
+proc hold_budget_percent {share} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set cell_area 0.0
+  set hold_area 0.0
+  set hold_count 0
+  set instances 0
+  foreach inst [[block] getInsts] {
+    incr instances
+    set master [$inst getMaster]
+    if {[$master isBlock] || [is_filler $master]} continue
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    set cell_area [expr {$cell_area + $area}]
+    if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+      set hold_area [expr {$hold_area + $area}]
+      incr hold_count
+    }
+  }
+  set mean [expr {$hold_count ? $hold_area / $hold_count : 0.1}]
+  set left [expr {($share / 100.0 * $cell_area - $hold_area) / $mean}]
+  return [expr {100.0 * $left / $instances}]
+}
+
 # REPAIR UNDER THE CROSSTALK BOUND
 # Late paths see every coupling doubled and early paths none, in each check,
 # which is the crosstalk stage's judged bound with every window infinite.
@@ -61,10 +90,29 @@ for {set round 1} {$round <= $xtalk_repair} {incr round} {
   read_spef -max -coupling_reduction_factor $xtalk_setup_factor $spef
   read_spef -min -coupling_reduction_factor $xtalk_hold_factor $spef
   repair_timing -setup -setup_margin $xtalk_setup_margin
-  repair_timing -hold -hold_margin $xtalk_hold_margin
+  set budget [hold_budget_percent $xtalk_hold_budget_pct]
+  if {$budget > 0} {
+    repair_timing -hold -hold_margin $xtalk_hold_margin -max_buffer_percent [format %.3f $budget] \
+      -warn_on_max_buffer_count
+  } else {
+    puts "ECO: round $round repairs no hold, its hold buffers are at the budget of $xtalk_hold_budget_pct% of cell area"
+  }
   detailed_placement
   global_route -end_incremental
   file delete $spef
+}
+
+# DESIGN RULES AFTER THE ROUNDS
+# The rounds price their new cells from global routes, and a hold buffer
+# placed far from a weak driver can leave a slew over the limit once it is
+# routed. The design rules are repaired once more on extracted wires.
+if {$xtalk_repair > 0} {
+  detailed_route -output_drc $build/eco_drc.rpt -verbose 1
+  stage_parasitics extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+  global_route -start_incremental
+  repair_design
+  detailed_placement
+  global_route -end_incremental
 }
 
 # LAST PASS OF THE ROUTER

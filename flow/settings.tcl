@@ -85,6 +85,7 @@ set xtalk_excerpt_ps    20.0             ;# worst paths under this slack are wri
 set xtalk_repair        0                ;# rounds of ECO repair under the crosstalk bound
 set xtalk_setup_margin  10.0
 set xtalk_hold_margin   3.0
+set xtalk_hold_budget_pct 9.5            ;# of cell area in hold buffers, a half point under the target
 
 # SUPPLY NOISE
 set decap_unit_ff    0.62                ;# one DECAPx1 unit, INVx1's input at TT
