@@ -641,7 +641,11 @@ of each layout.
   SS, and hold repair at +15 ps at FF. On the compact derivative
   (``xtalk_repair``), the ECO then repairs setup once more with every
   coupling doubled (aiming at +10 ps) and hold with none of it (+3 ps), on
-  a coupled extraction, and routes the changed nets.
+  a coupled extraction, and routes the changed nets. Each round's hold
+  repair may add hold buffers only up to 9.5% of cell area, worst ends
+  first, so that the 10% target holds. After the rounds the design rules
+  are repaired once more on extracted wires, because a hold buffer far from
+  a weak scan-path driver left slews over the limit once routed.
 - Signals route on M2 to M7 only, and the M8 and M9 supply mesh covers the
   block, so no chip wire runs over the block's signals.
 
