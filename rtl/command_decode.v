@@ -36,6 +36,7 @@ module command_decode #(
   input         fence_failed,
   input         error_pulse,
   output        announce_shown,
+  output        fence_shown,
 
   // EVENTS
   output        event_credit,
@@ -175,5 +176,6 @@ module command_decode #(
   end
 
   assign announce_shown = shown_read;
+  assign fence_shown = shown_flush;
 
 endmodule

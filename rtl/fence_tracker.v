@@ -10,6 +10,7 @@ module fence_tracker (
   input        retire_failed,
   output       fence_done,
   output       fence_failed,
+  input        fence_shown,         // a fence result was on phy_resp in the previous cycle
   output [3:0] fences_outstanding
 );
 
@@ -62,9 +63,22 @@ module fence_tracker (
     end
   end
 
+  // FENCES SHOWN
+  // The register count takes a FLUSH from its decode and drops a fence once its result has been
+  // on phy_resp, so both lag the pins alike. The completion count above runs two cycles ahead
+  // of the result.
+  reg [3:0] listed;
+
+  always @(posedge clk) begin
+    if (!reset_n)
+      listed <= 4'd0;
+    else
+      listed <= listed + {3'd0, flush_accept} - {3'd0, fence_shown};
+  end
+
   assign open_epoch = current;
   assign fence_done = done;
   assign fence_failed = done_failed;
-  assign fences_outstanding = outstanding;
+  assign fences_outstanding = listed;
 
 endmodule

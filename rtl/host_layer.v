@@ -111,6 +111,7 @@ module host_layer #(
   wire         fence_failed;
   wire         error_pulse;
   wire         announce_shown;
+  wire         fence_shown;
   wire         event_credit;
   wire [7:0]   event_credit_name;
   wire         event_opcode;
@@ -145,6 +146,7 @@ module host_layer #(
     .fence_failed      (fence_failed),
     .error_pulse       (error_pulse),
     .announce_shown    (announce_shown),
+    .fence_shown       (fence_shown),
     .event_credit      (event_credit),
     .event_credit_name (event_credit_name),
     .event_opcode      (event_opcode)
@@ -476,6 +478,7 @@ module host_layer #(
     .retire_failed      (retire_failed),
     .fence_done         (fence_done),
     .fence_failed       (fence_failed),
+    .fence_shown        (fence_shown),
     .fences_outstanding (fences_outstanding)
   );
 

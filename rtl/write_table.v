@@ -96,7 +96,6 @@ module write_table (
   end
 
   assign write_entry = next_entry;
-  assign free_entries = free_count;
 
   // PER-ENTRY FLAGS
   reg [3:0]   epoch [0:127];
@@ -271,6 +270,7 @@ module write_table (
   reg        retire_drop;
   reg  [6:0] retire_entry;
   reg        retire_sent;
+  reg        retire_taken;      // judged sent when it arrived
   reg  [3:0] retire_epoch_q;
   reg        retire_poison;
 
@@ -285,12 +285,30 @@ module write_table (
     retire_drop <= head_event[8];
     retire_entry <= head_event[6:0];
     retire_sent <= head_event[7] & sent[head_event[6:0]] & ~(freeing & (retire_entry == head_event[6:0]));
+    retire_taken <= head_event[7];
     retire_epoch_q <= epoch[head_event[6:0]];
     retire_poison <= poison[head_event[6:0]];
   end
 
   assign freeing = retire_check & (retire_drop | retire_sent);
   assign freeing_onehot = freeing ? (128'd1 << retire_entry) : 128'd0;
+
+  // FREE ENTRIES SHOWN
+  // An entry is freed three cycles after its completion arrives, while a WRITE takes one at
+  // decode, so the free count alone can sit below every state that the pins pass through. The
+  // count read by the registers adds the completions on their way to the retire stage.
+  reg [2:0] completions_on_way;
+  wire      arriving = completion_valid & completion_sent;
+  wire      leaving = retire_check & ~retire_drop & retire_taken;
+
+  always @(posedge clk) begin
+    if (!reset_n)
+      completions_on_way <= 3'd0;
+    else
+      completions_on_way <= completions_on_way + {2'd0, arriving} - {2'd0, leaving};
+  end
+
+  assign free_entries = free_count + {5'd0, completions_on_way};
 
   assign retire_valid = freeing;
   assign retire_epoch = retire_epoch_q;
