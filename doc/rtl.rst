@@ -304,6 +304,13 @@ sent flag, epoch and poison, then free, credit and epoch count-down. The
 sent flag is read as the completion arrives and kept with it in the queue, and
 a completion for an entry that was not sent then is logged (code 9).
 
+OCCUPANCY must show the state of one cycle. A WRITE takes its entry at
+decode, two cycles after the pins, and a completion frees its entry at
+retire, four cycles after them, so the free count read by the registers adds
+the completions between arrival and retire. The fence count there takes a
+FLUSH at decode and drops a fence once its result has been on ``phy_resp``,
+while the tracker's own count drops it two cycles before the result.
+
 ``fence_tracker`` gives every accepted WRITE the open epoch (4 bits, so nine
 live epochs never alias). A FLUSH closes the epoch. The oldest fence completes
 when its epoch count is zero, as failed when a write of that epoch was

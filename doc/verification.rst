@@ -856,6 +856,18 @@ with its case's check as the first error.
        output stage
      - read_ready for ID 10 with no completed read of that ID
 
+Gate simulation from random starts found a fault that the bench's own
+runs had not. The random run's reads of OCCUPANCY are held to the range
+that the model passes through from 16 cycles before the request to the
+acknowledge. The block freed a write entry four cycles after the pins showed
+its completion but took one two cycles after the WRITE, so under steady
+writes it read one entry below that range (15 of 300 random starts of the
+RTL in sign-off's bench, seeds 1 to 300, and the same with the RTL and bench
+of release 3.2), and the fence count dropped a fence before its result was
+on the pins (1 of 600). After the fix 800 random starts of the random run
+and 40 of each other run passed. The project's simulator does not show the
+fault at seeds 1 to 14, so no bad copy of it is in the refusal test.
+
 Two weaknesses remain. A design that judged a write completion by the sent
 flag when it leaves the completion queue, rather than when it arrives, passes
 every run, because the queue holds a completion only one cycle unless a
