@@ -82,8 +82,12 @@ foreach inst [concat [macros_of $sram_master] [macros_of $table_master]] {
 
 # TREES
 set clock_buffer BUFx12_ASAP7_75t_L
+set cluster_options {}
+if {[info exists cts_cluster_size]} {
+  lappend cluster_options -sink_clustering_size $cts_cluster_size
+}
 clock_tree_synthesis -root_buf $clock_buffer -buf_list [list $clock_buffer] \
-  -max_skew 50 -max_slew 70
+  -max_skew 50 -max_slew 70 {*}$cluster_options
 
 # Each macro gets a buffer of its own, placed at its clock pin and fed from
 # the net above the one of its clock gate. The registers behind the gate,

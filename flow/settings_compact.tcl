@@ -33,6 +33,11 @@ set pin_table        flow/pins_compact.csv
 # PLACEMENT
 set place_density    0.75
 
+# CLOCK TREE
+# Leaves of 64 sinks spanned up to 22 x 40 um on this denser die, and after
+# the ECO their pins reached 62.7 ps of slew at TT against the 60 ps limit.
+set cts_cluster_size 48
+
 # DECAP
 # 100 pF does not fit. 60 pF takes about the share of the free rows that
 # release 1.1's decap took.
