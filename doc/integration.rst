@@ -10,73 +10,28 @@ carries state.
 Figures marked as measured come from the layout of the run "reset bypass
 and chain end" (*Runs of host_layer*), and will be refreshed at release.
 
-Release 1.2
+Release 1.3
 -----------
 
-Release 1.2 is a metal revision of release 1.1 (*Metal revision of
-host_layer*). For the chip:
+Release 1.3 is a new layout of the 900 MHz grade on the current RTL. It
+drops into the place of release 1.1 or 1.2 without change to the chip's
+floorplan: ``make check-abstract-1.2`` finds the same size, 1,615 pins and
+signal pin order as in release 1.2, every pin has the same direction in the
+views, and sign-off's frozen check holds the ports, pins, pin order, outline
+and the M8/M9 grid to release 1.1. Inside the block everything is new, so
+the obstructions and the GDS below M8 differ. For the chip:
 
-- The abstract is unchanged. ``make check-abstract`` finds the same size,
-  1,615 pins and 377 obstruction rectangles as in release 1.1. The GDS
-  differs on M1 to M4 and the vias V1 to V3 only, inside the block.
-- Software sees register file version 2: CONTROL[1] enables an interrupt
-  on uncorrectable table errors, and ID[31:24] reads 2 (*Interface of
-  host_layer*, section "Register port").
-- Chain 0 is one flop longer and inverts once more (see Test).
-- The timing views were written afresh. ``make compare-views`` sets them
-  beside release 1.1's, written from its own commit:
-
-.. list-table::
-   :header-rows: 1
-
-   * - change
-     - SS
-     - TT
-     - FF
-   * - ``scan_out[7]`` clock-to-output from ``reg_clk``
-     - +93.6 ps
-     - +53.2 ps on the fall table, whose rise table now has five load
-       points against six
-     - +36.8 ps
-   * - ``phy_cmd[38]`` setup and hold at its port register
-     - 1.5 and 1.7 ps
-     - 1.0 and 1.1 ps
-     - 0.9 and 0.7 ps
-   * - ``reg_clk`` minimum period
-     - 0.9 ps
-     - 0.7 ps
-     - under 0.1 ps
-   * - other arcs that moved more than 0.1 ps
-     - 60, at most 0.47 ps
-     - 54, at most 0.35 ps
-     - 42, at most 0.26 ps
-   * - clock arrival at the 64 sinks of ``clknet_leaf_50_clk``
-     - at most 1.08 ps later
-     - 0.76 ps
-     - 0.61 ps
-
-The last flop of chain 7 (``hold_wdata[1]``) now also drives the write data
-of the CONTROL[1] enable, about 50 um away, which slows ``scan_out[7]``.
-The port keeps its budget of 4.5 ns in functional mode and 4 ns in shift
-mode. The clock leaf of the enable flop gained one sink, which moves the
-arrival at its other sinks, ``command[38]`` among them, by about a
-picosecond. The figures are those of ``make compare-views`` on the build of
-the release 1.2 run (record *Release 1.2*).
-
-DDR5-8000 grade
----------------
-
-The DDR5-8000 grade (release 2.0, *DDR5-8000 grade of host_layer*) is a new
-layout of the same RTL with ``clk`` at 1000 MHz. It drops into the place of
-release 1.1 or 1.2 without change to the chip's floorplan: ``make
-check-abstract-1.2`` finds the same size, 1,615 pins and signal pin order as
-in release 1.2, every pin has the same direction in the views, and sign-off's
-frozen check holds the ports, pins, pin order, outline and the M8/M9 grid to
-release 1.1. Inside the block everything is new, so the obstructions and the
-GDS below M8 differ. Its timing views, SPEF and clock arrivals are its own
-and must be read for the chip's timing. ``make compare-views-1.2`` compares
-them with release 1.2's at the least slew and load of each table (figures of
-the release 2.0 build, commit ebb18ef):
+- A host and a media controller that keep the interface's rules see no
+  change. A command, SEND or media response one cycle ahead of the credit,
+  read_ready or transfer that allows it is now refused and logged (codes 1,
+  2 and 9), and OCCUPANCY shows the state of one cycle (*Interface of
+  host_layer*).
+- Software sees register file version 2, as in release 1.2.
+- The chains are new (see Test), so test patterns must be made again.
+- The timing views, SPEF and clock arrivals are the layout's own and must
+  be read for the chip's timing. ``make compare-views-1.2`` sets them
+  beside release 1.2's at the least slew and load of each table (figures of
+  the release 1.3 build, commit 6d0909e):
 
 .. list-table::
    :header-rows: 1
@@ -86,44 +41,90 @@ the release 2.0 build, commit ebb18ef):
      - TT
      - FF
    * - ``clk`` minimum period
-     - -144.1 (908.1)
-     - -99.4 (645.3)
-     - -72.5 (506.9)
+     - +4.3 (1,056.5)
+     - +3.1
+     - -1.7
    * - input setup arcs, 775
-     - -134.9 to +88.9, mean -28.4
-     - -84.8 to +50.7, mean -19.4
-     - -62.4 to +31.8, mean -14.7
-   * - input hold arcs, 773
-     - -71.5 to +119.3, mean +26.5
-     - -37.9 to +73.4, mean +18.4
-     - -21.6 to +50.9, mean +13.8
+     - -121.6 to +39.9, mean -38.8
+     - -78.4 to +18.7, mean -26.2
+     - -54.1 to +9.5, mean -19.0
+   * - input hold arcs, 772
+     - -28.2 to +102.5, mean +33.6
+     - -12.4 to +63.8, mean +22.4
+     - -10.4 to +42.2, mean +16.0
    * - clock-to-output arcs, 795
-     - -118.6 to +57.6, mean -13.2
-     - -86.6 to +30.1, mean -9.4
-     - -71.5 to +19.6, mean -7.3
+     - -118.0 to +65.6, mean -14.5
+     - -86.3 to +44.9, mean -9.8
+     - -71.4 to +33.2, mean -7.6
    * - clock arrival at a register, 15,856 pins
-     - at most 47.5
-     - at most 40.3
-     - at most 36.3
+     - at most 34.6
+     - at most 32.5
+     - at most 32.2
    * - reference arrival of ``clk`` (release 1.2: 216.0, 161.7, 132.3)
-     - 227.5
-     - 168.8
-     - 137.2
+     - 213.8
+     - 160.4
+     - 131.2
+   * - reference arrival of ``reg_clk`` (release 1.2: 53.4, 40.0, 32.4)
+     - 52.8
+     - 39.5
+     - 31.9
+
+The largest input changes are on the media response data, whose input
+registers and hold buffers stand elsewhere in the new placement. Balance
+the chip to release 1.3's own reference arrivals and views. Power is 130.6
+mW in sign-off, and the static drop is 1.32% on VDD (9.22 mV) and 1.23% on
+VSS (8.58 mV), as for release 1.2.
+
+DDR5-8000 grade
+---------------
+
+The DDR5-8000 grade (release 2.1, *DDR5-8000 grade of host_layer*) is a new
+layout of the same RTL with ``clk`` at 1000 MHz. It drops into the place of
+release 1.1, 1.2 or 1.3 as release 1.3 does, with the same checks, and its
+function at the pins is release 1.3's. Its timing views, SPEF and clock
+arrivals are its own. ``make compare-views-1.2`` compares them with release
+1.2's at the least slew and load of each table (figures of the release 2.1
+build, commit 6d0909e):
+
+.. list-table::
+   :header-rows: 1
+
+   * - change against release 1.2 (ps)
+     - SS
+     - TT
+     - FF
+   * - ``clk`` minimum period
+     - -53.8 (998.3)
+     - -82.0
+     - -59.4
+   * - input setup arcs, 775
+     - -146.8 to +32.6, mean -50.7
+     - -92.6 to +13.2, mean -33.8
+     - -63.5 to +6.0, mean -23.7
+   * - input hold arcs, 773
+     - -27.7 to +126.9, mean +43.0
+     - -8.9 to +74.6, mean +28.4
+     - -4.6 to +49.3, mean +19.3
+   * - clock-to-output arcs, 795
+     - -117.1 to +92.4, mean -13.2
+     - -79.1 to +48.5, mean -7.6
+     - -59.9 to +32.8, mean -6.0
+   * - clock arrival at a register, 15,856 pins
+     - at most 46.4
+     - at most 39.3
+     - at most 34.2
+   * - reference arrival of ``clk`` (release 1.2: 216.0, 161.7, 132.3)
+     - 223.5
+     - 167.1
+     - 135.4
    * - reference arrival of ``reg_clk``
-     - 53.4
-     - 40.1
-     - 32.5
+     - 53.3
+     - 40.0
+     - 32.4
 
-Input hold arcs grew by up to 119 ps at SS, since the hold buffers and the
-input registers of each port stand elsewhere in the new placement. A chip balanced to release 1.2's
-reference arrival loses about 7 ps of input hold at FF on the grade, which
-takes the worst port (``media_rsp_data``, +13.3 ps in sign-off) to about
-+6 ps. Balance the chip to the grade's own reference arrivals and views.
-
-Power is 139.7 mW in sign-off at 1.000 ns (130.4 mW at 900 MHz), 111.6 mW of
-it in the macros, and the static drop is 1.42% on VDD (9.92 mV) and 1.32% on
-VSS (9.25 mV), both at the read tag table, against 1.32% and 1.23%. The pad
-array and its pitch are unchanged.
+Balance the chip to the grade's own reference arrivals and views. Power is
+139.6 mW in sign-off at 1.000 ns, and the static drop is 1.42% on VDD (9.92
+mV) and 1.32% on VSS (9.24 mV). The pad array and its pitch are unchanged.
 
 The specification's latency limits are in cycles, and they hold at 1000 MHz
 in cycles. A media controller or host whose latency is fixed in ns has 10%
@@ -134,10 +135,11 @@ the 255 that keep two cycles a burst, and a write completion latency of
 Compact derivative
 ------------------
 
-The compact derivative (release 3.0, *Compact derivative of host_layer*)
-is the 900 MHz block of release 1.2 on a 236.520 x 118.260 um die, 16% less
-area, for a chip with less room per instance. Function, ports, pin
-directions and the order of the pins along each edge are release 1.2's:
+The compact derivative (release 3.3, *Compact derivative of host_layer*)
+is the 900 MHz block of release 1.3 on a 236.520 x 118.260 um die, 16% less
+area, for a chip with less room per instance. Ports, pin directions and
+the order of the pins along each edge are release 1.2's, and its function
+is release 1.3's:
 ``make check-abstract-compact`` finds the same 1,615 pins, each on its edge
 and in its order, and sign-off's frozen check finds no change of ports or
 pin order against release 1.1. What differs for the chip:
@@ -156,7 +158,8 @@ pin order against release 1.1. What differs for the chip:
   instance's 101 west pins with no marker.
 - Timing views and arrivals are the derivative's own. Against release
   1.2's, at the least slew and load of each table (``make
-  compare-views-compact``, figures of the release 3.0 build):
+  compare-views-compact``, figures of the release 3.3 build, commit
+  5e6038a):
 
 .. list-table::
    :header-rows: 1
@@ -166,44 +169,43 @@ pin order against release 1.1. What differs for the chip:
      - TT
      - FF
    * - ``clk`` minimum period
-     - -1.7 (1,050.5)
-     - -5.8 (738.9)
-     - +16.2 (595.6)
-   * - input setup arcs
-     - -149.7 to +168.0, mean -38.7
-     - -90.2 to +108.2, mean -24.5
-     - -58.5 to +77.0, mean -16.5
-   * - input hold arcs
-     - -80.1 to +131.1, mean +31.8
-     - -37.2 to +76.0, mean +19.6
-     - -18.9 to +47.7, mean +12.6
+     - -21.4 (1,030.7)
+     - -23.3
+     - -12.6
+   * - input setup arcs, 775
+     - -88.3 to +204.2, mean +61.7
+     - -55.6 to +133.9, mean +40.7
+     - -37.3 to +94.1, mean +30.3
+   * - input hold arcs, 773
+     - -179.1 to +75.5, mean -57.7
+     - -120.0 to +45.6, mean -39.5
+     - -85.2 to +29.7, mean -28.6
    * - clock-to-output arcs, 795
-     - -98.2 to +53.8, mean -26.9
-     - -65.8 to +33.5, mean -20.0
-     - -63.4 to +23.0, mean -17.1
+     - -113.4 to +128.7, mean -6.9
+     - -82.8 to +80.5, mean -7.6
+     - -66.4 to +52.7, mean -8.9
    * - clock arrival at a register, 15,856 pins
-     - at most 43.4
-     - at most 32.6
-     - at most 29.5
+     - at most 133.0
+     - at most 97.0
+     - at most 77.1
    * - reference arrival of ``clk`` (release 1.2: 216.0, 161.7, 132.3)
-     - 209.0
-     - 155.2
-     - 125.6
+     - 209.9
+     - 155.3
+     - 125.4
    * - reference arrival of ``reg_clk`` (release 1.2: 53.4, 40.0, 32.4)
-     - 53.8
-     - 40.5
-     - 32.8
+     - 52.5
+     - 39.4
+     - 31.9
 
-The largest setup arc changes are on ``rst_n`` (+168 ps at SS, a bound of
-one period that holds) and on the media response data, whose hold buffers
-now stand elsewhere. Balance the chip to the derivative's own reference
+The input setup arcs grew most on ``phy_wrdata`` (up to +204 ps at SS) and
+the media response data, whose input registers stand farther from their
+pins on the smaller die and carry more hold buffers; every port keeps its
+budget in sign-off. Balance the chip to the derivative's own reference
 arrivals and views.
 
-Power in sign-off is 130.2 mW, as for release 1.2. The static drop is
-1.95% on VDD (13.63 mV) and 1.43% on VSS (9.99 mV), against 1.32% and
-1.23%, with the worst points at the corner buffer SRAMs of lanes 4 and 0,
-within the block's 2.5% share of the 3% limit. The chip must keep its own
-drop to the M9 landing within 0.5%, as before.
+Power in sign-off is COMPACT_POWER_MW mW. The static drop is COMPACT_VDD on
+VDD and COMPACT_VSS on VSS, within the block's 2.5% share of the 3% limit.
+The chip must keep its own drop to the M9 landing within 0.5%, as before.
 
 Placement
 ---------
@@ -502,9 +504,8 @@ Test
 ----
 
 Each instance has eight scan chains, ``scan_in[i]`` to ``scan_out[i]``.
-Chain 0 shifts on ``clk`` with 2,251 flops in release 1.2 (2,250 before),
-chains 1 to 6 on ``clk`` with 2,250 flops each, and chain 7 on ``reg_clk``
-(80 flops). The chip may run the two instances' chains in
+Chains 0 to 6 shift on ``clk`` with 2,254 flops each in releases 1.3, 2.1
+and 3.3, and chain 7 on ``reg_clk`` (80 flops). The chip may run the two instances' chains in
 parallel or join them, as its tester needs.
 
 - ``scan_en`` and ``scan_mode`` must be low in functional mode. Both are
@@ -517,12 +518,10 @@ parallel or join them, as its tester needs.
 - The chains invert, because ASAP7's scan flop has only an inverted output.
   The chain list (``final/scan_chains.txt`` in the build folder) gives the
   order and the polarity of each cell.
-- The 73 unused spare scan flops (``spare_*``) are on no chain and have
-  every input, the clock included, tied low. The chip's test patterns must
-  not count them as flops to be loaded. Release 1.2 put one to use
-  (``spare_register_file_sdfhx1_0``, the CONTROL[1] enable), clocked and
-  linked into chain 0, which therefore inverts once more than in release
-  1.1. Patterns made for chain 0 of release 1.1 must be made again.
+- The 74 spare scan flops (``spare_*``) are on no chain and have every
+  input, the clock included, tied low. The chip's test patterns must not
+  count them as flops to be loaded. Patterns made for releases 1.1 and 1.2
+  must be made again for the new layouts.
 
 Hand-off views
 --------------

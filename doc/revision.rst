@@ -13,6 +13,12 @@ is not touched. The RTL change is in *Interface of host_layer*, section
   zero.
 - ID[31:24] reads 2.
 
+Release 1.3 lays the 900 MHz grade out afresh on the current RTL, so this
+revision is no longer part of the build. Its rules stand in
+``flow/metal_revision.mk`` beside the patch scripts, and they run at commit
+9c3e24f, which ``make release-1.2`` builds again with the revision's own
+``make patch``.
+
 Logic
 -----
 

@@ -487,10 +487,12 @@ Judged bound
 ~~~~~~~~~~~~
 
 ``make analyses-1.2 analyses-2.0 analyses-3.1 ANALYSES=xtalk`` at commit
-2e93be3 on the rebuilt layouts, and ``make VARIANT=compact signoff`` on
-release 3.2 (record *Release 3.2*). Worst slack in ps with the port budgets
-credited, setup at SS and hold at FF and SS. Scan shift has over 5 ns of
-setup in every layout.
+2e93be3 on the rebuilt layouts, ``make VARIANT=compact signoff`` on
+release 3.2 (record *Release 3.2*), ``make xtalk`` on the release builds of
+releases 1.3 and 2.1, and ``make VARIANT=compact signoff`` on release 3.3
+(record *Releases 1.3, 2.1 and 3.3*). Worst slack in ps with the port
+budgets credited, setup at SS and hold at FF and SS. Scan shift has over
+5 ns of setup in every layout.
 
 .. list-table::
    :header-rows: 1
@@ -520,6 +522,21 @@ setup in every layout.
      - +2.5 / -17.8 / -12.0
      - +5147.3 / -21.1 / -3.4
      - fails hold: 232 ends at FF and 22 at SS (func), 354 and 1 (shift)
+   * - release 1.3
+     - -104.1 / -35.4 / -29.2
+     - -94.0 / -25.2 / -20.3
+     - +5136.0 / -29.5 / -19.0
+     - fails: 81 setup ends, 1,060 hold ends at FF, 51 at SS
+   * - release 2.1 (1,000 MHz)
+     - -87.0 / -25.4 / -24.7
+     - -75.1 / -18.8 / -17.0
+     - +5151.7 / -20.8 / -8.9
+     - fails: 42 setup ends, 1,340 hold ends at FF, 41 at SS
+   * - release 3.3
+     - +9.2 / -28.1 / -22.9
+     - +12.2 / -22.4 / -15.4
+     - +5122.9 / -23.8 / -10.6
+     - fails hold: 198 ends at FF and 5 at SS (func), 291 and 4 (shift)
 
 On release 3.1's layout the windows gain 11.0 ps of setup at SS and 5.4
 and 6.3 ps of hold at FF and SS over the sides apart. Most of the coupling
@@ -740,12 +757,33 @@ and rise alone are given at their own cells.
      - 39.3 / 47.6 mV
      - 14.2 mV
      - passes
+   * - release 1.3
+     - 74.4 mV at 270 ps, between the tables; 106 cells over
+     - 74.8 mV, 118 cells over
+     - 41.1 / 44.0 mV
+     - 12.3 mV
+     - fails
+   * - release 2.1
+     - 71.3 mV at 280 ps, between the tables; 34 cells over
+     - 71.8 mV, 57 cells over
+     - 38.7 / 42.4 mV
+     - 13.3 mV
+     - fails
+   * - release 3.3
+     - 61.5 mV at 347 ps; 0 cells over
+     - 61.5 mV
+     - 40.3 / 49.7 mV
+     - 14.2 mV
+     - passes
 
-Releases 1.2 and 2.0 keep the 1.1 die, its four rows of pads and 100 pF of
-decap. Their worst point is the channel between the two tables, where both
-draw on the same edge. Release 2.0 stays under the budget by 1.2 mV. The fix that release 3.1 makes,
-the write table's clock lagged behind the read tag table's, would serve
-release 1.2 in a later revision.
+Releases 1.2, 1.3, 2.0 and 2.1 keep the 1.1 die, its four rows of pads and
+100 pF of decap. Their worst point is the channel between the two tables,
+where both draw on the same edge. Release 2.0 stays under the budget by 1.2
+mV, and its new layout, release 2.1, misses it by 1.3 mV. The fix that
+release 3.1 makes, the write table's clock lagged behind the read tag
+table's, would serve both grades in a later revision. The figures of
+releases 1.3, 2.1 and 3.3 come from ``make dynamic-ir`` on their release
+builds (record *Releases 1.3, 2.1 and 3.3*).
 
 The macros' assumed decoupling (36 pF in all) moves the worst figure by
 under 1 mV, as the plan expected. The lumped charge estimate gives 85 mV
@@ -778,6 +816,21 @@ Static solve against the drop estimate's solver, at the same currents:
      - 8.90 / 8.02 mV (+11.0%)
      - 12.31 / 11.14 mV (+10.5%)
      - 1.111, 1.097
+     - yes
+   * - release 1.3
+     - 10.54 / 8.75 mV (+20.4%)
+     - 13.73 / 12.14 mV (+13.2%)
+     - 1.094, 1.095
+     - no, VDD +20.4%
+   * - release 2.1
+     - 11.34 / 9.40 mV (+20.7%)
+     - 14.79 / 13.07 mV (+13.1%)
+     - 1.094, 1.094
+     - no, VDD +20.7%
+   * - release 3.3
+     - 8.88 / 8.00 mV (+11.0%)
+     - 12.32 / 11.15 mV (+10.5%)
+     - 1.112, 1.098
      - yes
 
 The hand case (one VDD and one VSS strap, one load with 150 fF) reads the
