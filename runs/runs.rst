@@ -222,6 +222,56 @@ lines.
      - 0
      - 11,013
      - *Release 3.1*
+   * - compact derivative on the port-check RTL, ECO in six rounds
+     - 4617914
+     - eco (failed: 13 pins over the slew limit)
+     - 
+     - 
+     - 
+     - 0
+     - 0
+     - 
+     - *Releases 1.3, 2.1 and 3.3*
+   * - the same with the design rules repaired after the rounds
+     - 4617914
+     - finish (hold buffers 10.32% of cell area, over the target)
+     - +64.8
+     - 0
+     - +13.6
+     - 0
+     - 0
+     - 11,681
+     - *Releases 1.3, 2.1 and 3.3*
+   * - release 1.3, 900 MHz grade (clean build)
+     - 6d0909e
+     - finish
+     - +54.5
+     - 0
+     - +15.1
+     - 0
+     - 0
+     - 10,979
+     - *Releases 1.3, 2.1 and 3.3*
+   * - release 2.1, DDR5-8000 grade (clean build)
+     - 6d0909e
+     - finish
+     - +65.0
+     - 0
+     - +15.1
+     - 0
+     - 0
+     - 10,905
+     - *Releases 1.3, 2.1 and 3.3*
+   * - release 3.3, compact derivative (clean build)
+     - 5e6038a
+     - finish
+     - +80.3
+     - 0
+     - +13.2
+     - 0
+     - 0
+     - 11,503
+     - *Releases 1.3, 2.1 and 3.3*
 
 Pictures of the release layout, without the supply grid and fillers:
 ``host_layer_placed.png`` (placement) and ``host_layer_routed.png`` (routed
@@ -344,3 +394,23 @@ are in each record.
      - PASS; release run PASS
      - ir-compare (own check: the IR estimate 11.6% under sign-off on VSS)
      - *Release 3.1*
+   * - fifteenth, release build (stopped)
+     - releases 1.3, 2.1 and 3.3 (clean build)
+     - ad8b259
+     - FAIL on the 900 MHz grade and the compact derivative, 28 passed;
+       DDR5-8000 grade stopped
+     - gatesim (OCCUPANCY read one free write entry under the model's
+       range, random start 3)
+     - *Releases 1.3, 2.1 and 3.3*
+   * - sixteenth, release builds
+     - releases 1.3 and 2.1 (clean build)
+     - 6d0909e
+     - PASS and PASS; release runs PASS and PASS
+     - none
+     - *Releases 1.3, 2.1 and 3.3*
+   * - seventeenth, release build
+     - release 3.3, compact derivative (clean build)
+     - 5e6038a
+     - PASS; release run PASS
+     - none (own checks: the crosstalk stage)
+     - *Releases 1.3, 2.1 and 3.3*
