@@ -203,8 +203,8 @@ pins on the smaller die and carry more hold buffers; every port keeps its
 budget in sign-off. Balance the chip to the derivative's own reference
 arrivals and views.
 
-Power in sign-off is COMPACT_POWER_MW mW. The static drop is COMPACT_VDD on
-VDD and COMPACT_VSS on VSS, within the block's 2.5% share of the 3% limit.
+Power in sign-off is 131.9 mW. The static drop is 1.24% (8.67 mV) on
+VDD and 1.67% (11.70 mV) on VSS, within the block's 2.5% share of the 3% limit.
 The chip must keep its own drop to the M9 landing within 0.5%, as before.
 
 Placement
