@@ -302,12 +302,17 @@ Media completions and dropped writes share a 4-entry completion queue in
 completion always finds room. Each entry retires in two cycles: lookup of its
 sent flag, epoch and poison, then free, credit and epoch count-down. The
 sent flag is read as the completion arrives and kept with it in the queue, and
-a completion for an entry that was not sent then is logged (code 9).
+a completion for an entry that was not sent then is logged (code 9). The
+entry stays sent until its completion retires, so a completion also counts
+as sent only if no counted completion for the same entry waits in the queue
+or at the retire stage. A repeated completion is logged like any other for
+an entry that was not sent, and frees nothing.
 
 OCCUPANCY must show the state of one cycle. A WRITE takes its entry at
 decode, two cycles after the pins, and a completion frees its entry at
 retire, four cycles after them, so the free count read by the registers adds
-the completions between arrival and retire. The fence count there takes a
+the counted completions between arrival and retire. Each entry is in that
+sum once at most. The fence count there takes a
 FLUSH at decode and drops a fence once its result has been on ``phy_resp``,
 while the tracker's own count drops it two cycles before the result.
 

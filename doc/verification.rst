@@ -875,6 +875,47 @@ dropped write enters it in the same cycle, and no case makes that meeting.
 No case sends a read beat 0 in the very cycle media takes its request, which
 the reference model accepts.
 
+Repeated write completion
+-------------------------
+
+OCCUPANCY[7:0] counts a write entry's completion once, until the entry is
+freed, and a second completion for the same entry is logged (code 9) and
+frees nothing. The protocol run ends with two more cases, for a repeat one
+and two cycles after the first completion. Each holds 100 WRITEs at media,
+so 28 entries are free, and then reads OCCUPANCY 23 times. In each read the
+bench media sends the oldest held completion 2 to 24 cycles after
+``reg_req`` rises and the repeat one or two cycles later. The register's
+sample falls about 15 cycles after ``reg_req``, so some reads sample before
+the first completion and some between the repeat and its retire.
+
+- The value read must lie between the lowest and highest free entry count
+  of the reference model from the rise of ``reg_req`` to the rise of
+  ``reg_ack``. The check is made at the next falling edge of ``reg_clk``, so
+  it reports ahead of the scoreboard's own range check of the same read.
+- Every read is followed by an ERROR_LOG read, which must give code 9 for
+  the repeated entry.
+- The sweep must have sampled on both sides of the first completion, or the
+  case fails, so a change of the register latency cannot leave it untested.
+
+``make test-bench-cases-refuse`` has a ninth copy, in which a repeated
+completion is counted on its way to retire like the first. Its first error
+in the protocol run is::
+
+    OCCUPANCY free write entries read 40 with entry 10 completed in cycles 12855 and 12856, expected 38 to 39 from reg_req in cycle 12843 to reg_ack in cycle 12883
+
+The cases have these weaknesses:
+
+- Only one entry is in flight and the completion queue is otherwise empty.
+  A repeat behind other queued completions, next to a dropped write, or
+  after the entry went to a new WRITE is not sent, nor a WRITE that takes an
+  entry inside the window.
+- The sweep's range rests on the present register latency. A larger change
+  fails the bracket check and needs a new range.
+- The window is taken from the same reference model as the scoreboard's, so
+  a fault shared by the model and the RTL would not be seen.
+- ``reg_clk`` at 10 ns and ``clk`` at 1.111 ns keep almost the same phase
+  from read to read, and other periods were not run.
+
 Interrupt and register map, version 2
 -------------------------------------
 

@@ -228,10 +228,17 @@ module write_table (
   // COMPLETION QUEUE
   // Media completions and dropped writes meet here. A drop waits while the queue is more than
   // half full, so a completion always finds room.
-  reg [8:0] queue_data [0:3];  // drop, sent when taken, entry
+  reg [8:0] queue_data [0:3];  // drop, counted, entry
   reg [1:0] queue_write;
   reg [1:0] queue_read;
   reg [2:0] queue_count;
+
+  // Retire stage, the queue's head a cycle later
+  reg       retire_check;
+  reg       retire_drop;
+  reg [6:0] retire_entry;
+  reg       retire_sent;
+  reg       retire_taken;      // counted when it arrived
 
   wire take_drop = drop_valid & (queue_count <= 3'd2) & ~(completion_valid & (queue_count == 3'd2));
   wire queue_pop = queue_count != 3'd0;
@@ -252,12 +259,27 @@ module write_table (
   end
 
   // A completion is judged by the entry's state in the cycle media sent it, with a beat 1 taken
-  // in that same cycle counted as sent.
+  // in that same cycle counted as sent. An entry is freed once, so a completion counts only if no
+  // counted completion for its entry waits in the queue or at the retire stage; a repeated one is
+  // logged at retire like any completion for an entry that was not sent.
   wire completion_sent = sent[completion_entry] | (sent_set & (sent_entry == completion_entry));
+  reg  completion_queued;
+  integer slot;
+
+  always @* begin
+    completion_queued = retire_check & ~retire_drop & retire_taken & (retire_entry == completion_entry);
+    for (slot = 0; slot < 4; slot = slot + 1) begin
+      if ((slot[1:0] - queue_read) < queue_count[1:0] || queue_count[2])
+        completion_queued = completion_queued
+                            | (~queue_data[slot][8] & queue_data[slot][7] & (queue_data[slot][6:0] == completion_entry));
+    end
+  end
+
+  wire completion_counted = completion_sent & ~completion_queued;
 
   always @(posedge clk) begin
     if (completion_valid)
-      queue_data[queue_write] <= {1'b0, completion_sent, completion_entry};
+      queue_data[queue_write] <= {1'b0, completion_counted, completion_entry};
     if (take_drop && completion_valid)
       queue_data[queue_write + 2'd1] <= {1'b1, 1'b0, drop_entry};
     else if (take_drop)
@@ -266,11 +288,6 @@ module write_table (
 
   // RETIRE
   wire [8:0] head_event = queue_data[queue_read];
-  reg        retire_check;
-  reg        retire_drop;
-  reg  [6:0] retire_entry;
-  reg        retire_sent;
-  reg        retire_taken;      // judged sent when it arrived
   reg  [3:0] retire_epoch_q;
   reg        retire_poison;
 
@@ -296,9 +313,9 @@ module write_table (
   // FREE ENTRIES SHOWN
   // An entry is freed three cycles after its completion arrives, while a WRITE takes one at
   // decode, so the free count alone can sit below every state that the pins pass through. The
-  // count read by the registers adds the completions on their way to the retire stage.
+  // count read by the registers adds the counted completions on their way to the retire stage.
   reg [2:0] completions_on_way;
-  wire      arriving = completion_valid & completion_sent;
+  wire      arriving = completion_valid & completion_counted;
   wire      leaving = retire_check & ~retire_drop & retire_taken;
 
   always @(posedge clk) begin

@@ -42,7 +42,13 @@ module host_layer_media
   typedef struct {
     bit   is_write;
     int   at;
+    int   again;    // cycles to a second completion of the same entry, 0 for none
   } release_t;
+
+  typedef struct {
+    int   tag;
+    int   at;
+  } repeat_t;
 
   // KNOBS
   int read_latency_min = 20;
@@ -83,6 +89,7 @@ module host_layer_media
   int       completions_in_gap = 0;
   pending_t gap_write;
   release_t releases[$];
+  repeat_t  repeats[$];
   int       write_beat0_count = 0;
   int       early_count = -1;    // write beat 0 count at which the early completion is placed
   int       early_lead = 0;
@@ -114,10 +121,12 @@ module host_layer_media
   endfunction
 
   // The oldest held response of one kind goes out in a chosen cycle, past hold_reads or hold_writes.
-  function automatic void release_held(bit is_write, int at);
+  // A write completion may be sent once more for its entry, again cycles after the first.
+  function automatic void release_held(bit is_write, int at, int again = 0);
     release_t r;
     r.is_write = is_write;
     r.at = at;
+    r.again = again;
     releases.push_back(r);
   endfunction
 
@@ -246,6 +255,18 @@ module host_layer_media
       media_req_ready = early_lead == 0;
       early_hold = early_lead != 0;
       placed = 1;
+    end else if (repeats.size() > 0 && repeats[0].at <= cycle) begin
+      repeat_t r = repeats.pop_front();
+      if (r.at < cycle || state != MEDIA_IDLE || spacing_left > 0) begin
+        tb_fail($sformatf("bench media could not repeat the write completion of entry %0d in cycle %0d", r.tag, r.at));
+        return;
+      end
+      current_bogus.is_write = 1;
+      current_bogus.tag = r.tag;
+      current_bogus.last = 1;
+      offer(1, r.tag, 1, 1'b0, '0);
+      state = MEDIA_INVALID;
+      placed = 1;
     end else if (releases.size() > 0) begin
       if (releases[0].at <= cycle) begin
         release_t r = releases.pop_front();
@@ -263,6 +284,8 @@ module host_layer_media
           offer(1, current.tag, 1, 1'b0, '0);
         else
           offer(0, current.tag, 0, current.poison0, current.beat0);
+        if (current.is_write && r.again > 0)
+          repeats.push_back('{tag: current.tag, at: r.at + r.again});
         state = MEDIA_FIRST;
         placed = 1;
       end

@@ -1408,6 +1408,7 @@ module host_layer_tb;
     u_media.hold_writes = 0;
     u_media.hold_requests = 0;
     u_media.releases.delete();
+    u_media.repeats.delete();
     u_media.bogus.delete();
     u_media.early_count = -1;
     assert_clk_reset();
@@ -1624,6 +1625,99 @@ module host_layer_tb;
     read_log(2);
   endtask
 
+  // WRITEs held at media, then a sweep of OCCUPANCY reads. In each step one held completion goes
+  // out offset cycles after reg_req rises and comes again for its entry gap cycles later, so that
+  // some step has the register sample between the repeat and the retire of the first.
+  task automatic repeated_completion(int gap);
+    logic [31:0] value;
+    int          shown;
+    int          low;
+    int          high;
+    int          tag;
+    int          sampled_before = 0;
+    int          sampled_after = 0;
+    fresh_start($sformatf("write completion repeated %0d cycles later under an OCCUPANCY read", gap));
+    u_media.hold_writes = 1;
+    for (int i = 0; i < 100; i++)
+      u_host.write(40'h8_0000 + 256 * gap + i);
+    wait_items(600);
+    wait_media(100, 0, 400, "the writes held for the repeated completions");
+
+    // The register sample falls about 15 cycles after reg_req rises, so the sweep leaves some ten
+    // cycles on either side of it.
+    for (int offset = 2; offset <= 24; offset++) begin
+      repeated_completion_read(gap, offset, shown, low, high, tag);
+      if (low < high && shown == low)
+        sampled_before++;
+      if (low < high && shown == high)
+        sampled_after++;
+      register_read(REG_ERROR_LOG, value);
+      tb_check(value[3:0] == ERR_MEDIA && value[15:8] == tag,
+               $sformatf("ERROR_LOG read %h after entry %0d completed twice, expected code %0d for that entry", value, tag, ERR_MEDIA));
+    end
+    $display("repeated completions %0d cycles apart: %0d reads sampled before the first, %0d after it", gap, sampled_before, sampled_after);
+    tb_check(sampled_before > 0 && sampled_after > 0,
+             $sformatf("the OCCUPANCY reads of the sweep with repeats %0d cycles apart did not surround the register sample (%0d before, %0d after)",
+                       gap, sampled_before, sampled_after));
+
+    u_media.hold_writes = 0;
+    settle(2000, "repeated write completions");
+    read_log(2);
+  endtask
+
+  // One step of the sweep. The free write entries read must be a count that the pins showed
+  // between the rise of reg_req and the rise of reg_ack, where only the first completion of an
+  // entry frees it.
+  task automatic repeated_completion_read(int gap, int offset, output int shown, output int low, output int high, output int tag);
+    logic [31:0] value;
+    int          request;
+    int          answer_at;
+    int          acknowledged;
+    int          entries;
+
+    // The block holds back a request that comes within four reg_clk cycles of the last
+    // acknowledge, which would move the sample against reg_req, so every step waits first.
+    reg_cycles(6);
+    fork
+      register_read(REG_OCCUPANCY, value);
+      begin
+        @(posedge reg_req);
+        request = u_host.cycle;
+        answer_at = request + offset;
+        tag = -1;
+        foreach (u_media.pending[i])
+          if (tag < 0 && u_media.pending[i].is_write)
+            tag = u_media.pending[i].tag;
+        u_media.release_held(1, answer_at, gap);
+        low = WRITE_ENTRIES - u_sb.model.open_writes;
+        high = low;
+        // The model steps at the rise of clk_sample and is read at its fall.
+        while (reg_ack !== 1'b1) begin
+          @(negedge clk_sample or posedge reg_ack);
+          if (reg_ack !== 1'b1) begin
+            entries = WRITE_ENTRIES - u_sb.model.open_writes;
+            if (entries < low)
+              low = entries;
+            if (entries > high)
+              high = entries;
+          end
+        end
+        acknowledged = u_host.cycle;
+
+        // Judged at the falling edge of reg_clk, so that this check reports ahead of the
+        // scoreboard's range check of the same read, which also takes in cycles before reg_req.
+        @(negedge reg_clk);
+        shown = reg_rdata[7:0];
+        tb_check(shown >= low && shown <= high,
+                 $sformatf("OCCUPANCY free write entries read %0d with entry %0d completed in cycles %0d and %0d, expected %0d to %0d from reg_req in cycle %0d to reg_ack in cycle %0d",
+                           shown, tag, answer_at, answer_at + gap, low, high, request, acknowledged));
+      end
+    join
+    tb_check(event_seen[EVENT_COMPLETION] == answer_at + gap,
+             $sformatf("last write completion in cycle %0d, the repeat for entry %0d was placed in cycle %0d",
+                       event_seen[EVENT_COMPLETION], tag, answer_at + gap));
+  endtask
+
   // media_req_ready low, READ with ID 9 and then with ID 10. Media sends both beats with the
   // tag of the second READ, whose request is behind the one waiting on media_req.
   task automatic stray_beats_behind_request();
@@ -1694,6 +1788,8 @@ module host_layer_tb;
     end
     completion_before_sent(0);
     completion_before_sent(1);
+    repeated_completion(1);
+    repeated_completion(2);
     stray_beats_behind_request();
     stray_beats_request_waiting();
   endtask

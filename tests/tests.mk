@@ -108,8 +108,9 @@ test-table-flip-refuses:
 # judge a port input against state that runs ahead of the pins: credits and
 # the SEND ring counted in the edge that loads phy_resp, and a write entry
 # sent or a read tag outstanding once its request is pushed toward the output
-# stage. Each copy must fail its run, with the check for that rule as the
-# first error.
+# stage. The ninth counts a write entry twice in OCCUPANCY when a second
+# completion for it comes a cycle or two after the first. Each copy must fail
+# its run, with the check for that rule as the first error.
 .PHONY: test-bench-cases-refuse
 
 define bench_case_refused
@@ -134,7 +135,8 @@ test-bench-cases-refuse:
 	$(call bench_case_refused,send_before_response,protocol,phy_rddata_valid high with no burst due)
 	$(call bench_case_refused,sent_at_push,protocol,write_credits returns 1$(comma) but only 0 write entries were freed)
 	$(call bench_case_refused,outstanding_at_push,protocol,read_ready for ID 10 with no completed read of that ID)
-	@echo "the runs refused all eight bad copies"
+	$(call bench_case_refused,repeated_completion_counted,protocol,OCCUPANCY free write entries read [0-9]* with entry [0-9]* completed in cycles)
+	@echo "the runs refused all nine bad copies"
 
 # INTERRUPT MUTANTS
 # Copies of the RTL with one fault each in CONTROL, in the uncorrectable term of
