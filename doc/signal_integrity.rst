@@ -71,7 +71,8 @@ and there the timer credits nothing, so a port path would see the whole
 tree late on one side and early on the other. The stage credits these
 paths itself, in the same way: the late arrival less the early one at the
 last clock driver that the reference pin and the register at the other end
-share. The credits are written out by driver and corner, and the timer's
+share, or at the clock pin itself where that register is the reference
+register. The credits are written out by driver and corner, and the timer's
 uncredited figures are reported beside the judged ones.
 
 Release 3.1 was judged by a bound with one factor for the whole check:
@@ -223,7 +224,8 @@ Checks of the method
   ways above. It needs a routed layout, so it runs in ``make signoff`` and
   not in CI.
 - Between two registers the stage's port credit, taken at the last shared
-  clock driver, must equal the timer's own clock reconvergence credit
+  clock driver (at the clock pin for a path from a register to itself),
+  must equal the timer's own clock reconvergence credit
   within 0.5 ps on the worst 20 paths of each group and check. It is
   refused with the common driver taken one level nearer the root.
 

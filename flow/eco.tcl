@@ -80,6 +80,8 @@ proc hold_budget_percent {share} {
 # After its first change the repair prices nets from their global routes,
 # and their new routes move their neighbours' couplings, so each further
 # round starts from a detailed route and a new extraction.
+# The hold repair may also use the kit's delay cells, which give about twice
+# a buffer's delay for the same area, so that the budget pads more ends.
 for {set round 1} {$round <= $xtalk_repair} {incr round} {
   if {$round > 1} {
     detailed_route -output_drc $build/eco_drc.rpt -verbose 1
@@ -92,8 +94,10 @@ for {set round 1} {$round <= $xtalk_repair} {incr round} {
   repair_timing -setup -setup_margin $xtalk_setup_margin
   set budget [hold_budget_percent $xtalk_hold_budget_pct]
   if {$budget > 0} {
+    unset_dont_use [get_lib_cells $xtalk_hold_cells]
     repair_timing -hold -hold_margin $xtalk_hold_margin -max_buffer_percent [format %.3f $budget] \
       -warn_on_max_buffer_count
+    set_dont_use [get_lib_cells $xtalk_hold_cells]
   } else {
     puts "ECO: round $round repairs no hold, its hold buffers are at the budget of $xtalk_hold_budget_pct% of cell area"
   }

@@ -86,6 +86,7 @@ set xtalk_repair        0                ;# rounds of ECO repair under the cross
 set xtalk_setup_margin  10.0
 set xtalk_hold_margin   3.0
 set xtalk_hold_budget_pct 9.5            ;# of cell area in hold buffers, a half point under the target
+set xtalk_hold_cells   {HB*xp67_ASAP7_75t_R}   ;# delay cells for hold repair in the rounds alone
 
 # SUPPLY NOISE
 set decap_unit_ff    0.62                ;# one DECAPx1 unit, INVx1's input at TT

@@ -40,7 +40,8 @@ proc worst {delay scenes} {
 # register, and the timer credits no common part of the tree between that
 # pin and the register at the other end of the path. It is credited here as
 # the timer does between two registers: the late arrival less the early one
-# at the last clock driver that both pins share.
+# at the last clock driver that both pins share, or at the clock pin where
+# both are the same register.
 proc clock_drivers {pin} {
   if {[info exists ::chains($pin)]} { return $::chains($pin) }
   set chain {}
@@ -69,7 +70,10 @@ proc clock_drivers {pin} {
 proc common_credit {first second scene} {
   set chain [clock_drivers $first]
   set level 0
-  if {$first ne $second} {
+  if {$first eq $second} {
+    # A register's path to itself also shares the wire to its clock pin.
+    set chain [linsert $chain 0 $first]
+  } else {
     set others [clock_drivers $second]
     while {$level < [llength $chain] && [lsearch -exact $others [lindex $chain $level]] < 0} { incr level }
   }
