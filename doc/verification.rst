@@ -880,41 +880,118 @@ Repeated write completion
 
 OCCUPANCY[7:0] counts a write entry's completion once, until the entry is
 freed, and a second completion for the same entry is logged (code 9) and
-frees nothing. The protocol run ends with two more cases, for a repeat one
+frees nothing. The block counts a completion only if no counted completion
+for its entry waits in one of the four slots of the completion queue or at
+the retire stage. The protocol run ends with two more cases, for a repeat one
 and two cycles after the first completion. Each holds 100 WRITEs at media,
-so 28 entries are free, and then reads OCCUPANCY 23 times. In each read the
-bench media sends the oldest held completion 2 to 24 cycles after
+so 28 entries are free, and then reads OCCUPANCY 23 times in a sweep. In each
+read the bench media sends the oldest held completion 2 to 24 cycles after
 ``reg_req`` rises and the repeat one or two cycles later. The register's
 sample falls about 15 cycles after ``reg_req``, so some reads sample before
 the first completion and some between the repeat and its retire.
 
+A repeat two cycles later finds the first completion at the retire stage,
+but a repeat one cycle later finds it still in the queue, where its slot
+matters. Every read of the sweep sends two completions, so there the first
+completion only lands in slots of one parity, with another counted completion
+two slots away. The case with the one-cycle repeat therefore makes eight more
+reads, at the two offsets below the last one that sampled after the first
+completion, with the first completion in each of the four slots. Before each
+of these reads the bench drops a WRITE into the slot two away, by arming a
+double-bit write table error (INJECT = 0x6) ahead of it, so that slot differs
+from the first completion in every field. The queue's write pointer starts at
+slot 0 after the case's reset and moves once for every completion and drop.
+The bench counts the write completions at the pins and its own drops, and
+sends plain held completions until the next one lands in the wanted slot.
+
+A repeat that is wrongly counted raises the count until it retires, which
+with this queue depth is in the second and third cycles after the first
+completion. The sample falls one of two neighbouring numbers of cycles after
+``reg_req`` as the clocks drift, and the last offset that sampled after the
+first completion is one less than one of them. At least one of the two reads
+of each slot therefore samples in those two cycles.
+
 - The value read must lie between the lowest and highest free entry count
   of the reference model from the rise of ``reg_req`` to the rise of
   ``reg_ack``. The check is made at the next falling edge of ``reg_clk``, so
-  it reports ahead of the scoreboard's own range check of the same read.
+  it reports ahead of the scoreboard's own range check of the same read. Its
+  message names the slot of the first completion.
 - Every read is followed by an ERROR_LOG read, which must give code 9 for
-  the repeated entry.
-- The sweep must have sampled on both sides of the first completion, or the
+  the repeated entry. Every drop must be logged with code 8.
+- Each read must see exactly two write completions, the repeat in its
+  planned cycle.
+- The sweep must sample after the first completion up to one offset and
+  before it above that offset, each slot read must sample after it, and the
+  plain completions must bring the queue to the wanted slot. Otherwise the
   case fails, so a change of the register latency cannot leave it untested.
+
+The slot reads add about 3,400 cycles. The protocol run now takes 25,914
+cycles in the simulator, against the bench's watchdog of 40,000, and 28,050
+with ``clk`` at 1.0 ns.
 
 ``make test-bench-cases-refuse`` has a ninth copy, in which a repeated
 completion is counted on its way to retire like the first. Its first error
 in the protocol run is::
 
-    OCCUPANCY free write entries read 40 with entry 10 completed in cycles 12855 and 12856, expected 38 to 39 from reg_req in cycle 12843 to reg_ack in cycle 12883
+    OCCUPANCY free write entries read 40 with entry 10 completed in cycles 12855 and 12856, expected 38 to 39 from reg_req in cycle 12843 to reg_ack in cycle 12883, first completion in queue slot 0
+
+We also faulted the match of one slot by hand, in copies of
+``rtl/write_table.v`` where slot s compares against the word of slot s XOR 2
+and keeps its own valid check. Each of the four copies fails the protocol run
+with the range check as its first error. The sweep alone passed the copies
+for slots 1 and 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - faulted slot
+     - first error, cycle
+     - read, expected
+     - read by
+   * - 0
+     - 12887
+     - 40, 38 to 39
+     - sweep, offset 12
+   * - 1
+     - 16884
+     - 59, 57 to 58
+     - slot reads, offset 12
+   * - 2
+     - 13112
+     - 41, 39 to 40
+     - sweep, offset 13
+   * - 3
+     - 18612
+     - 69, 67 to 68
+     - slot reads, offset 12
+
+The copy for slot 1 reads slot 3 before anything has been written there and
+stops on unknown outputs at cycle 1225, long before these cases, so the four
+copies were run with the queue words set to zero at time 0. Twelve more
+copies read only one field of the slot two away (the drop bit, the counted
+bit or the entry). Each fails with the same check first. The sweep alone
+passed all eight drop-bit and counted-bit copies, because without a drop the
+slot two away holds a counted completion. The protocol run passed, and all
+sixteen copies failed on the range check first, with ``clk`` at 0.95, 1.0,
+1.05, 1.111, 1.2, 1.25 and 1.3 ns, each at seeds 1 and 2.
 
 The cases have these weaknesses:
 
-- Only one entry is in flight and the completion queue is otherwise empty.
-  A repeat behind other queued completions, next to a dropped write, or
-  after the entry went to a new WRITE is not sent, nor a WRITE that takes an
-  entry inside the window.
+- The queue holds only the first completion when the repeat arrives. It
+  grows past one entry only when a drop enters it in the same cycle as a
+  completion, and the bench cannot time a drop that closely, so a repeat
+  behind other queued entries is not sent. Nor is a repeat sent after the
+  entry went to a new WRITE, nor a WRITE that takes an entry inside the
+  window.
+- The slot reads rest on the sample falling one of two neighbouring numbers
+  of cycles after ``reg_req``. The bench cannot see the sample, so a register
+  port that spread it wider could leave a slot unread in the window without a
+  failure.
 - The sweep's range rests on the present register latency. A larger change
   fails the bracket check and needs a new range.
 - The window is taken from the same reference model as the scoreboard's, so
   a fault shared by the model and the RTL would not be seen.
-- ``reg_clk`` at 10 ns and ``clk`` at 1.111 ns keep almost the same phase
-  from read to read, and other periods were not run.
+- Only ``reg_clk`` at 10 ns with the bench's one start phase was run.
 
 Interrupt and register map, version 2
 -------------------------------------

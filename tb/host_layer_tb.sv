@@ -244,13 +244,15 @@ module host_layer_tb;
   localparam int EVENT_FENCE      = 4;
 
   int event_seen[5] = '{-1, -1, -1, -1, -1};
+  int write_completions = 0;    // taken since the last clk domain reset
 
   always @(posedge clk_sample)
     if (rst_n === 1'b1) begin
       if (media_rsp_valid === 1'b1 && media_rsp_ready === 1'b1) begin
-        if (media_rsp_write === 1'b1)
+        if (media_rsp_write === 1'b1) begin
           event_seen[EVENT_COMPLETION] = u_host.cycle;
-        else if (media_rsp_last === 1'b1)
+          write_completions++;
+        end else if (media_rsp_last === 1'b1)
           event_seen[EVENT_READ_BEAT1] = u_host.cycle;
       end
       if (phy_resp_valid === 1'b1) begin
@@ -261,6 +263,8 @@ module host_layer_tb;
         if (phy_resp[12] || phy_resp[13])
           event_seen[EVENT_FENCE] = u_host.cycle;
       end
+    end else begin
+      write_completions = 0;
     end
 
   // HELPERS
@@ -1625,40 +1629,109 @@ module host_layer_tb;
     read_log(2);
   endtask
 
+  int queue_drops;    // dropped writes since the case's clk domain reset
+
+  // The completion queue's write pointer is reset to slot 0 and moves once for every write
+  // completion or dropped write.
+  function automatic int queue_slot();
+    return (write_completions + queue_drops) % 4;
+  endfunction
+
+  // Plain held completions until the next one goes to the given slot
+  task automatic fill_to_slot(int slot);
+    int at;
+    int taken;
+    for (int i = 0; i < 3 && queue_slot() != slot; i++) begin
+      at = u_host.cycle + 4;
+      u_media.release_held(1, at);
+      wait_event(EVENT_COMPLETION, at - 1, 40, "write completion ahead of a queue slot", taken);
+      if (taken < 0)
+        return;
+    end
+    tb_check(queue_slot() == slot,
+             $sformatf("%0d write completions and %0d dropped writes since reset, the next one does not go to queue slot %0d",
+                       write_completions, queue_drops, slot));
+  endtask
+
+  // A WRITE whose write table word has a double-bit error is not sent to media. It is logged
+  // with code 8 and then dropped, and the drop frees its entry through the completion queue.
+  task automatic drop_write(addr_t address);
+    logic [31:0] value = '0;
+    register_write(REG_INJECT, 32'h6);
+    u_host.write(address);
+    wait_items(50);
+    for (int i = 0; i < 4 && value == '0; i++)
+      register_read(REG_ERROR_LOG, value);
+    tb_check(value[3:0] == ERR_WRITE_TABLE,
+             $sformatf("ERROR_LOG read %h after a WRITE to %h with a double-bit write table error, expected code %0d",
+                       value, address, ERR_WRITE_TABLE));
+    if (value[3:0] == ERR_WRITE_TABLE)
+      queue_drops++;
+  endtask
+
   // WRITEs held at media, then a sweep of OCCUPANCY reads. In each step one held completion goes
   // out offset cycles after reg_req rises and comes again for its entry gap cycles later, so that
-  // some step has the register sample between the repeat and the retire of the first.
+  // some step has the register sample between the repeat and the retire of the first. With a
+  // repeat one cycle later, the steps next to the sample are then read again with the first
+  // completion in each of the four slots of the completion queue.
   task automatic repeated_completion(int gap);
-    logic [31:0] value;
-    int          shown;
-    int          low;
-    int          high;
-    int          tag;
-    int          sampled_before = 0;
-    int          sampled_after = 0;
+    int shown;
+    int low;
+    int high;
+    int last_after = 0;
+    int sampled_before = 0;
+    int sampled_after = 0;
     fresh_start($sformatf("write completion repeated %0d cycles later under an OCCUPANCY read", gap));
+    queue_drops = 0;
     u_media.hold_writes = 1;
     for (int i = 0; i < 100; i++)
       u_host.write(40'h8_0000 + 256 * gap + i);
     wait_items(600);
     wait_media(100, 0, 400, "the writes held for the repeated completions");
 
+    // Sweep
     // The register sample falls about 15 cycles after reg_req rises, so the sweep leaves some ten
     // cycles on either side of it.
     for (int offset = 2; offset <= 24; offset++) begin
-      repeated_completion_read(gap, offset, shown, low, high, tag);
+      repeated_completion_read(gap, offset, shown, low, high);
       if (low < high && shown == low)
         sampled_before++;
-      if (low < high && shown == high)
+      if (low < high && shown == high) begin
         sampled_after++;
-      register_read(REG_ERROR_LOG, value);
-      tb_check(value[3:0] == ERR_MEDIA && value[15:8] == tag,
-               $sformatf("ERROR_LOG read %h after entry %0d completed twice, expected code %0d for that entry", value, tag, ERR_MEDIA));
+        last_after = offset;
+      end
     end
     $display("repeated completions %0d cycles apart: %0d reads sampled before the first, %0d after it", gap, sampled_before, sampled_after);
     tb_check(sampled_before > 0 && sampled_after > 0,
              $sformatf("the OCCUPANCY reads of the sweep with repeats %0d cycles apart did not surround the register sample (%0d before, %0d after)",
                        gap, sampled_before, sampled_after));
+    tb_check(sampled_after == last_after - 1 && sampled_before == 24 - last_after,
+             $sformatf("the OCCUPANCY reads of the sweep with repeats %0d cycles apart did not sample after the first completion up to one offset and before it above (%0d after, %0d before, the last after at offset %0d)",
+                       gap, sampled_after, sampled_before, last_after));
+
+    // Queue slots
+    // A repeat two cycles later finds the first completion at the retire stage, so only a repeat
+    // one cycle later meets it in the queue. The sweep leaves the first in slots of one parity, so
+    // the reads at the two offsets below last_after are made again with the first in each slot
+    // and a dropped write two slots away, which differs from it in every field. The sample falls
+    // one of two neighbouring numbers of cycles after reg_req as the clocks drift, and last_after
+    // is one less than one of them, so at least one of the two reads samples between the repeat
+    // and its retire.
+    if (gap == 1) begin
+      tb_check(last_after >= 4,
+               $sformatf("the last OCCUPANCY read of the sweep to sample after the first completion was at offset %0d, too early for the queue slots", last_after));
+      if (last_after >= 4)
+        for (int slot = 0; slot < 4; slot++)
+          for (int offset = last_after - 2; offset < last_after; offset++) begin
+            fill_to_slot((slot + 2) % 4);
+            drop_write(40'h8_8000 + queue_drops);
+            fill_to_slot(slot);
+            repeated_completion_read(gap, offset, shown, low, high);
+            tb_check(low < high && shown == high,
+                     $sformatf("OCCUPANCY read %0d with the first completion in queue slot %0d at offset %0d, expected %0d from a sample after it",
+                               shown, slot, offset, high));
+          end
+    end
 
     u_media.hold_writes = 0;
     settle(2000, "repeated write completions");
@@ -1667,13 +1740,16 @@ module host_layer_tb;
 
   // One step of the sweep. The free write entries read must be a count that the pins showed
   // between the rise of reg_req and the rise of reg_ack, where only the first completion of an
-  // entry frees it.
-  task automatic repeated_completion_read(int gap, int offset, output int shown, output int low, output int high, output int tag);
+  // entry frees it. ERROR_LOG must then hold the repeat.
+  task automatic repeated_completion_read(int gap, int offset, output int shown, output int low, output int high);
     logic [31:0] value;
     int          request;
     int          answer_at;
     int          acknowledged;
     int          entries;
+    int          tag;
+    int          slot;
+    int          completions = write_completions;
 
     // The block holds back a request that comes within four reg_clk cycles of the last
     // acknowledge, which would move the sample against reg_req, so every step waits first.
@@ -1688,6 +1764,7 @@ module host_layer_tb;
         foreach (u_media.pending[i])
           if (tag < 0 && u_media.pending[i].is_write)
             tag = u_media.pending[i].tag;
+        slot = queue_slot();
         u_media.release_held(1, answer_at, gap);
         low = WRITE_ENTRIES - u_sb.model.open_writes;
         high = low;
@@ -1709,13 +1786,17 @@ module host_layer_tb;
         @(negedge reg_clk);
         shown = reg_rdata[7:0];
         tb_check(shown >= low && shown <= high,
-                 $sformatf("OCCUPANCY free write entries read %0d with entry %0d completed in cycles %0d and %0d, expected %0d to %0d from reg_req in cycle %0d to reg_ack in cycle %0d",
-                           shown, tag, answer_at, answer_at + gap, low, high, request, acknowledged));
+                 $sformatf("OCCUPANCY free write entries read %0d with entry %0d completed in cycles %0d and %0d, expected %0d to %0d from reg_req in cycle %0d to reg_ack in cycle %0d, first completion in queue slot %0d",
+                           shown, tag, answer_at, answer_at + gap, low, high, request, acknowledged, slot));
       end
     join
-    tb_check(event_seen[EVENT_COMPLETION] == answer_at + gap,
-             $sformatf("last write completion in cycle %0d, the repeat for entry %0d was placed in cycle %0d",
-                       event_seen[EVENT_COMPLETION], tag, answer_at + gap));
+    tb_check(event_seen[EVENT_COMPLETION] == answer_at + gap && write_completions == completions + 2,
+             $sformatf("%0d write completions in the step, the last in cycle %0d, expected 2 with the repeat for entry %0d in cycle %0d",
+                       write_completions - completions, event_seen[EVENT_COMPLETION], tag, answer_at + gap));
+
+    register_read(REG_ERROR_LOG, value);
+    tb_check(value[3:0] == ERR_MEDIA && value[15:8] == tag,
+             $sformatf("ERROR_LOG read %h after entry %0d completed twice, expected code %0d for that entry", value, tag, ERR_MEDIA));
   endtask
 
   // media_req_ready low, READ with ID 9 and then with ID 10. Media sends both beats with the
