@@ -83,7 +83,7 @@ set xtalk_hold_factor   0.0              ;# and left out on early ones
 set xtalk_agreement_ps  0.5              ;# coupled extraction at a factor of one against the lumped one
 set xtalk_excerpt_ps    20.0             ;# worst paths under this slack are written out
 set xtalk_repair        0                ;# rounds of ECO repair under the crosstalk bound
-set xtalk_setup_margin  10.0
+set xtalk_setup_margin  25.0                ;# a round's next extraction reads its worst ends 20 to 50 ps under the repair
 set xtalk_hold_margin   3.0
 set xtalk_hold_budget_pct 9.5            ;# of cell area in hold buffers, a half point under the target
 set xtalk_hold_cells   {HB*xp67_ASAP7_75t_R}   ;# delay cells for hold repair in the rounds alone
