@@ -638,14 +638,22 @@ of each layout.
   clock net was tried on the compact derivative and did not move the
   slacks with the late and early sides apart.
 - Setup repair aims at +40 ps against sign-off's 30 ps of uncertainty at
-  SS, and hold repair at +15 ps at FF. On the compact derivative
-  (``xtalk_repair``), the ECO then repairs setup once more with every
-  coupling doubled (aiming at +10 ps) and hold with none of it (+3 ps), on
-  a coupled extraction, and routes the changed nets. Each round's hold
-  repair may add hold buffers only up to 9.5% of cell area, worst ends
-  first, so that the 10% target holds. After the rounds the design rules
-  are repaired once more on extracted wires, because a hold buffer far from
-  a weak scan-path driver left slews over the limit once routed.
+  SS, and hold repair at +15 ps at FF. On every build the ECO then runs six
+  rounds (``xtalk_repair``), each on a new coupled extraction: setup is
+  repaired with every coupling doubled and hold with none of it, and the
+  changed nets are routed. Setup aims at +25 ps, because each round's next
+  extraction read the repaired ends 20 to 50 ps lower than the repair had
+  left them, and hold aims at +3 ps. Each round's hold repair may add hold
+  buffers only up to 9.5% of cell area, worst ends first, so that the 10%
+  target holds. It may also use the kit's delay cells (``HB*xp67``), which
+  give about twice a buffer's delay for the same area and are barred
+  elsewhere. After the rounds the design rules are repaired once more on
+  extracted wires, because a hold buffer far from a weak scan-path driver
+  left slews over the limit once routed.
+- Every build clocks the write table five clock buffers after the read tag
+  table beside it (``macro_clock_lag``), so that the two tables do not draw
+  their rising-edge charge at once. The compact derivative lags the lane 0
+  SRAMs the same way.
 - Signals route on M2 to M7 only, and the M8 and M9 supply mesh covers the
   block, so no chip wire runs over the block's signals.
 

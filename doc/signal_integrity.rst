@@ -539,6 +539,26 @@ budgets credited, setup at SS and hold at FF and SS. Scan shift has over
      - +12.2 / -22.4 / -15.4
      - +5122.9 / -23.8 / -10.6
      - fails hold: 198 ends at FF and 5 at SS (func), 291 and 4 (shift)
+   * - release 1.4
+     - -12.6 / -9.6 / -5.1
+     - -8.6 / -4.3 / +3.3
+     - +5157.5 / -6.2 / +8.4
+     - fails: 1 setup end, 7 hold ends at FF (func), 11 (shift)
+   * - release 2.2 layout (1,000 MHz)
+     - -38.1 / -12.6 / -10.8
+     - -21.0 / -7.6 / -2.3
+     - +5139.5 / -8.8 / +4.0
+     - fails: 5 setup ends, 9 hold ends at FF and 1 at SS (func), 15 (shift)
+   * - release 3.4
+     - -8.5 / -8.2 / +1.0
+     - +3.1 / -3.9 / +7.0
+     - +5135.6 / -5.9 / +6.8
+     - fails hold: 6 ends at FF (func), 7 (shift)
+
+Releases 1.4, 2.2 and 3.4 run six ECO rounds with the sides apart on every
+build, aiming setup at +25 ps, with the kit's delay cells allowed in the
+rounds' hold repair (figures from ``make xtalk`` on their release builds,
+record *Releases 1.4, 2.2 and 3.4*).
 
 On release 3.1's layout the windows gain 11.0 ps of setup at SS and 5.4
 and 6.3 ps of hold at FF and SS over the sides apart. Most of the coupling
@@ -777,13 +797,31 @@ and rise alone are given at their own cells.
      - 40.3 / 49.7 mV
      - 14.2 mV
      - passes
+   * - release 1.4
+     - 63.6 mV at 252 ps, at the write table's clock buffers; 0 cells over
+     - 65.1 mV
+     - 33.9 / 38.4 mV
+     - 12.8 mV
+     - passes
+   * - release 2.2 layout
+     - 56.1 mV at 208 ps; 0 cells over
+     - 57.3 mV
+     - 36.3 / 34.0 mV
+     - 13.7 mV
+     - passes
+   * - release 3.4
+     - 61.9 mV at 342 ps; 0 cells over
+     - 62.7 mV
+     - 39.3 / 50.2 mV
+     - 13.7 mV
+     - passes
 
 Releases 1.2, 1.3, 2.0 and 2.1 keep the 1.1 die, its four rows of pads and
 100 pF of decap. Their worst point is the channel between the two tables,
 where both draw on the same edge. Release 2.0 stays under the budget by 1.2
-mV, and its new layout, release 2.1, misses it by 1.3 mV. The fix that
-release 3.1 makes, the write table's clock lagged behind the read tag
-table's, would serve both grades in a later revision. The figures of
+mV, and its new layout, release 2.1, misses it by 1.3 mV. Releases 1.4
+and 2.2 lag the write table's clock behind the read tag table's, as release
+3.1 does, by five and four clock buffers, and meet the budget. The figures of
 releases 1.3, 2.1 and 3.3 come from ``make dynamic-ir`` on their release
 builds (record *Releases 1.3, 2.1 and 3.3*).
 
@@ -832,6 +870,21 @@ Static solve against the drop estimate's solver, at the same currents:
    * - release 3.3
      - 8.88 / 8.00 mV (+11.0%)
      - 12.32 / 11.15 mV (+10.5%)
+     - 1.112, 1.098
+     - yes
+   * - release 1.4
+     - 10.55 / 8.74 mV (+20.7%)
+     - 13.75 / 12.15 mV (+13.1%)
+     - 1.095, 1.096
+     - no, VDD +20.7%
+   * - release 2.2 layout
+     - 11.35 / 9.41 mV (+20.6%)
+     - 14.79 / 13.07 mV (+13.2%)
+     - 1.094, 1.094
+     - no, VDD +20.6%
+   * - release 3.4
+     - 8.91 / 8.03 mV (+11.0%)
+     - 12.33 / 11.16 mV (+10.5%)
      - 1.112, 1.098
      - yes
 

@@ -414,3 +414,9 @@ are in each record.
      - PASS; release run PASS
      - none (own checks: the crosstalk stage)
      - *Releases 1.3, 2.1 and 3.3*
+   * - eighteenth, release builds
+     - releases 1.4 and 3.4 (clean builds); the DDR5-8000 grade's layout with five lag buffers
+     - 32faa26
+     - PASS, PASS and PASS; release runs PASS and PASS (1.4, 3.4)
+     - none (own checks: the crosstalk stage on all three, the DDR5-8000 grade's clock insertion at 357.5 ps)
+     - *Releases 1.4, 2.2 and 3.4*
