@@ -10,28 +10,32 @@ carries state.
 Figures marked as measured come from the layout of the run "reset bypass
 and chain end" (*Runs of host_layer*), and will be refreshed at release.
 
-Release 1.3
+Release 1.4
 -----------
 
-Release 1.3 is a new layout of the 900 MHz grade on the current RTL. It
-drops into the place of release 1.1 or 1.2 without change to the chip's
-floorplan: ``make check-abstract-1.2`` finds the same size, 1,615 pins and
-signal pin order as in release 1.2, every pin has the same direction in the
-views, and sign-off's frozen check holds the ports, pins, pin order, outline
-and the M8/M9 grid to release 1.1. Inside the block everything is new, so
-the obstructions and the GDS below M8 differ. For the chip:
+Release 1.4 is a new layout of the 900 MHz grade on the current RTL. It
+drops into the place of release 1.1, 1.2 or 1.3 without change to the
+chip's floorplan: ``make check-abstract-1.2`` finds the same size, 1,615
+pins and signal pin order as in release 1.2, every pin has the same
+direction in the views, and sign-off's frozen check holds the ports, pins,
+pin order, outline and the M8/M9 grid to release 1.1. Inside the block
+everything is new, so the obstructions and the GDS below M8 differ. For the
+chip:
 
 - A host and a media controller that keep the interface's rules see no
   change. A command, SEND or media response one cycle ahead of the credit,
-  read_ready or transfer that allows it is now refused and logged (codes 1,
-  2 and 9), and OCCUPANCY shows the state of one cycle (*Interface of
-  host_layer*).
+  read_ready or transfer that allows it is refused and logged (codes 1, 2
+  and 9), and OCCUPANCY shows the state of one cycle (*Interface of
+  host_layer*). A second completion for a write entry whose first
+  completion has not yet freed it is logged (code 9) and leaves the free
+  count in OCCUPANCY as it was; release 1.3 counted it as one more free
+  entry for two cycles.
 - Software sees register file version 2, as in release 1.2.
 - The chains are new (see Test), so test patterns must be made again.
 - The timing views, SPEF and clock arrivals are the layout's own and must
   be read for the chip's timing. ``make compare-views-1.2`` sets them
   beside release 1.2's at the least slew and load of each table (figures of
-  the release 1.3 build, commit 6d0909e):
+  the release 1.4 build, commit 32faa26):
 
 .. list-table::
    :header-rows: 1
@@ -41,50 +45,60 @@ the obstructions and the GDS below M8 differ. For the chip:
      - TT
      - FF
    * - ``clk`` minimum period
-     - +4.3 (1,056.5)
-     - +3.1
-     - -1.7
+     - +6.7 (1,058.9)
+     - -3.0
+     - -4.8
    * - input setup arcs, 775
-     - -121.6 to +39.9, mean -38.8
-     - -78.4 to +18.7, mean -26.2
-     - -54.1 to +9.5, mean -19.0
-   * - input hold arcs, 772
-     - -28.2 to +102.5, mean +33.6
-     - -12.4 to +63.8, mean +22.4
-     - -10.4 to +42.2, mean +16.0
+     - -12.4 to +220.7, mean +90.8
+     - -10.0 to +136.5, mean +57.3
+     - -10.8 to +94.0, mean +40.2
+   * - input hold arcs, 773
+     - -187.7 to +16.5, mean -78.0
+     - -117.8 to +10.5, mean -50.9
+     - -77.3 to +8.6, mean -35.0
    * - clock-to-output arcs, 795
-     - -118.0 to +65.6, mean -14.5
-     - -86.3 to +44.9, mean -9.8
-     - -71.4 to +33.2, mean -7.6
-   * - clock arrival at a register, 15,856 pins
-     - at most 34.6
-     - at most 32.5
-     - at most 32.2
+     - -104.7 to +165.5, mean +82.1
+     - -72.2 to +104.8, mean +53.7
+     - -57.3 to +72.7, mean +38.5
+   * - clock arrival at a flop, 15,834 pins
+     - at most 47.6
+     - at most 41.9
+     - at most 39.0
+   * - clock arrival at an SRAM, 22 pins
+     - at most 115.2
+     - at most 84.2
+     - at most 67.2
    * - reference arrival of ``clk`` (release 1.2: 216.0, 161.7, 132.3)
-     - 213.8
-     - 160.4
-     - 131.2
+     - 227.3
+     - 169.6
+     - 138.4
    * - reference arrival of ``reg_clk`` (release 1.2: 53.4, 40.0, 32.4)
-     - 52.8
-     - 39.5
-     - 31.9
+     - 52.7
+     - 39.4
+     - 32.0
 
-The largest input changes are on the media response data, whose input
-registers and hold buffers stand elsewhere in the new placement. Balance
-the chip to release 1.3's own reference arrivals and views. Power is 130.6
-mW in sign-off, and the static drop is 1.32% on VDD (9.22 mV) and 1.23% on
-VSS (8.58 mV), as for release 1.2.
+The input arcs moved because the flow's crosstalk rounds repair hold under
+the crosstalk bound with delay cells, and many of them stand on input
+paths: ``phy_wrdata[11]``, the largest setup change, now passes three delay
+cells (282 ps at SS without derate) on its way to its register. The input
+setup arcs grew and the hold arcs shrank by that delay; every input keeps
+its budget in sign-off. The write table's SRAM is clocked five buffers
+late on purpose, so that it draws its current after the read tag
+table's (*Signal integrity and supply noise of host_layer*). Balance the chip to
+release 1.4's own reference arrivals and views. Power is 131.1 mW in
+sign-off, and the static drop is 1.32% on VDD (9.22 mV) and 1.23% on VSS
+(8.59 mV).
 
 DDR5-8000 grade
 ---------------
 
-The DDR5-8000 grade (release 2.1, *DDR5-8000 grade of host_layer*) is a new
+The DDR5-8000 grade (release 2.2, *DDR5-8000 grade of host_layer*) is a new
 layout of the same RTL with ``clk`` at 1000 MHz. It drops into the place of
-release 1.1, 1.2 or 1.3 as release 1.3 does, with the same checks, and its
-function at the pins is release 1.3's. Its timing views, SPEF and clock
+release 1.1, 1.2, 1.3 or 1.4 as release 1.4 does, with the same checks, and
+its function at the pins is release 1.4's. Its timing views, SPEF and clock
 arrivals are its own. ``make compare-views-1.2`` compares them with release
-1.2's at the least slew and load of each table (figures of the release 2.1
-build, commit 6d0909e):
+1.2's at the least slew and load of each table (figures of the release 2.2
+build, commit e819d02):
 
 .. list-table::
    :header-rows: 1
@@ -94,37 +108,43 @@ build, commit 6d0909e):
      - TT
      - FF
    * - ``clk`` minimum period
-     - -53.8 (998.3)
-     - -82.0
-     - -59.4
+     - -118.3 (933.8)
+     - -74.0
+     - -49.1
    * - input setup arcs, 775
-     - -146.8 to +32.6, mean -50.7
-     - -92.6 to +13.2, mean -33.8
-     - -63.5 to +6.0, mean -23.7
+     - -67.5 to +210.5, mean +63.7
+     - -44.4 to +132.1, mean +37.9
+     - -30.7 to +83.9, mean +25.1
    * - input hold arcs, 773
-     - -27.7 to +126.9, mean +43.0
-     - -8.9 to +74.6, mean +28.4
-     - -4.6 to +49.3, mean +19.3
+     - -175.2 to +67.6, mean -51.8
+     - -105.0 to +41.8, mean -31.7
+     - -67.9 to +28.1, mean -20.2
    * - clock-to-output arcs, 795
-     - -117.1 to +92.4, mean -13.2
-     - -79.1 to +48.5, mean -7.6
-     - -59.9 to +32.8, mean -6.0
-   * - clock arrival at a register, 15,856 pins
-     - at most 46.4
-     - at most 39.3
-     - at most 34.2
+     - -112.7 to +149.4, mean +79.7
+     - -80.3 to +95.3, mean +52.5
+     - -67.2 to +69.3, mean +36.8
+   * - clock arrival at a flop, 15,834 pins
+     - at most 41.3
+     - at most 36.4
+     - at most 34.1
+   * - clock arrival at an SRAM, 22 pins
+     - at most 102.9
+     - at most 75.0
+     - at most 59.1
    * - reference arrival of ``clk`` (release 1.2: 216.0, 161.7, 132.3)
-     - 223.5
-     - 167.1
-     - 135.4
-   * - reference arrival of ``reg_clk``
-     - 53.3
-     - 40.0
-     - 32.4
+     - 229.4
+     - 172.1
+     - 140.6
+   * - reference arrival of ``reg_clk`` (release 1.2: 53.4, 40.0, 32.4)
+     - 53.0
+     - 39.8
+     - 32.2
 
-Balance the chip to the grade's own reference arrivals and views. Power is
-139.6 mW in sign-off at 1.000 ns, and the static drop is 1.42% on VDD (9.92
-mV) and 1.32% on VSS (9.24 mV). The pad array and its pitch are unchanged.
+The input arcs moved for the cause given under Release 1.4, and the write
+table's SRAM is clocked four buffers late. Balance the chip to the grade's
+own reference arrivals and views. Power is 140.5 mW in sign-off at 1.000
+ns, and the static drop is 1.42% on VDD (9.93 mV) and 1.32% on VSS (9.25
+mV). The pad array and its pitch are unchanged.
 
 The specification's latency limits are in cycles, and they hold at 1000 MHz
 in cycles. A media controller or host whose latency is fixed in ns has 10%
@@ -135,11 +155,11 @@ the 255 that keep two cycles a burst, and a write completion latency of
 Compact derivative
 ------------------
 
-The compact derivative (release 3.3, *Compact derivative of host_layer*)
-is the 900 MHz block of release 1.3 on a 236.520 x 118.260 um die, 16% less
+The compact derivative (release 3.4, *Compact derivative of host_layer*)
+is the 900 MHz block of release 1.4 on a 236.520 x 118.260 um die, 16% less
 area, for a chip with less room per instance. Ports, pin directions and
 the order of the pins along each edge are release 1.2's, and its function
-is release 1.3's:
+is release 1.4's:
 ``make check-abstract-compact`` finds the same 1,615 pins, each on its edge
 and in its order, and sign-off's frozen check finds no change of ports or
 pin order against release 1.1. What differs for the chip:
@@ -158,8 +178,8 @@ pin order against release 1.1. What differs for the chip:
   instance's 101 west pins with no marker.
 - Timing views and arrivals are the derivative's own. Against release
   1.2's, at the least slew and load of each table (``make
-  compare-views-compact``, figures of the release 3.3 build, commit
-  5e6038a):
+  compare-views-compact``, figures of the release 3.4 build, commit
+  32faa26):
 
 .. list-table::
    :header-rows: 1
@@ -169,42 +189,47 @@ pin order against release 1.1. What differs for the chip:
      - TT
      - FF
    * - ``clk`` minimum period
-     - -21.4 (1,030.7)
-     - -23.3
-     - -12.6
+     - -12.2 (1,039.9)
+     - -9.1
+     - -11.3
    * - input setup arcs, 775
-     - -88.3 to +204.2, mean +61.7
-     - -55.6 to +133.9, mean +40.7
-     - -37.3 to +94.1, mean +30.3
+     - -15.5 to +204.0, mean +97.7
+     - -6.4 to +127.5, mean +63.0
+     - -4.7 to +87.3, mean +45.0
    * - input hold arcs, 773
-     - -179.1 to +75.5, mean -57.7
-     - -120.0 to +45.6, mean -39.5
-     - -85.2 to +29.7, mean -28.6
+     - -173.7 to +5.3, mean -85.7
+     - -108.7 to +1.0, mean -57.0
+     - -72.9 to +1.8, mean -40.5
    * - clock-to-output arcs, 795
-     - -113.4 to +128.7, mean -6.9
-     - -82.8 to +80.5, mean -7.6
-     - -66.4 to +52.7, mean -8.9
-   * - clock arrival at a register, 15,856 pins
-     - at most 133.0
-     - at most 97.0
-     - at most 77.1
+     - -118.8 to +168.9, mean +32.6
+     - -86.6 to +106.5, mean +20.0
+     - -71.5 to +71.6, mean +12.2
+   * - clock arrival at a flop, 15,834 pins
+     - at most 33.6
+     - at most 31.1
+     - at most 29.5
+   * - clock arrival at an SRAM, 22 pins
+     - at most 117.6
+     - at most 85.2
+     - at most 66.9
    * - reference arrival of ``clk`` (release 1.2: 216.0, 161.7, 132.3)
-     - 209.9
-     - 155.3
-     - 125.4
+     - 216.9
+     - 161.5
+     - 130.9
    * - reference arrival of ``reg_clk`` (release 1.2: 53.4, 40.0, 32.4)
-     - 52.5
-     - 39.4
-     - 31.9
+     - 52.9
+     - 39.7
+     - 32.2
 
-The input setup arcs grew most on ``phy_wrdata`` (up to +204 ps at SS) and
-the media response data, whose input registers stand farther from their
-pins on the smaller die and carry more hold buffers; every port keeps its
-budget in sign-off. Balance the chip to the derivative's own reference
-arrivals and views.
+The input arcs moved for the cause given under Release 1.4, and most on
+``phy_wrdata`` and the media response data, whose input registers stand
+farther from their pins on the smaller die; every port keeps its budget in
+sign-off. The write table's SRAM and the lane 0 SRAMs of the read and
+write buffers are clocked five buffers late on purpose. Balance the chip to
+the derivative's own reference arrivals and views.
 
-Power in sign-off is 131.9 mW. The static drop is 1.24% (8.67 mV) on
-VDD and 1.67% (11.70 mV) on VSS, within the block's 2.5% share of the 3% limit.
+Power in sign-off is 131.4 mW. The static drop is 1.24% (8.66 mV) on
+VDD and 1.66% (11.60 mV) on VSS, within the block's 2.5% share of the 3% limit.
 The chip must keep its own drop to the M9 landing within 0.5%, as before.
 
 Placement
@@ -504,8 +529,8 @@ Test
 ----
 
 Each instance has eight scan chains, ``scan_in[i]`` to ``scan_out[i]``.
-Chains 0 to 6 shift on ``clk`` with 2,254 flops each in releases 1.3, 2.1
-and 3.3, and chain 7 on ``reg_clk`` (80 flops). The chip may run the two instances' chains in
+Chains 0 to 6 shift on ``clk`` with 2,254 flops each in releases 1.4, 2.2
+and 3.4, and chain 7 on ``reg_clk`` (80 flops). The chip may run the two instances' chains in
 parallel or join them, as its tester needs.
 
 - ``scan_en`` and ``scan_mode`` must be low in functional mode. Both are

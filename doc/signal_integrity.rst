@@ -544,7 +544,7 @@ budgets credited, setup at SS and hold at FF and SS. Scan shift has over
      - -8.6 / -4.3 / +3.3
      - +5157.5 / -6.2 / +8.4
      - fails: 1 setup end, 7 hold ends at FF (func), 11 (shift)
-   * - release 2.2 layout (1,000 MHz)
+   * - release 2.2 (1,000 MHz)
      - -38.1 / -12.6 / -10.8
      - -21.0 / -7.6 / -2.3
      - +5139.5 / -8.8 / +4.0
@@ -803,7 +803,7 @@ and rise alone are given at their own cells.
      - 33.9 / 38.4 mV
      - 12.8 mV
      - passes
-   * - release 2.2 layout
+   * - release 2.2
      - 56.1 mV at 208 ps; 0 cells over
      - 57.3 mV
      - 36.3 / 34.0 mV
@@ -877,7 +877,7 @@ Static solve against the drop estimate's solver, at the same currents:
      - 13.75 / 12.15 mV (+13.1%)
      - 1.095, 1.096
      - no, VDD +20.7%
-   * - release 2.2 layout
+   * - release 2.2
      - 11.35 / 9.41 mV (+20.6%)
      - 14.79 / 13.07 mV (+13.2%)
      - 1.094, 1.094

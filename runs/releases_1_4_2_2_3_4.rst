@@ -1,10 +1,8 @@
 Releases 1.4, 2.2 and 3.4
 =========================
 
-Releases 1.4 (900 MHz grade) and 3.4 (compact derivative) carry one RTL
-change and new layouts. The DDR5-8000 grade's new layout (release 2.2) was
-built and analysed but its sign-off is not complete (see Not run or not
-met).
+Releases 1.4 (900 MHz grade), 2.2 (DDR5-8000 grade) and 3.4 (compact
+derivative) carry one RTL change and new layouts.
 
 What changed
 ------------
@@ -63,8 +61,15 @@ three current builds; the rebuilt earlier releases (1.1, 1.2, 2.0, 3.0,
 DDR5-8000 grade's own clock report failed: the lagged write table's clock
 pin came 357.5 ps after the clk port at SS, over the 350 ps limit, although
 its sign-off passed (29 passed). With four lag buffers (commit e819d02) its
-last clock sink is at 330.5 ps and its own checks pass, but that layout has
-no whole sign-off run yet.
+last clock sink is at 330.5 ps and its own checks pass.
+
+The four-buffer layout was signed off later on the same build folder, from
+a fresh clone of commit ffc261e, whose inputs for the grade are those of
+e819d02 (``make GRADE=8000 finish`` found every stage done). A first run
+with ``--record`` was cut off after its mutants check when the machine
+stopped, and was run again from the start. ``make GRADE=8000 ir-compare``
+and ``make GRADE=8000 release-figures`` followed on that build, then the
+release run.
 
 Figures
 -------
@@ -77,29 +82,38 @@ before each in parentheses.
 
    * - figure
      - release 1.4 (1.3)
+     - release 2.2 (2.1)
      - release 3.4 (3.3)
    * - setup at SS, func
      - +57.3 (+62.1)
+     - +62.3 (+69.8)
      - +78.1 (+88.8)
    * - hold at FF and SS
      - +12.2 and +29.9 (+14.4, +34.9)
+     - +9.7 and +25.9 (+13.3, +33.6)
      - +9.1 and +24.1 (+12.9, +32.2)
    * - clock pin slew at TT, port register skew
      - 56.4 ps, 28.6 ps (44.7, 26.9)
+     - 52.6 ps, 15.9 ps (46.7, 15.4)
      - 46.1 ps, 25.9 ps (43.7, 21.9)
-   * - last clock sink at SS (flops)
-     - 329.1 ps (297.0)
-     - 341.3 ps (296.0)
+   * - last clock sink at SS, and at flops
+     - 329.1 ps, 297.0 ps
+     - 330.5 ps, 302.5 ps
+     - 341.3 ps, 296.0 ps
    * - power, static drop VDD and VSS
      - 131.1 mW, 1.32% and 1.23%
+     - 140.5 mW, 1.42% and 1.32%
      - 131.4 mW, 1.24% and 1.66%
    * - cells placed, cell area
      - 75,190, 11,310.7 um^2
+     - 74,076, 11,202.7 um^2
      - 73,163, 11,184 um^2
    * - hold buffers
      - 12,381, 7.88% (4,443, 3.47%)
+     - 10,310, 6.41% (3,362, 2.65%)
      - 10,740, 7.08% (11,647, 8.48%)
    * - trial top
+     - 0 markers, 0 open nets
      - 0 markers, 0 open nets
      - 0 markers, 0 open nets
 
@@ -114,7 +128,7 @@ at FF and SS in ps.
 
    * - analysis
      - release 1.4 (1.3)
-     - release 2.2 (2.1), not signed off
+     - release 2.2 (2.1)
      - release 3.4 (3.3)
    * - crosstalk, judged, func
      - -8.6 / -4.3 / +3.3 (-94.0 / -25.2 / -20.3)
@@ -143,12 +157,15 @@ then leaves less in hand on the media request's output cones.
 The verdict lines::
 
     SIGNOFF PASS host_layer: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS host_layer_8000: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
     SIGNOFF PASS host_layer_compact: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
     SIGNOFF PASS host_layer: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS host_layer_8000: 30 passed; not applicable: antenna, rebuilt, levels, faults
     SIGNOFF PASS host_layer_compact: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-The last two are release runs with the record at 23 of 23. ``make
-signoff`` exited 0 on the 900 MHz grade. On the derivative the parts of
+The last three are release runs with the record at 23 of 23. The
+DDR5-8000 grade's run with ``--record`` took 34 min and its release run
+33 min at ``-j 8``. ``make signoff`` exited 0 on the 900 MHz grade. On the derivative the parts of
 ``make signoff`` ran one after another; all passed but the crosstalk stage,
 which fails hold under the bound. CI (``bash .ci/run`` with an empty
 ``HOME``) passed 13 of 13 steps in 15.0 min in a fresh clone of commit
@@ -157,14 +174,14 @@ e819d02.
 Not run or not met
 ------------------
 
-- Release 2.2 (DDR5-8000 grade, four lag buffers, commit e819d02) has no
-  whole sign-off run and no release run, so ``runs/signoff.csv`` and
-  ``runs/release_figures_8000.csv`` still hold release 2.1's figures. Its
-  layout passed its own checks, the checks against release 1.2 and the
-  trial top. A release run that also wrote the record was refused by
-  sign-off ("write it in a run of your own").
+- Release 2.2 was not run through one ``make GRADE=8000 signoff``: its
+  layout, its own checks, the checks against release 1.2, the trial top
+  and the sign-off runs were run as parts on one build. A release run that
+  also wrote the record had been refused by sign-off ("write it in a run
+  of your own"), so the two ran apart.
 - The judged crosstalk bound still fails by a few ps on every build.
 - The dynamic solver's steady state reads +20.7% (1.4) and +20.6% (2.2)
   above the estimate's solver on VDD, past the comparison's 20%.
-- The integration notes' view-change tables still give the figures of
-  releases 1.3, 2.1 and 3.3.
+- The hold delay cells of the crosstalk rounds stand on many input paths,
+  so the views' input setup arcs grew by up to 221 ps at SS against release
+  1.2 (1.3: up to +40 ps). Every port keeps its budget in sign-off.

@@ -420,3 +420,9 @@ are in each record.
      - PASS, PASS and PASS; release runs PASS and PASS (1.4, 3.4)
      - none (own checks: the crosstalk stage on all three, the DDR5-8000 grade's clock insertion at 357.5 ps)
      - *Releases 1.4, 2.2 and 3.4*
+   * - nineteenth, release build
+     - release 2.2, DDR5-8000 grade, four lag buffers (the eighteenth's build folder)
+     - e819d02
+     - PASS; release run PASS
+     - none (own checks: the crosstalk stage)
+     - *Releases 1.4, 2.2 and 3.4*

@@ -20,6 +20,27 @@ host_layer,setup_slack_ns,0.057279
 host_layer,synth_cells,58872
 host_layer,timed_endpoints,68240
 host_layer,wire_length_um,540647
+host_layer_8000,bench_cycles,5503
+host_layer_8000,bench_read_cycles_per_burst,2
+host_layer_8000,bench_read_cycles_per_burst_host5,2
+host_layer_8000,bench_read_cycles_per_burst_host6,2
+host_layer_8000,bench_read_cycles_per_burst_latency320,2.508
+host_layer_8000,bench_send_latency_cycles,6
+host_layer_8000,bench_write_cycles_per_burst,2
+host_layer_8000,cell_area_um2,11202.7
+host_layer_8000,core_area_um2,31605.1
+host_layer_8000,die_area_um2,33257.2
+host_layer_8000,die_aspect,1.99665
+host_layer_8000,excepted_endpoints,5658
+host_layer_8000,exceptions,20
+host_layer_8000,hold_slack_ns,0.009712
+host_layer_8000,max_delays_ns,11
+host_layer_8000,period_ns,1
+host_layer_8000,power_mw,140.535
+host_layer_8000,setup_slack_ns,0.062287
+host_layer_8000,synth_cells,58782
+host_layer_8000,timed_endpoints,68240
+host_layer_8000,wire_length_um,523186
 host_layer_compact,bench_cycles,5514
 host_layer_compact,bench_read_cycles_per_burst,2
 host_layer_compact,bench_read_cycles_per_burst_host5,2
@@ -41,24 +62,3 @@ host_layer_compact,setup_slack_ns,0.078133
 host_layer_compact,synth_cells,58872
 host_layer_compact,timed_endpoints,68240
 host_layer_compact,wire_length_um,482453
-host_layer_8000,bench_cycles,5503
-host_layer_8000,bench_read_cycles_per_burst,2
-host_layer_8000,bench_read_cycles_per_burst_host5,2
-host_layer_8000,bench_read_cycles_per_burst_host6,2
-host_layer_8000,bench_read_cycles_per_burst_latency320,2.508
-host_layer_8000,bench_send_latency_cycles,6
-host_layer_8000,bench_write_cycles_per_burst,2
-host_layer_8000,cell_area_um2,10715
-host_layer_8000,core_area_um2,31605.1
-host_layer_8000,die_area_um2,33257.2
-host_layer_8000,die_aspect,1.99665
-host_layer_8000,excepted_endpoints,5658
-host_layer_8000,exceptions,20
-host_layer_8000,hold_slack_ns,0.013271
-host_layer_8000,max_delays_ns,11
-host_layer_8000,period_ns,1
-host_layer_8000,power_mw,139.581
-host_layer_8000,setup_slack_ns,0.069814
-host_layer_8000,synth_cells,58798
-host_layer_8000,timed_endpoints,68240
-host_layer_8000,wire_length_um,465741
