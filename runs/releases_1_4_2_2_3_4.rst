@@ -169,7 +169,8 @@ DDR5-8000 grade's run with ``--record`` took 34 min and its release run
 ``make signoff`` ran one after another; all passed but the crosstalk stage,
 which fails hold under the bound. CI (``bash .ci/run`` with an empty
 ``HOME``) passed 13 of 13 steps in 15.0 min in a fresh clone of commit
-e819d02.
+e819d02, and in 15.8 min in a fresh clone of commit 2b127b0, which holds
+release 2.2's sign-off figures.
 
 Not run or not met
 ------------------
