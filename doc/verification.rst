@@ -43,9 +43,11 @@ Testbench
 The bench needs the two SRAM models in ``models/`` and the ASAP7 clock gate
 cell model (``asap7sc7p5t_SEQ_RVT_TT_220101.v`` from the platform's
 ``verilog/stdcell``), which is given to the simulator as a library file and
-never copied. It builds with Verilator::
+never copied. It builds with Verilator, where ``-Wno-fatal`` is needed
+because the cell model's specify blocks and the bench's width extensions
+give warnings::
 
-   verilator --binary --timing --top-module host_layer_tb \
+   verilator --binary --timing -Wno-fatal --top-module host_layer_tb \
      tb/host_layer_tb_pkg.sv tb/host_layer_ref.sv tb/host_layer_host.sv \
      tb/host_layer_media.sv tb/host_layer_regport.sv \
      tb/host_layer_scoreboard.sv tb/host_layer_tb.sv rtl/*.v models/*.v \
@@ -1114,6 +1116,15 @@ report below as its first error.
    * - CONTROL[2] read as 1 (``upper_bits_read``)
      - registers
      - ``register 004 bits [31:2] read 1, expected 0``
+   * - CORRECTED[16] read as 1 (``corrected_upper_read``)
+     - registers
+     - ``register 020 bits outside the fields read 00010000, expected 0``
+
+The check of the bits outside the fields also failed the registers run in
+Verilator on scratch copies with STATUS[5], bit 4 of the ERROR_LOG word or
+OCCUPANCY[20] read as 1, as its first error, for example::
+
+   register 008 bits outside the fields read 00000020, expected 0
 
 The ANDed terms also fail the registers run, first in its version 1 case of
 the log interrupt (CONTROL at 01). On that copy, with the error print limit
@@ -1155,8 +1166,11 @@ each of them.
   tag counts 1 or 2. On a READ that took a free tag it counts exactly 2, and
   a write table word exactly 1.
 - INJECT bit 2 may read back as written or as zero after an armed bit
-  clears. Bits outside the defined fields are not checked, except
-  CONTROL[31:2], which the specification fixes at 0.
+  clears. Bits outside the fields of the register table must read 0 in
+  every register, as the specification requires, and so must bits [7:4]
+  and [31:21] of an ERROR_LOG entry. The runs' register read task judges
+  them on every read it makes. The accesses of the reset cases, which drive
+  the port directly, are not judged there.
 - UNCORRECTED may count a table event before its error bit, since the
   counters need only hold an event by the cycle of that bit. With CONTROL[1]
   set and the count at zero, the uncorrectable term is left open from the
@@ -1215,6 +1229,11 @@ Limitations
   show. These two rules of the specification are not checked, nor is the
   consequence that a write to UNCORRECTED in the cycle of an uncorrectable
   error leaves ``reg_irq`` low with only CONTROL[1] set.
+- That bits outside the fields are ignored on write is exercised only on
+  CONTROL, which is written with 0xFFFFFFFF and 0xFFFFFFFE. STATUS, INJECT,
+  ID and OCCUPANCY are written only with values inside their fields or zero,
+  so a written bit outside the fields that changed something would not be
+  seen there. ``reg_rdata`` after a write is not judged.
 - The register map and interrupt are checked after settling. A register
   read under traffic is only held to the range the model passed through
   during the access.

@@ -361,8 +361,30 @@ module host_layer_tb;
     end
   endtask
 
+  // Bits of each register's fields. An ERROR_LOG word has the code, the named field and the lane mask.
+  function automatic logic [31:0] register_field_bits(logic [11:0] address);
+    case (address)
+      REG_ID:              return 32'hFFFF_FFFF;
+      REG_CONTROL:         return 32'h0000_0003;
+      REG_STATUS:          return 32'h0000_011F;
+      REG_ERROR_LOG:       return 32'h001F_FF0F;
+      REG_INJECT:          return 32'h0000_0007;
+      REG_OCCUPANCY:       return 32'h000F_FFFF;
+      REG_CORRECTED,
+      REG_UNCORRECTED,
+      REG_CRC_ERRORS,
+      REG_PROTOCOL_ERRORS: return 32'h0000_FFFF;
+      default:             return 32'h0000_0000;
+    endcase
+  endfunction
+
+  // The scoreboard judges the fields, and this read judges every other bit at 0.
   task automatic register_read(logic [11:0] address, output logic [31:0] value);
+    logic [31:0] stray_bits;
     u_reg.read(address, value);
+    stray_bits = value & ~register_field_bits(address);
+    tb_check(stray_bits === 32'd0, $sformatf("register %h bits outside the fields read %h, expected 0",
+                                             address, stray_bits));
   endtask
 
   task automatic register_write(logic [11:0] address, logic [31:0] value);
@@ -371,7 +393,7 @@ module host_layer_tb;
 
   task automatic reg_peek(logic [11:0] address);
     logic [31:0] value;
-    u_reg.read(address, value);
+    register_read(address, value);
   endtask
 
   task automatic read_log(int count);

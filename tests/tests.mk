@@ -140,8 +140,9 @@ test-bench-cases-refuse:
 
 # INTERRUPT MUTANTS
 # Copies of the RTL with one fault each in CONTROL, in the uncorrectable term of
-# reg_irq or in the ID version. Each copy must fail its run with the named check
-# as the first error, and the three runs must pass on the RTL itself.
+# reg_irq, in the ID version or in a bit of CORRECTED outside its field. Each
+# copy must fail its run with the named check as the first error, and the three
+# runs must pass on the RTL itself.
 .PHONY: test-irq-mutants-refuse
 
 IRQ_SIM_DIR := $(BUILD_DIR)/irq_mutants
@@ -176,7 +177,8 @@ test-irq-mutants-refuse:
 	$(call irq_mutant_refused,term_missing,registers,reg_irq 0$(comma) expected 1 with CONTROL 10$(comma) )
 	$(call irq_mutant_refused,term_on_log_enable,registers,reg_irq 0$(comma) expected 1 with CONTROL 10$(comma) )
 	$(call irq_mutant_refused,upper_bits_read,registers,register 004 bits \[31:2\] read 1$(comma) expected 0$$)
-	@echo "the runs refused all eleven interrupt and register map mutants"
+	$(call irq_mutant_refused,corrected_upper_read,registers,register 020 bits outside the fields read 00010000$(comma) expected 0$$)
+	@echo "the runs refused all twelve interrupt and register map mutants"
 
 # RESET X
 RESET_SIM_DIR := $(BUILD_DIR)/reset_sim
